@@ -1,0 +1,102 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it. Each row gives the failing case, its severity, the
+fix taken into the plan, and the test or run that covers it. The coverage
+column names bench runs (``+test=NAME``) and sign-off checks; its state is kept
+in the README's table of open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Slot 3 runs with mask 0001 and is set to 0101 for the next step. Voltages
+       of inactive harmonics were dropped, so every row of the next step read
+       an input with no voltage, was written with inverted parity and stayed
+       poisoned until a reload.
+     - serious
+     - Voltages for disabled slots and inactive harmonics are written like any
+       other. A missing voltage marks that step's currents invalid and is
+       counted, with correct parity written. Only parity errors poison a state.
+     - bench run ``+test=missing`` (a harmonic and a slot enabled while
+       running, with and without their voltages, one invalid step, then
+       recovery)
+   * - R2
+     - The 512x32 read takes 6.45 ns at the slow corner and left about 0.4 ns,
+       which a clock gate on each coefficient SRAM used up.
+     - serious
+     - Coefficients are interleaved over the five SRAMs by operand position, so
+       each is read at most once in five cycles, and the read data is taken two
+       cycles later (multicycle of two). No SRAM has a clock gate of its own.
+     - the assertion in ``dpb_coef_store`` in every bench run, and slow-corner
+       setup on those paths in sign-off
+   * - R3
+     - After an odd number of accesses both toggles rest at 1. A core reset
+       alone cleared the core's receiver, so the core replayed the last request
+       after release. An APB reset let the core take a half-cleared address.
+     - serious
+     - A crossing reset in each domain, cleared by either reset pin, clears both
+       ends of every toggle pair and the APB side's core-ready flag. Requests go
+       only while core-ready is set, otherwise the access fails.
+     - bench run ``+test=resets`` (each reset alone in every cycle of a
+       handshake, at minimum length, and an access in the first cycle after
+       each reset)
+   * - R4
+     - A voltage arriving two cycles before a BIST start was written into a lane
+       buffer next to the change of ``A_BIST_EN``, which the datasheet forbids.
+       Voltages drained during BIST were lost without a count.
+     - serious
+     - Link inputs are dropped and counted while BIST runs. The BIST controller
+       holds the queue drain and the loader off around each change of
+       ``A_BIST_EN``.
+     - bench run ``+test=bist`` with link traffic around its start and end, and
+       the datasheet-rule assertion in each SRAM wrapper
+   * - R5
+     - A strobe 2,575 cycles after the last, or one held high for two cycles,
+       swapped the buffers while slot 7 still read operands.
+     - moderate
+     - Only a rising edge of ``step_strobe`` while the sequencer is idle starts
+       a step. Every other rising edge is ignored and counted as an overrun.
+     - bench run ``+test=strobe`` (early, double and held strobe)
+   * - R6
+     - ``scan_en`` was held by case analysis in both modes, so its net of about
+       10,500 pins was timed in no mode.
+     - moderate
+     - In ``shift`` only ``scan_mode`` is held. ``scan_en`` is a timed scan
+       input with its own buffer tree.
+     - sign-off ``--early`` in both modes, and the timing group of the whole
+       sign-off run
+   * - R7
+     - With mask 0001 a write-back at the end of a fixed 20-cycle frame came 9
+       cycles after the row's last read, past the 8-cycle bound.
+     - moderate
+     - A row ends at its last active operand and its write-back follows 6
+       cycles later. Write-backs are at least 17 cycles apart and the queue
+       depth is derived from that.
+     - the write-back assertion in ``dpb_sequencer`` in runs with every mask
+       (``+test=masks``), and the burst run ``+test=burst`` at the queue's bound
+   * - R8
+     - In a fundamental-only step the walk ends near cycle 660 while voltages
+       keep arriving. A lane root gate that followed only the walk dropped
+       those writes without a count.
+     - moderate
+     - The lanes' root gate is also open while the queue or the distribution
+       bus holds a phasor or the output chain shifts, from a registered
+       queue-not-empty one cycle ahead of the bus.
+     - the fundamental-only phase of ``+test=workload`` with late voltages,
+       checked against the model on RTL and on the netlists (sign-off
+       ``gatesim``)
+   * - R9
+     - 10,500 scan flip-flops at 63.5 to 69 um2 already took 0.7 mm2 of the
+       planned 1.4 mm2 of cells, so the die would sit at about 70%.
+     - moderate
+     - The area was derived from the kit's cell sizes with tree and repair:
+       about 1.7 mm2 of cells, a core of about 5.2 mm2.
+     - cell and area counts of the first synthesis and placement (run records)

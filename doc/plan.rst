@@ -1,0 +1,271 @@
+Converter bank specification
+============================
+
+The converter bank (level ``dpb``) advances the dynamic-phasor models of 64
+power converters by one time step of the grid simulator. Eight lanes each hold
+eight converters in two SRAM buffers and compute x' = Ax + Bu for one converter
+every 320 cycles of the 130 MHz core clock, so a step of 2,560 operand cycles
+covers all 64 converters in 19.7 us of the simulator's 20 us. A coefficient
+store broadcasts one complex coefficient per cycle to every lane. The solver
+link writes bus voltages into the lanes' next-step buffers and returns the
+grid-current phasors. An APB3 port on its own clock loads coefficients and
+initial states, sets the slot table, reads status and runs memory BIST.
+
+What the block does at its ports and registers is given in the interface
+specification (Converter bank interface). This page gives the structure,
+timing, memories, clocks, floorplan and budgets from which the block is built.
+The figures from runs are in the run records, each under the run that made it.
+
+Sizing
+------
+
+The number of lanes is the parameter ``LANES`` in ``dpb_pkg`` (8). A lane
+updates one converter in 20 rows of 20 operand cycles, so the number of slots
+per lane follows from the step:
+
+====================================  ===========================
+Item                                  Value
+====================================  ===========================
+Operand cycles per converter          16 rows x 20 operands = 320
+Converters per lane and step          2,560 / 320 = 8
+Step period of the simulator          20 us = 2,600 cycles
+Converters of the bank                8 lanes x 8 slots = 64
+====================================  ===========================
+
+Units
+-----
+
+=====================  ===========================================  ==========================================
+Unit                   Modules                                      Contents
+=====================  ===========================================  ==========================================
+APB interface          ``dpb_apb``                                  APB3 slave, request and response crossings
+Registers and loader   ``dpb_regs``, ``dpb_loader``                 control, slot table, status, counters,
+                                                                    coefficient and state loader
+Memory BIST            ``dpb_bist``, ``dpb_bist_collar``            March C- controller, one collar per SRAM
+Coefficient store      ``dpb_coef_store``                           five 512x32 SRAMs, read registers,
+                                                                    broadcast
+Step sequencer         ``dpb_sequencer``                            strobe, slot, row and operand walk, swap,
+                                                                    lane commands, output chain control
+Lane (x 8)             ``dpb_lane``, ``dpb_lane_mac``               two 256x48 buffers, complex MAC, parity,
+                                                                    round and saturate, output register
+Solver link            ``dpb_link_in``, ``dpb_link_out``            edge registers, input queue, distribution
+                                                                    bus, current collector
+Wrappers               ``dpb_clock_gate``, ``dpb_clock_root``,      kit cells and macros
+                       ``dpb_sync``, ``dpb_reset_sync``,
+                       ``dpb_scan_out``, ``dpb_sram_256x48``,
+                       ``dpb_sram_512x32``
+=====================  ===========================================  ==========================================
+
+Operation
+---------
+
+Each slot of the slot table holds an enable, a converter type and a
+harmonic mask. The table is copied into shadow registers when a step starts.
+The sequencer walks the enabled slots in order, the active rows of each slot
+and the 20 operand positions of each row. An operand position of an inactive
+harmonic is an idle cycle with no memory read, so every row takes a frame of
+exactly 20 cycles and a fundamental-only slot takes 80 cycles in place of 320.
+
+All lanes run in lockstep on the same slot, row and operand, because they
+share the broadcast coefficient. A row starts at its first active operand and
+ends at its last, and its write-back follows 6 cycles after that last read.
+The row's write-back therefore always lands inside the 8-cycle bound that the
+end of the step imposes. Across a frame change the gap between two
+write-backs is at least 17 cycles (a frame whose last active operand is
+position 19 followed by one whose last is position 16).
+
+Coefficient (type t, row i, operand n) is stored in SRAM n mod 5 at word
+64t + 4i + n div 5, so each coefficient SRAM is read at most once in any five
+cycles. The read data of a coefficient SRAM is taken two cycles after the read,
+which is what its 6.45 ns access time at the slow corner needs.
+
+Pipeline of a row
+-----------------
+
+Cycle t is the one in which a lane's buffer is clocked for the state read.
+
+=======  ==========================================  =======================================
+Cycle    Lane                                        Coefficient path
+=======  ==========================================  =======================================
+t-4                                                  coefficient SRAM read
+t-3                                                  read data settling
+t-2                                                  read data registered beside the SRAM
+t-1      command registered at the lane input        select, broadcast root register
+t        state read from the current buffer          channel register in the strip gap
+t+1      read data registered beside the SRAM        lane input register
+t+2      multiply stage 1, parity check registered
+t+3      multiply stage 2, product in carry-save
+t+4      accumulate (one 44-bit add), flags merged
+t+5      round, saturate, parity
+t+6      write into the next buffer
+=======  ==========================================  =======================================
+
+A full-load step takes the strobe's input register, at most 16 cycles of
+queue drain, about 5 cycles to fill the command pipeline, 2,560 operand
+cycles, 6 cycles of write-back and 8 cycles of output chain, about 2,596
+cycles of the 2,600 that the step allows.
+
+Memories
+--------
+
+===================  =======================================  =====  ======================================
+Memory               Macro                                    Count  Enables
+===================  =======================================  =====  ======================================
+Lane buffers A, B    ``RM_IHPSG13_1P_256x48_c2_bm_bist``      16     ``A_MEN`` only in a cycle that reads
+                     (596.48 x 118.78 um)                            or writes
+Coefficient store    ``RM_IHPSG13_1P_512x32_c2_bm_bist``      5      ``A_MEN`` on the one SRAM read in a
+                     (416.64 x 191.34 um)                            cycle
+===================  =======================================  =====  ======================================
+
+The 21 macros cover 1.53 mm2. ``A_DLY`` is tied to 1 and ``A_BIST_CLK``
+takes the macro's own clock. No access is made at the edge before, at or after
+a change of ``A_BIST_EN``, as the datasheet requires, and the SRAM wrappers
+assert it. Read data goes into a register beside the macro with no logic in
+front of it.
+
+The read paths at the slow corner, with 5% derate and the setup uncertainty
+of 0.231 ns:
+
+========================  ===========  ================================
+Path                      Access (ns)  Left for wire, skew and setup
+========================  ===========  ================================
+256x48 read, one cycle    5.32         7.692 - 1.05 x 5.32 - 0.231 = 1.88
+512x32 read, one cycle    6.45         7.692 - 1.05 x 6.45 - 0.231 = 0.69
+512x32 read, two cycles   6.45         15.384 - 1.05 x 6.45 - 0.231 = 8.38
+========================  ===========  ================================
+
+The coefficient SRAMs' read data is therefore constrained as a multicycle path
+of two. The interleave makes it true in operation, BIST never reads one SRAM at
+two consecutive edges, and an assertion in the coefficient store checks both.
+No SRAM clock has a gate of its own, because with ``A_MEN`` low the macros take
+no clock energy.
+
+Clocks and resets
+-----------------
+
+=========  =========  ========  ======================================
+Clock      Port       Period    Domain
+=========  =========  ========  ======================================
+core       ``clk``    7.692 ns  everything but the APB slave
+APB        ``apb_clk``  20 ns   APB slave, asynchronous to ``clk``
+=========  =========  ========  ======================================
+
+APB requests cross into the core as a toggle with held address and data,
+taken through a two-flop synchronizer, and responses come back the same way.
+The resets are the only other asynchronous inputs. Each domain has two reset
+synchronizers: its own, cleared by its own reset pin, and a crossing reset,
+cleared by either pin. The crossing resets clear both ends of every toggle pair
+and the APB side's core-ready flag at the same moment in both domains. The
+crossings are detailed in the clocking notes (Converter bank clocking).
+
+Clock gating is hierarchical. Three root gates beside the clock root cut the
+lanes, the coefficient store, and the sequencer datapath with the loader and
+BIST. Their enables are registered on a short ungated branch beside the gates,
+because a root gate sees its clock ahead of the tree. Unit gates inside each
+lane cut the MAC pipeline, the write-back stage, the output register and the
+collars, and synthesis infers leaf gates on enabled registers. Only the link
+and strobe edge registers, the sequencer's state, the crossing receivers and
+the root enable registers run on the free clock. Every gate is
+``sg13g2_slgcp_1`` behind ``dpb_clock_gate``, with its test enable on
+``scan_en``.
+
+Modes
+-----
+
+=========  =============  ===========  ==========  ======================
+Mode       ``scan_mode``  ``scan_en``  ``clk``     ``apb_clk``
+=========  =============  ===========  ==========  ======================
+``func``   0              0            7.692 ns    20 ns, asynchronous
+``shift``  1              timed input  40 ns       40 ns, same waveform
+=========  =============  ===========  ==========  ======================
+
+In ``shift`` only ``scan_mode`` is held by case analysis. ``scan_en`` is timed
+as a scan input with its own buffer tree, so that shift paths get hold repair.
+
+Port budgets
+------------
+
+Every port is driven by ``sg13g2_buf_4`` and every output is loaded with
+15 fF. Budgets count from the mean clock arrival at the registers.
+
+================  ====  ===========  =======================================
+Ports             Edge  Budget       Left inside the block
+================  ====  ===========  =======================================
+``link_*``        east  5.0 ns       7.692 - 5.0 - 0.231 = 2.46 ns
+``step_strobe``   east  3.1 ns       7.692 - 3.1 - 0.231 = 4.36 ns
+``apb_*``         west  9.0 ns       20 - 9.0 - 0.6 = 10.4 ns
+``scan_*``        west  40% of 40    40 - 16 - 1.2 = 22.8 ns
+================  ====  ===========  =======================================
+
+The link leaves room for only an edge register between pin and logic, so
+every link port has one, placed by its pin. The edge registers sit on a clock
+branch balanced to the tree's mean arrival.
+
+Floorplan
+---------
+
+The die is a landscape rectangle, 1.5 times as wide as high, sized for 62%
+utilization of the core by standard cells and macros. The core is 15 um
+inside the die. With about 1.7 mm2 of placed cells (1.53 mm2 of SRAM and the
+rest logic), the core is about 5.2 mm2, about 2,790 x 1,860 um.
+
+=========================  ==============================================
+Band, north to south       Contents
+=========================  ==============================================
+north edge                 A buffers of lanes 0 to 3, R0, pins facing south
+north lane row             logic of lanes 0 to 3
+north inner strip          B buffers of lanes 0 to 3, MX, pins facing north
+centre band                APB, registers, loader and BIST (west),
+                           coefficient store, sequencer and root clock
+                           gates (middle), link registers, queue and
+                           collector (east)
+south inner strip          B buffers of lanes 4 to 7, pins facing south
+south lane row             logic of lanes 4 to 7
+south edge                 A buffers of lanes 4 to 7, pins facing north
+=========================  ==============================================
+
+Four buffers of 596.48 um across a core of about 2,790 um leave three
+channels of about 135 um in each strip. The SRAMs block Metal1 to Metal4, so
+every connection between the centre band and a lane row (coefficient
+broadcast, distribution bus, output chain, lane commands, BIST and clock)
+passes through these channels. A lane's MAC sits midway between its buffers,
+because they swap roles every step. East and west pins lie within the centre
+band's span.
+
+Power grid
+----------
+
+One supply, VDD and VSS at 1.2 V, with the SRAMs' VDD and VDDARRAY on VDD.
+Cell rails are on Metal1, horizontal straps on Metal5 cross the SRAMs' Metal4
+supply pins, and vertical TopMetal1 straps join them. TopMetal2 belongs to the
+chip. Each rail enters at five TopMetal1 pins spread over the die under the
+chip's TopMetal2 straps.
+
+The static drop limit is 2% at 1.25 times the full-load power. Static drop
+scales with current, so this is a limit of 2 / 1.25 = 1.6% at the full-load
+power measured in the workload's full window. The block is one level, so it
+takes the whole budget.
+
+Scan
+----
+
+Eight chains, balanced to within one flip-flop, are stitched by placement
+after global placement, with ``sg13g2_sdfrbpq_1`` as the scan flip-flop. A
+chain passes between ``apb_clk`` and ``clk`` flip-flops only through a lockup
+latch (``sg13g2_dllrq_1``) and never ends on a synchronizer's first stage.
+The SRAMs are tested by BIST, not scan.
+
+Power targets
+-------------
+
+=================================================  ==========================
+Target                                             Limit
+=================================================  ==========================
+idle standard-cell power                           15% of full load
+fundamental only, standard-cell power              25% of full load
+fundamental only, SRAM power                       25% of full load
+flip-flops behind clock gates                      at least 90%
+=================================================  ==========================
+
+With only the fundamental active, a slot takes 20 of its 320 operand cycles,
+so memory and MAC activity fall to about 6% of full load.
