@@ -1,0 +1,109 @@
+# Converter bank, functional mode
+
+# clocks
+create_clock -name clk -period 7.692 [get_ports clk]
+create_clock -name apb_clk -period 20.0 [get_ports apb_clk]
+set_clock_uncertainty -setup 0.231 [get_clocks clk]
+set_clock_uncertainty -setup 0.6 [get_clocks apb_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk apb_clk}]
+
+# Hold scan_mode low in functional operation, which selects the reset
+# synchronizers and gates scan_out to zero.
+set_case_analysis 0 [get_ports scan_mode]
+
+# chip drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival apb_clk]
+
+# solver link
+set link_in [get_ports {link_in_valid link_in_tag[*] link_in_data[*]}]
+set link_out [get_ports {link_out_valid link_out_tag[*] link_out_data[*]}]
+set_input_delay {*}$core -max 5.0 $link_in
+set_input_delay {*}$core -min 0.0 $link_in
+set_output_delay {*}$core -max 5.0 $link_out
+set_output_delay {*}$core -min 0.0 $link_out
+
+# time base
+set_input_delay {*}$core -max 3.1 [get_ports step_strobe]
+set_input_delay {*}$core -min 0.0 [get_ports step_strobe]
+
+# APB
+set apb_in [get_ports {apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*]}]
+set apb_out [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_input_delay {*}$apb -max 9.0 $apb_in
+set_input_delay {*}$apb -min 0.0 $apb_in
+set_output_delay {*}$apb -max 9.0 $apb_out
+set_output_delay {*}$apb -min 0.0 $apb_out
+
+# Time the scan ports against clk with the share of the period that they
+# take in shift. scan_en stays free, so that the scan enable tree is timed in
+# this mode too, and scan_out is held low by scan_mode.
+set scan_in [get_ports {scan_en scan_in[*]}]
+set scan_out [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max [expr {0.4 * 7.692}] $scan_in
+set_input_delay {*}$core -min 0.0 $scan_in
+set_output_delay {*}$core -max [expr {0.4 * 7.692}] $scan_out
+set_output_delay {*}$core -min 0.0 $scan_out
+
+# resets
+set resets [get_ports {rst_n apb_rst_n}]
+# Bound the raw resets, which are asynchronous and reach only the clears of
+# the reset synchronizers and of the crossing resets' synchronizers.
+set_max_delay 7.692 -ignore_clock_latency -from $resets
+# Leave removal to the synchronizers, which release each reset on its own clock.
+set_false_path -hold -from $resets
+
+# coefficient SRAM read
+set coef_srams [get_cells {u_coef_store.g_sram*.u_sram.u_macro}]
+# Take each coefficient SRAM's read data two cycles after the read. The
+# interleave enables each coefficient SRAM at most once in any five cycles,
+# and BIST never reads one in two consecutive cycles, so A_DOUT holds for both
+# cycles. The assertion in the coefficient store that no coefficient SRAM is
+# enabled twice within five cycles checks this in every bench run.
+set_multicycle_path -setup 2 -from $coef_srams
+# Keep the hold check of that read at the launch edge.
+set_multicycle_path -hold 1 -from $coef_srams
+
+# APB request crossing
+set request [get_cells {u_apb.request_toggle* u_apb.request_addr* u_apb.request_wdata* u_apb.request_write*}]
+# Bound the request toggle and the address and data held beside it to one core
+# period, so that the held words settle before the synchronized toggle lets
+# the core take them.
+set_max_delay 7.692 -ignore_clock_latency -from $request -to [get_clocks clk]
+# Leave hold to the two-flop synchronizer, which takes the toggle on clk.
+set_false_path -hold -from $request -to [get_clocks clk]
+
+# APB response crossing
+set response [get_cells {u_apb.response_toggle* u_apb.response_rdata* u_apb.response_error*}]
+# Bound the response toggle and the read data and error held beside it to one
+# core period, the shorter of the two, so that the held words settle before
+# the synchronized toggle lets the APB side take them.
+set_max_delay 7.692 -ignore_clock_latency -from $response -to [get_clocks apb_clk]
+# Leave hold to the two-flop synchronizer, which takes the toggle on apb_clk.
+set_false_path -hold -from $response -to [get_clocks apb_clk]
+
+# scan paths between the clocks
+# Bound scan_en to the apb_clk registers, whose scan enables it switches only
+# in scan test, where both clocks come from one source and the shift mode
+# times the path.
+set_max_delay 7.692 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_clk]
+# Leave its hold to the shift mode, where both clocks are timed together.
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks apb_clk]
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+    # Bound the scan paths out of the lockup latches, each of which passes a
+    # chain from one clock to the other and only shifts in scan test.
+    set_max_delay 7.692 -ignore_clock_latency -from $lockups
+    # Leave their hold to the shift mode, where both clocks are timed together.
+    set_false_path -hold -from $lockups
+}
