@@ -351,14 +351,24 @@ proc scan_stitch {{chains 8} {gate_name {u_scan_out.g_chain[%d].u_gate}}} {
     for {set k 0} {$k < $chains} {incr k} {
         set strip [lindex $strips $k]
 
-        # Run the main clock's flops first and end on the others, with a lockup
-        # latch at each change of clock, so that scan_in only meets the main clock.
+        # Run the main clock's flops out and back, then the other clocks' flops,
+        # and end on the main clock's last unit, with a lockup latch at each change
+        # of clock, so that scan_in and scan_out only meet the main clock.
         set order {}
+        set others {}
         foreach port [concat [list $primary] [lsort [lsearch -all -inline -exact -not [lsort -unique [dict values $domain]] $primary]]] {
             set group [lmap unit $strip { if {[dict get $domain $unit] eq $port} { set unit } else continue }]
             if {![llength $group]} continue
-            set group [lmap entry [scan::serpentine $group $where] { lindex $entry 1 }]
-            lappend order {*}[scan::untangle $group $where]
+            set group [scan::untangle [lmap entry [scan::serpentine $group $where] { lindex $entry 1 }] $where]
+            if {$port eq $primary} {
+                set order $group
+            } else {
+                lappend others {*}$group
+            }
+        }
+        if {[llength $others]} {
+            if {[llength $order] < 2} { error "scan_stitch: chain $k has too few flops on $primary to start and end on it" }
+            set order [concat [lrange $order 0 end-1] $others [lrange $order end end]]
         }
         set sequence [concat {*}[lmap unit $order { dict get $members $unit }]]
 
