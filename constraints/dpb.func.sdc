@@ -67,9 +67,10 @@ set_false_path -hold -from $resets
 set coef_srams [get_cells {u_coef_store.g_sram*.u_sram.u_macro}]
 # Take each coefficient SRAM's read data two cycles after the read. The
 # interleave enables each coefficient SRAM at most once in any five cycles,
-# and BIST never reads one in two consecutive cycles, so A_DOUT holds for both
-# cycles. The assertion in the coefficient store that no coefficient SRAM is
-# enabled twice within five cycles checks this in every bench run.
+# and BIST never reads one at consecutive edges, so A_DOUT holds for both
+# cycles. Two assertions in the coefficient store check this in every bench
+# run: "coefficient SRAM read twice within five cycles" and "coefficient SRAM
+# read at consecutive edges".
 set_multicycle_path -setup 2 -from $coef_srams
 # Keep the hold check of that read at the launch edge.
 set_multicycle_path -hold 1 -from $coef_srams
@@ -84,10 +85,11 @@ set_max_delay 7.692 -ignore_clock_latency -from $request -to [get_clocks clk]
 set_false_path -hold -from $request -to [get_clocks clk]
 
 # APB response crossing
-set response [get_cells {u_apb.response_toggle* u_apb.response_rdata* u_apb.response_error*}]
-# Bound the response toggle and the read data and error held beside it to one
-# core period, the shorter of the two, so that the held words settle before
-# the synchronized toggle lets the APB side take them.
+set response [get_cells {u_apb.response_toggle* u_apb.core_alive* u_apb.response_rdata* u_apb.response_error*}]
+# Bound the response toggle, the core-ready flag and the read data and error
+# held beside the toggle to one core period, the shorter of the two, so that
+# the held words settle before the synchronized toggle lets the APB side take
+# them.
 set_max_delay 7.692 -ignore_clock_latency -from $response -to [get_clocks apb_clk]
 # Leave hold to the two-flop synchronizer, which takes the toggle on apb_clk.
 set_false_path -hold -from $response -to [get_clocks apb_clk]
