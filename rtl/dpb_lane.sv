@@ -462,10 +462,10 @@ module dpb_lane
     .gclk        (clk_output)
   );
 
-  // The output register has no reset, because the output chain is read only
-  // after every lane has loaded it.
-  always_ff @(posedge clk_output) begin
-    if (output_load) begin
+  always_ff @(posedge clk_output or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_out <= '0;
+    end else if (output_load) begin
       chain_out <= {write_parity, write_missing, write_word[2*HALF_W:HALF_W+1], write_word[HALF_W-1:0]};
     end else begin
       chain_out <= chain_in;
@@ -491,6 +491,9 @@ module dpb_lane
 
   assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && dist_hit))
     else $error("write-back and distribution word meet at the write register");
+
+  assert property (@(posedge clk) disable iff (!rst_n) dist_hit |-> (dist_word[WORD_W-1:WORD_W-2] == 2'b00))
+    else $error("distribution word with its two spare bits set");
 
   assert property (@(posedge clk) disable iff (!rst_n) !(read_a && write_a) && !(read_b && write_b))
     else $error("read and write of one buffer in one cycle");

@@ -23,7 +23,7 @@ module dpb_lane_mac
   output logic                result_missing
 );
 
-  localparam int PRODUCT_W = COEF_HALF_W + HALF_W + 1;
+  localparam int PRODUCT_W = COEF_HALF_W + HALF_W;
   localparam int ROUND_W = ACC_W - 13;
 
   // operand halves
@@ -41,14 +41,16 @@ module dpb_lane_mac
   // check each half with its parity bit
   assign parity_error = (^operand_word[HALF_W:0]) || (^operand_word[2*HALF_W+1:HALF_W+1]);
 
-  // multiply: complex product and parity check
+  // multiply: four real products and the parity check
   logic                        product_valid;
   logic                        product_first;
   logic                        product_last;
   logic                        product_missing;
   logic                        product_error;
-  logic signed [PRODUCT_W-1:0] product_re;
-  logic signed [PRODUCT_W-1:0] product_im;
+  logic signed [PRODUCT_W-1:0] product_re_re;
+  logic signed [PRODUCT_W-1:0] product_im_im;
+  logic signed [PRODUCT_W-1:0] product_re_im;
+  logic signed [PRODUCT_W-1:0] product_im_re;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -65,11 +67,13 @@ module dpb_lane_mac
     product_last <= operand_last;
     product_missing <= operand_missing;
     product_error <= parity_error;
-    product_re <= coef_re * state_re - coef_im * state_im;
-    product_im <= coef_re * state_im + coef_im * state_re;
+    product_re_re <= coef_re * state_re;
+    product_im_im <= coef_im * state_im;
+    product_re_im <= coef_re * state_im;
+    product_im_re <= coef_im * state_re;
   end
 
-  // accumulate and merge the row flags
+  // accumulate the complex product and merge the row flags
   logic                    row_done;
   logic                    row_parity;
   logic                    row_missing;
@@ -91,8 +95,8 @@ module dpb_lane_mac
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      acc_re <= acc_re_base + ACC_W'(product_re);
-      acc_im <= acc_im_base + ACC_W'(product_im);
+      acc_re <= acc_re_base + ACC_W'(product_re_re) - ACC_W'(product_im_im);
+      acc_im <= acc_im_base + ACC_W'(product_re_im) + ACC_W'(product_im_re);
       row_parity <= (row_parity && !product_first) || product_error;
       row_missing <= (row_missing && !product_first) || product_missing;
     end
