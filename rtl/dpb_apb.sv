@@ -180,7 +180,7 @@ module dpb_apb (
       outstanding <= 1'b0;
     end else begin
       req_valid <= accept;
-      outstanding <= req_valid || (outstanding && !rsp_valid);
+      outstanding <= (req_valid || outstanding) && !rsp_valid;
     end
   end
 

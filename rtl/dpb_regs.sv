@@ -89,6 +89,7 @@ module dpb_regs
   logic [11:0]                  state_addr;
   logic [HALF_W-1:0]            state_re;
   logic [1:0]                   parity_inject;
+  logic [31:0]                  load_word;
   logic [COUNTERS-1:0][15:0]    counts;
   logic [COUNTERS-1:0][3:0]     increments;
   logic [3:0]                   parity_rows;
@@ -107,6 +108,7 @@ module dpb_regs
   logic                         coef_store;
   logic                         state_store;
   logic                         issue;
+  logic                         taken;
   logic                         count_clear;
   logic                         bist_busy_view;
   logic                         bist_done_view;
@@ -166,6 +168,7 @@ module dpb_regs
   assign coef_store = coef_write && (coef_addr[4:0] <= LAST_OPERAND);
   assign state_store = state_write && (state_addr[4:0] <= LAST_OPERAND) && (state_addr[11:8] < 4'(LANES));
   assign issue = coef_store || state_store;
+  assign taken = load_valid && load_done;
   assign count_clear = write && (word == ADDR_COUNT_CLEAR) && req_wdata[0];
 
   // control and slot table
@@ -196,57 +199,60 @@ module dpb_regs
       state_addr <= '0;
       state_re <= '0;
       parity_inject <= '0;
-    end else if (write) begin
-      if (word == ADDR_COEF_ADDR) begin
+    end else begin
+      if (write && (word == ADDR_COEF_ADDR)) begin
         coef_addr <= req_wdata[11:0];
       end
-      if (coef_write) begin
+      if ((coef_write && !coef_store) || (taken && !load_state)) begin
         coef_addr <= next_coef(coef_addr);
       end
-      if (word == ADDR_STATE_ADDR) begin
+      if (write && (word == ADDR_STATE_ADDR)) begin
         state_addr <= req_wdata[11:0];
       end
-      if (state_write) begin
+      if ((state_write && !state_store) || (taken && load_state)) begin
         state_addr <= next_state(state_addr);
       end
-      if (word == ADDR_STATE_RE) begin
+      if (write && (word == ADDR_STATE_RE)) begin
         state_re <= req_wdata[HALF_W-1:0];
       end
-      if (word == ADDR_PARITY_INJECT) begin
+      if (write && (word == ADDR_PARITY_INJECT)) begin
         parity_inject <= req_wdata[1:0];
       end
-      if (state_store) begin
+      if (taken && load_state) begin
         parity_inject <= 2'b00;
       end
     end
   end
 
-  // hand a word to the loader
+  // Hand a word to the loader. The address registers and the held real half
+  // drive the loader directly and move on only when it takes the word, while
+  // the write data is kept here, because after a reset of the APB side alone
+  // the crossing may already hold the next request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_valid <= 1'b0;
     end else if (issue) begin
       load_valid <= 1'b1;
-    end else if (load_done) begin
+    end else if (taken) begin
       load_valid <= 1'b0;
     end
   end
 
-  // Leave the loader's words without a reset, since the loader reads them
-  // only while load_valid is set.
   always_ff @(posedge clk) begin
     if (issue) begin
       load_state <= state_store;
-      load_coef_index <= coef_addr;
-      load_coef_data <= req_wdata;
-      load_lane <= state_addr[11:8];
-      load_slot <= state_addr[7:5];
-      load_index <= state_addr[4:0];
-      load_re <= state_re;
-      load_im <= req_wdata[HALF_W-1:0];
-      load_inject <= parity_inject;
+      load_word <= req_wdata;
     end
   end
+
+  assign load_coef_index = coef_addr;
+  assign load_coef_data = load_word;
+  assign load_lane = state_addr[11:8];
+  assign load_slot = state_addr[7:5];
+  assign load_index = state_addr[4:0];
+  assign load_re = state_re;
+  assign load_im = load_word[HALF_W-1:0];
+  assign load_inject = parity_inject;
 
   // Hold the BIST start until the controller reports busy.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -330,26 +336,10 @@ module dpb_regs
     endcase
   end
 
-  // Answer at once, except that a load answers when the loader takes it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rsp_valid <= 1'b0;
-    end else begin
-      rsp_valid <= (req_valid && !issue) || (load_valid && load_done);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rsp_rdata <= 32'd0;
-      rsp_error <= 1'b0;
-    end else if (req_valid && !issue) begin
-      rsp_rdata <= (req_write || error) ? 32'd0 : read_value;
-      rsp_error <= error;
-    end else if (load_valid && load_done) begin
-      rsp_rdata <= 32'd0;
-      rsp_error <= 1'b0;
-    end
-  end
+  // Answer in the cycle of the request, except that a load answers when the
+  // loader takes it. The crossing holds the answer.
+  assign rsp_valid = (req_valid && !issue) || taken;
+  assign rsp_error = req_valid && error;
+  assign rsp_rdata = (req_valid && !req_write && !error) ? read_value : 32'd0;
 
 endmodule
