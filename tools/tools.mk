@@ -1,0 +1,21 @@
+# Tools of the implementation flow
+
+# synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl
+
+# floorplan, placement, clock tree and routing (OpenROAD's Tcl)
+PNR_TOOL := laypnr
+PNR_CMD = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# pictures of the layout (OpenROAD)
+PICTURE_TOOL := openroad
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# layout merge into GDS
+GDS_TOOL := klayout
+GDS_CMD = $(GDS_TOOL) -zz -r
+
+# settings of the router that OpenROAD lacks, sourced by every stage
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
