@@ -1,0 +1,117 @@
+# Converter bank build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/settings.mk
+
+BUILD_DIR ?= build/$(DESIGN_TOP)
+REPORT_DIR := $(BUILD_DIR)/reports
+LOG_DIR := $(BUILD_DIR)/logs
+PICTURE_DIR := $(BUILD_DIR)/pictures
+VIEW_DIR := $(BUILD_DIR)/views
+FLOW_DIR := flow
+SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
+
+export BUILD_DIR REPORT_DIR FLOW_DIR PICTURE_DIR VIEW_DIR SYNTH_NETLIST THREADS SCAN
+export PLATFORM_DIR TECH_LEF CELL_LEF CELL_GDS MACRO_LEFS MACRO_GDS KLAYOUT_TECH RCX_RULES
+export CELL_LIB_SLOW CELL_LIB_FAST CELL_LIB_TYP MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LIBS_TYP
+export LANE_BUFFER_MACRO COEF_MACRO PLACE_SITE CLOCK_PORT
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER SIGNOFF_SDC_DIR RTL_FILES FUNC_SDC SHIFT_SDC SCAN_TCL
+export $(SYNTH_VARS) $(FLOORPLAN_VARS) $(PLACE_VARS) $(CTS_VARS) $(ROUTE_VARS) $(FINISH_VARS)
+
+# Stage keys
+# A stage's key is a checksum of the key before it, the stage's scripts and its settings. The key
+# file is rewritten only when the checksum changes, so make runs a stage again only when its
+# inputs change in content, and then every stage after it.
+values = $(foreach name,$(1),$(name)=$($(name)))
+checksum = $(shell { echo '$(2)'; cat $(1); } | sha256sum | cut -c1-16)
+write_key = $(shell mkdir -p $(BUILD_DIR); [ "$$(cat $(BUILD_DIR)/$(1).key 2>/dev/null)" = "$(2)" ] || echo "$(2)" > $(BUILD_DIR)/$(1).key)
+SCAN_FILES := $(if $(filter 1,$(SCAN)),$(SCAN_TCL) $(SHIFT_SDC))
+
+SYNTH_KEY := $(call checksum,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(call values,$(SYNTH_VARS)))
+FLOORPLAN_KEY := $(call checksum,$(FLOW_DIR)/setup.tcl $(PNR_HOOKS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl $(SCAN_FILES),$(SYNTH_KEY) $(call values,$(FLOORPLAN_VARS)))
+PLACE_KEY := $(call checksum,$(FLOW_DIR)/place.tcl,$(FLOORPLAN_KEY) $(call values,$(PLACE_VARS)))
+CTS_KEY := $(call checksum,$(FLOW_DIR)/cts.tcl,$(PLACE_KEY) $(call values,$(CTS_VARS)))
+ROUTE_KEY := $(call checksum,$(FLOW_DIR)/route.tcl,$(CTS_KEY) $(call values,$(ROUTE_VARS)))
+FINISH_KEY := $(call checksum,$(FLOW_DIR)/finish.tcl,$(ROUTE_KEY) $(call values,$(FINISH_VARS)))
+GDS_KEY := $(call checksum,$(FLOW_DIR)/gds.py,$(FINISH_KEY))
+
+$(call write_key,synth,$(SYNTH_KEY))
+$(call write_key,floorplan,$(FLOORPLAN_KEY))
+$(call write_key,place,$(PLACE_KEY))
+$(call write_key,cts,$(CTS_KEY))
+$(call write_key,route,$(ROUTE_KEY))
+$(call write_key,finish,$(FINISH_KEY))
+$(call write_key,gds,$(GDS_KEY))
+
+# Run one stage with its log, and note its run time.
+define run_stage
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "$(1): started $$(date +%T), log $(LOG_DIR)/$(1).log"
+	@start=$$(date +%s); \
+	$(2) > $(LOG_DIR)/$(1).log 2>&1 || { echo "$(1): failed, see $(LOG_DIR)/$(1).log"; tail -20 $(LOG_DIR)/$(1).log; exit 1; }; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$seconds" >> $(REPORT_DIR)/times.txt; \
+	echo "$(1): done in $$seconds s"
+endef
+
+# Implementation flow
+.PHONY: all synth floorplan place cts route finish gds pictures views pnr-script
+
+all: gds pictures
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+finish: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+pictures: $(PICTURE_DIR)/layout.png
+views: $(VIEW_DIR)/$(DESIGN_TOP).lef
+
+$(SYNTH_NETLIST): $(BUILD_DIR)/synth.key
+	$(call run_stage,1_synth,SYNTH_REPORT_DIR=$(REPORT_DIR) SYNTH_SDC=$(FUNC_SDC) $(SYNTH_CMD))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.key | $(SYNTH_NETLIST)
+	$(call run_stage,2_floorplan,$(PNR_CMD) $(FLOW_DIR)/floorplan.tcl)
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.key | $(BUILD_DIR)/2_floorplan.odb
+	$(call run_stage,3_place,$(PNR_CMD) $(FLOW_DIR)/place.tcl)
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.key | $(BUILD_DIR)/3_place.odb
+	$(call run_stage,4_cts,$(PNR_CMD) $(FLOW_DIR)/cts.tcl)
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.key | $(BUILD_DIR)/4_cts.odb
+	$(call run_stage,5_route,$(PNR_CMD) $(FLOW_DIR)/route.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.key | $(BUILD_DIR)/5_route.odb
+	$(call run_stage,6_finish,$(PNR_CMD) $(FLOW_DIR)/finish.tcl)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/gds.key | $(BUILD_DIR)/6_final.odb
+	$(call run_stage,6_gds,$(GDS_CMD) $(FLOW_DIR)/gds.py)
+
+$(PICTURE_DIR)/layout.png: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/picture.tcl
+	@mkdir -p $(PICTURE_DIR)
+	$(call run_stage,pictures,PICTURE_DEF=$(BUILD_DIR)/6_final.def $(PICTURE_CMD) $(FLOW_DIR)/picture.tcl)
+
+$(VIEW_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	$(call run_stage,views,$(PNR_CMD) $(FLOW_DIR)/views.tcl)
+
+# Run a script of your own in the router with the flow's settings, as make pnr-script SCRIPT=x.tcl
+pnr-script:
+	$(PNR_CMD) $(SCRIPT)
+
+# Picture of any stage's DEF, as make picture-3_place
+picture-%: $(BUILD_DIR)/%.odb $(FLOW_DIR)/picture.tcl
+	@mkdir -p $(PICTURE_DIR)
+	$(call run_stage,picture-$*,PICTURE_DEF=$(BUILD_DIR)/$*.def $(PICTURE_CMD) $(FLOW_DIR)/picture.tcl)
+
+# Simulation
+
+# Benchmarks
+
+# Sign-off

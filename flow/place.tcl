@@ -1,0 +1,26 @@
+# Placement
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage $build/2_floorplan.odb
+
+# place for wire length and timing
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# stitch the scan chains by place, then let the cells settle around them
+if {$::env(SCAN)} {
+  source $::env(SCAN_TCL)
+  scan_stitch
+  global_placement -incremental -density $::env(PLACE_DENSITY)
+}
+
+# buffer the ports, then repair slew, load and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_place
+report_design_area
+save_stage 3_place

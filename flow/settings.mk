@@ -1,0 +1,101 @@
+# Flow settings by stage
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LANE_BUFFER_MACRO := RM_IHPSG13_1P_256x48_c2_bm_bist
+COEF_MACRO := RM_IHPSG13_1P_512x32_c2_bm_bist
+MACROS := $(LANE_BUFFER_MACRO) $(COEF_MACRO)
+MACRO_LEFS := $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
+MACRO_GDS := $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+MACRO_LIBS_SLOW := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+MACRO_LIBS_FAST := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+MACRO_LIBS_TYP := $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# design
+DESIGN_TOP := dpb
+RTL_FILES ?= rtl/dpb_pkg.sv $(sort $(filter-out rtl/dpb_pkg.sv,$(wildcard rtl/*.sv)))
+FUNC_SDC ?= constraints/dpb.func.sdc
+SHIFT_SDC ?= constraints/dpb.shift.sdc
+SCAN_TCL ?= flow/scan.tcl
+SCAN ?= 1
+THREADS ?= 8
+
+# synthesis
+SYNTH_EFFORT ?= 2
+CLOCK_GATE_CELL := sg13g2_slgcp_1
+CLOCK_GATE_MIN_BITS := 4
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dllr* sg13g2_dlhr* sg13g2_antennanp
+SYNTH_VARS := DESIGN_TOP SYNTH_EFFORT CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS SYNTH_DONT_USE
+
+# floorplan
+CORE_UTILIZATION := 62
+DIE_ASPECT := 1.5
+CORE_MARGIN := 15
+PLACE_SITE := CoreSite
+CHANNEL_MIN := 100
+COEF_GAP_MIN := 80
+MACRO_HALO_X := 4
+MACRO_HALO_Y := 4
+EAST_PINS := clk rst_n step_strobe link_*
+WEST_PINS := apb_* scan_*
+CLOCK_PORT := clk
+PIN_INSET := 20
+PIN_LAYER_H := Metal3
+PIN_LAYER_V := Metal2
+ROOT_GATES := u_clock_root.u_gate_*
+PNR_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+MIN_ROUTING_LAYER := Metal2
+MAX_ROUTING_LAYER := Metal5
+
+# power grid
+RAIL_WIDTH := 0.44
+M5_SPREAD_WIDTH := 2.0
+M5_SPREAD_ROWS := 8
+TM1_STRAP_WIDTH := 6.0
+TM1_STRAP_PITCH := 38.0
+TM1_STRAP_OFFSET := 8
+MACRO_M5_WIDTH := 3.2
+MACRO_M5_PITCH := 25.2
+MACRO_M5_OFFSET := 6
+TAP_OFFSET := 15
+TAP_LENGTH := 20
+FLOORPLAN_VARS := CORE_UTILIZATION DIE_ASPECT CORE_MARGIN CHANNEL_MIN COEF_GAP_MIN MACRO_HALO_X MACRO_HALO_Y \
+  EAST_PINS WEST_PINS PIN_INSET PIN_LAYER_H PIN_LAYER_V ROOT_GATES PNR_DONT_USE RAIL_WIDTH \
+  M5_SPREAD_WIDTH M5_SPREAD_ROWS TM1_STRAP_WIDTH TM1_STRAP_PITCH TM1_STRAP_OFFSET \
+  MACRO_M5_WIDTH MACRO_M5_PITCH MACRO_M5_OFFSET TAP_OFFSET TAP_LENGTH SCAN
+
+# placement
+PLACE_DENSITY := 0.70
+SETUP_MARGIN := 0.05
+PLACE_VARS := PLACE_DENSITY SETUP_MARGIN
+
+# clock tree
+CTS_CLUSTER_SIZE := 8
+CTS_CLUSTER_DIAMETER := 60
+CTS_MAX_SKEW := 0.15
+CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
+HOLD_MARGIN := 0.1
+CTS_VARS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_BUFFERS HOLD_MARGIN
+
+# routing
+ROUTE_ADJUST_M2 := 0.65
+ROUTE_ADJUST_M3 := 0.5
+ROUTE_ADJUST_UPPER := 0.15
+ANTENNA_CELL := sg13g2_antennanp
+ANTENNA_MARGIN := 10
+ROUTE_VARS := ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_ADJUST_UPPER ANTENNA_CELL ANTENNA_MARGIN
+
+# finish
+PICTURE_WIDTH := 1600
+FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+FINISH_VARS := FILL_CELLS PICTURE_WIDTH
