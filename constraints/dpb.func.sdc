@@ -76,23 +76,37 @@ set_multicycle_path -setup 2 -from $coef_srams
 set_multicycle_path -hold 1 -from $coef_srams
 
 # APB request crossing
-set request [get_cells {u_apb.request_toggle* u_apb.request_addr* u_apb.request_wdata* u_apb.request_write*}]
-# Bound the request toggle and the address and data held beside it to one core
-# period, so that the held words settle before the synchronized toggle lets
-# the core take them.
-set_max_delay 7.692 -ignore_clock_latency -from $request -to [get_clocks clk]
-# Leave hold to the two-flop synchronizer, which takes the toggle on clk.
-set_false_path -hold -from $request -to [get_clocks clk]
+set request_toggle [get_cells {u_apb.request_toggle*}]
+set request_words [get_cells {u_apb.request_write* u_apb.request_addr* u_apb.request_wdata*}]
+# Bound the request toggle to one core period, which keeps the synchronizer's
+# input a short wire.
+set_max_delay 7.692 -ignore_clock_latency -from $request_toggle -to [get_clocks clk]
+# Bound the held request to two core periods. It changes only at the edge
+# that flips the toggle, and the core first registers anything that reads it
+# at the second clk edge after the synchronizer's first stage takes the new
+# toggle, so two periods after that edge at the earliest.
+set_max_delay 15.384 -ignore_clock_latency -from $request_words -to [get_clocks clk]
+# Leave hold of the request toggle to its two-flop synchronizer.
+set_false_path -hold -from $request_toggle -to [get_clocks clk]
+# Leave hold of the held request to the toggle, which lets the core read it
+# only after it has settled.
+set_false_path -hold -from $request_words -to [get_clocks clk]
 
 # APB response crossing
-set response [get_cells {u_apb.response_toggle* u_apb.core_alive* u_apb.response_rdata* u_apb.response_error*}]
-# Bound the response toggle, the core-ready flag and the read data and error
-# held beside the toggle to one core period, the shorter of the two, so that
-# the held words settle before the synchronized toggle lets the APB side take
-# them.
-set_max_delay 7.692 -ignore_clock_latency -from $response -to [get_clocks apb_clk]
-# Leave hold to the two-flop synchronizer, which takes the toggle on apb_clk.
-set_false_path -hold -from $response -to [get_clocks apb_clk]
+set response_flags [get_cells {u_apb.response_toggle* u_apb.core_alive*}]
+set response_words [get_cells {u_apb.response_rdata* u_apb.response_error*}]
+# Bound the response toggle and the core-ready flag to one core period, which
+# keeps each synchronizer's input a short wire.
+set_max_delay 7.692 -ignore_clock_latency -from $response_flags -to [get_clocks apb_clk]
+# Bound the held response to two core periods, well inside the two APB
+# periods after which the APB side first takes it behind the synchronized
+# toggle.
+set_max_delay 15.384 -ignore_clock_latency -from $response_words -to [get_clocks apb_clk]
+# Leave hold of the response toggle and core-ready flag to their synchronizers.
+set_false_path -hold -from $response_flags -to [get_clocks apb_clk]
+# Leave hold of the held response to the toggle, which lets the APB side read
+# it only after it has settled.
+set_false_path -hold -from $response_words -to [get_clocks apb_clk]
 
 # scan paths between the clocks
 # Bound scan_en to the apb_clk registers, whose scan enables it switches only
