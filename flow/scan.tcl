@@ -379,12 +379,11 @@ proc scan_stitch {{chains 8} {gate_name {u_scan_out.g_chain[%d].u_gate}}} {
         set changes 0
         foreach inst $sequence {
             if {$previous ne "" && [dict get $domain $previous] ne [dict get $domain $inst]} {
-                set latch_name "scan_lockup_${k}_$changes"
+                set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${k}_$changes"]
+                set tie [odb::dbInst_create $block $tie_master "scan_tie_${k}_$changes"]
+                set high [odb::dbNet_create $block "scan_tie_${k}_$changes"]
+                set out [odb::dbNet_create $block "scan_lockup_${k}_${changes}_q"]
                 incr changes
-                set latch [odb::dbInst_create $block $lockup_master $latch_name]
-                set tie [odb::dbInst_create $block $tie_master "${latch_name}_tie"]
-                set high [odb::dbNet_create $block "${latch_name}_high"]
-                set out [odb::dbNet_create $block "${latch_name}_q"]
                 [$tie findITerm L_HI] connect $high
                 [$latch findITerm RESET_B] connect $high
                 [$latch findITerm D] connect $from
