@@ -1,7 +1,8 @@
 # Converter bank, functional mode
 
 # clocks
-create_clock -name clk -period 7.692 [get_ports clk]
+set core_period 7.692
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name apb_clk -period 20.0 [get_ports apb_clk]
 set_clock_uncertainty -setup 0.231 [get_clocks clk]
 set_clock_uncertainty -setup 0.6 [get_clocks apb_clk]
@@ -22,44 +23,44 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set apb [at_mean_arrival apb_clk]
+set core_clock [at_mean_arrival clk]
+set apb_clock [at_mean_arrival apb_clk]
 
 # solver link
-set link_in [get_ports {link_in_valid link_in_tag[*] link_in_data[*]}]
-set link_out [get_ports {link_out_valid link_out_tag[*] link_out_data[*]}]
-set_input_delay {*}$core -max 5.0 $link_in
-set_input_delay {*}$core -min 0.0 $link_in
-set_output_delay {*}$core -max 5.0 $link_out
-set_output_delay {*}$core -min 0.0 $link_out
+set link_inputs [get_ports {link_in_valid link_in_tag[*] link_in_data[*]}]
+set link_outputs [get_ports {link_out_valid link_out_tag[*] link_out_data[*]}]
+set_input_delay {*}$core_clock -max 5.0 $link_inputs
+set_input_delay {*}$core_clock -min 0.0 $link_inputs
+set_output_delay {*}$core_clock -max 5.0 $link_outputs
+set_output_delay {*}$core_clock -min 0.0 $link_outputs
 
 # time base
-set_input_delay {*}$core -max 3.1 [get_ports step_strobe]
-set_input_delay {*}$core -min 0.0 [get_ports step_strobe]
+set_input_delay {*}$core_clock -max 3.1 [get_ports step_strobe]
+set_input_delay {*}$core_clock -min 0.0 [get_ports step_strobe]
 
 # APB
-set apb_in [get_ports {apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*]}]
-set apb_out [get_ports {apb_rdata[*] apb_ready apb_slverr}]
-set_input_delay {*}$apb -max 9.0 $apb_in
-set_input_delay {*}$apb -min 0.0 $apb_in
-set_output_delay {*}$apb -max 9.0 $apb_out
-set_output_delay {*}$apb -min 0.0 $apb_out
+set apb_inputs [get_ports {apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*]}]
+set apb_outputs [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_input_delay {*}$apb_clock -max 9.0 $apb_inputs
+set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
+set_output_delay {*}$apb_clock -max 9.0 $apb_outputs
+set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # Time the scan ports against clk with the share of the period that they
 # take in shift. scan_en stays free, so that the scan enable tree is timed in
 # this mode too, and scan_out is held low by scan_mode.
-set scan_in [get_ports {scan_en scan_in[*]}]
-set scan_out [get_ports {scan_out[*]}]
-set_input_delay {*}$core -max [expr {0.4 * 7.692}] $scan_in
-set_input_delay {*}$core -min 0.0 $scan_in
-set_output_delay {*}$core -max [expr {0.4 * 7.692}] $scan_out
-set_output_delay {*}$core -min 0.0 $scan_out
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] $scan_inputs
+set_input_delay {*}$core_clock -min 0.0 $scan_inputs
+set_output_delay {*}$core_clock -max [expr {0.4 * $core_period}] $scan_outputs
+set_output_delay {*}$core_clock -min 0.0 $scan_outputs
 
 # resets
 set resets [get_ports {rst_n apb_rst_n}]
 # Bound the raw resets, which are asynchronous and reach only the clears of
 # the reset synchronizers and of the crossing resets' synchronizers.
-set_max_delay 7.692 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 # Leave removal to the synchronizers, which release each reset on its own clock.
 set_false_path -hold -from $resets
 
@@ -80,12 +81,12 @@ set request_toggle [get_cells {u_apb.request_toggle*}]
 set request_words [get_cells {u_apb.request_write* u_apb.request_addr* u_apb.request_wdata*}]
 # Bound the request toggle to one core period, which keeps the synchronizer's
 # input a short wire.
-set_max_delay 7.692 -ignore_clock_latency -from $request_toggle -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $request_toggle -to [get_clocks clk]
 # Bound the held request to two core periods. It changes only at the edge
 # that flips the toggle, and the core first registers anything that reads it
 # at the second clk edge after the synchronizer's first stage takes the new
 # toggle, so two periods after that edge at the earliest.
-set_max_delay 15.384 -ignore_clock_latency -from $request_words -to [get_clocks clk]
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from $request_words -to [get_clocks clk]
 # Leave hold of the request toggle to its two-flop synchronizer.
 set_false_path -hold -from $request_toggle -to [get_clocks clk]
 # Leave hold of the held request to the toggle, which lets the core read it
@@ -97,11 +98,11 @@ set response_flags [get_cells {u_apb.response_toggle* u_apb.core_alive*}]
 set response_words [get_cells {u_apb.response_rdata* u_apb.response_error*}]
 # Bound the response toggle and the core-ready flag to one core period, which
 # keeps each synchronizer's input a short wire.
-set_max_delay 7.692 -ignore_clock_latency -from $response_flags -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from $response_flags -to [get_clocks apb_clk]
 # Bound the held response to two core periods, well inside the two APB
 # periods after which the APB side first takes it behind the synchronized
 # toggle.
-set_max_delay 15.384 -ignore_clock_latency -from $response_words -to [get_clocks apb_clk]
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from $response_words -to [get_clocks apb_clk]
 # Leave hold of the response toggle and core-ready flag to their synchronizers.
 set_false_path -hold -from $response_flags -to [get_clocks apb_clk]
 # Leave hold of the held response to the toggle, which lets the APB side read
@@ -112,14 +113,14 @@ set_false_path -hold -from $response_words -to [get_clocks apb_clk]
 # Bound scan_en to the apb_clk registers, whose scan enables it switches only
 # in scan test, where both clocks come from one source and the shift mode
 # times the path.
-set_max_delay 7.692 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_clk]
 # Leave its hold to the shift mode, where both clocks are timed together.
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks apb_clk]
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
     # Bound the scan paths out of the lockup latches, each of which passes a
     # chain from one clock to the other and only shifts in scan test.
-    set_max_delay 7.692 -ignore_clock_latency -from $lockups
+    set_max_delay $core_period -ignore_clock_latency -from $lockups
     # Leave their hold to the shift mode, where both clocks are timed together.
     set_false_path -hold -from $lockups
 }

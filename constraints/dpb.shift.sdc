@@ -24,22 +24,22 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set apb [at_mean_arrival apb_clk]
-set budget [expr {0.4 * 40.0}]
+set core_clock [at_mean_arrival clk]
+set apb_clock [at_mean_arrival apb_clk]
+set shift_budget [expr {0.4 * 40.0}]
 
 # core ports
-set core_in [get_ports {rst_n step_strobe link_in_valid link_in_tag[*] link_in_data[*] scan_en scan_in[*]}]
-set core_out [get_ports {link_out_valid link_out_tag[*] link_out_data[*] scan_out[*]}]
-set_input_delay {*}$core -max $budget $core_in
-set_input_delay {*}$core -min 0.0 $core_in
-set_output_delay {*}$core -max $budget $core_out
-set_output_delay {*}$core -min 0.0 $core_out
+set core_inputs [get_ports {rst_n step_strobe link_in_valid link_in_tag[*] link_in_data[*] scan_en scan_in[*]}]
+set core_outputs [get_ports {link_out_valid link_out_tag[*] link_out_data[*] scan_out[*]}]
+set_input_delay {*}$core_clock -max $shift_budget $core_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_inputs
+set_output_delay {*}$core_clock -max $shift_budget $core_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
 # APB ports
-set apb_in [get_ports {apb_rst_n apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*]}]
-set apb_out [get_ports {apb_rdata[*] apb_ready apb_slverr}]
-set_input_delay {*}$apb -max $budget $apb_in
-set_input_delay {*}$apb -min 0.0 $apb_in
-set_output_delay {*}$apb -max $budget $apb_out
-set_output_delay {*}$apb -min 0.0 $apb_out
+set apb_inputs [get_ports {apb_rst_n apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*]}]
+set apb_outputs [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_input_delay {*}$apb_clock -max $shift_budget $apb_inputs
+set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
+set_output_delay {*}$apb_clock -max $shift_budget $apb_outputs
+set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
