@@ -12,44 +12,50 @@ proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
-# give logic to the lane whose registers alone it feeds
-# Synthesis names registers and macros by their hierarchy and other cells by number. A cell
-# belongs to a lane once every load of its outputs does, so the broadcast stays outside.
-set lane_of [dict create]
-set queue {}
-foreach inst [$block getInsts] {
-  if {[regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
-    dict set lane_of $inst $lane
-    lappend queue $inst
+# Give logic to the unit whose registers alone it feeds. Synthesis names registers and macros by
+# their hierarchy and other cells by number. A cell joins a unit once every load of its outputs
+# has, so logic shared by several units, such as the broadcast, stays with none.
+proc unit_cones {pattern} {
+  global block
+  set owner [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName] -> unit]} {
+      dict set owner [$inst getName] $unit
+      lappend queue $inst
+    }
   }
-}
-for {set next 0} {$next < [llength $queue]} {incr next} {
-  set inst [lindex $queue $next]
-  foreach pin [$inst getITerms] {
-    if {![$pin isInputSignal] || [set net [$pin getNet]] eq "NULL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [dict exists $lane_of [set cell [$driver getInst]]]} {
-      continue
-    }
-    set lanes {}
-    foreach out [$cell getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        foreach load [[$out getNet] getITerms] {
-          if {[$load isInputSignal]} {
-            lappend lanes [expr {[dict exists $lane_of [$load getInst]] ? [dict get $lane_of [$load getInst]] : "-"}]
+  for {set next 0} {$next < [llength $queue]} {incr next} {
+    foreach pin [[lindex $queue $next] getITerms] {
+      if {![$pin isInputSignal] || [set net [$pin getNet]] eq "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [dict exists $owner [[set cell [$driver getInst]] getName]]} {
+        continue
+      }
+      set units {}
+      foreach out [$cell getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          foreach load [[$out getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              set name [[$load getInst] getName]
+              lappend units [expr {[dict exists $owner $name] ? [dict get $owner $name] : "-"}]
+            }
           }
         }
       }
-    }
-    set lanes [lsort -unique $lanes]
-    if {[llength $lanes] == 1 && $lanes ne "-"} {
-      dict set lane_of $cell $lanes
-      lappend queue $cell
+      set units [lsort -unique $units]
+      if {[llength $units] == 1 && $units ne "-"} {
+        dict set owner [$cell getName] $units
+        lappend queue $cell
+      }
     }
   }
+  return $owner
 }
+
+set lane_of [unit_cones {^g_lane\\?\[(\d+)\\?\]}]
 
 # sum cell and macro areas, and the lanes' share of the cells
 set cell_area 0.0
@@ -65,7 +71,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  if {[dict exists $lane_of $inst]} {
+  if {[dict exists $lane_of [$inst getName]]} {
     set lane_area [expr {$lane_area + $area}]
   }
 }
@@ -87,10 +93,13 @@ set coef_width [um [$coef_master getWidth]]
 set coef_height [um [$coef_master getHeight]]
 
 # size the core for the utilization, with the die at the given aspect
+# Utilization counts the routed design, so the synthesized cell area grows by the share that
+# scan flip-flops, the clock tree and repair added in the last full run.
 set util [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(DIE_ASPECT)
 set margin $::env(CORE_MARGIN)
-set core_area [expr {($cell_area + $macro_area) / $util}]
+set routed_area [expr {$cell_area * (1.0 + $::env(CELL_AREA_GROWTH))}]
+set core_area [expr {($routed_area + $macro_area) / $util}]
 set b [expr {2.0 * $margin * ($aspect - 1.0)}]
 set height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
 set width [expr {$aspect * $height + $b}]
@@ -146,8 +155,8 @@ for {set k 0} {$k < 4} {incr k} {
 # facing each other across the broadcast root.
 set free_height [expr {$core_height - 4.0 * $buffer_height}]
 set coef_area [expr {[llength [dict get $macros $::env(COEF_MACRO)]] * $coef_width * $coef_height}]
-set density [expr {$cell_area / ($core_width * $free_height - $coef_area)}]
-set lane_row [expr {$lane_area / (2.0 * $core_width * $density)}]
+set density [expr {$routed_area / ($core_width * $free_height - $coef_area)}]
+set lane_row [expr {$lane_area * (1.0 + $::env(CELL_AREA_GROWTH)) / (2.0 * $core_width * $density)}]
 set band [expr {$free_height - 2.0 * $lane_row}]
 set band_min [expr {2.0 * $coef_height + $::env(COEF_GAP_MIN)}]
 if {$band < $band_min} {
@@ -200,6 +209,16 @@ foreach inst [dict get $macros $::env(COEF_MACRO)] {
   $inst setPlacementStatus FIRM
 }
 
+# keep global placement out of the inner strips' channels, which every wire between the band
+# and a lane row must pass
+foreach strip [list $south_inner $north_inner] {
+  for {set k 0} {$k < 3} {incr k} {
+    set left [expr {[lindex $columns $k] + $buffer_width}]
+    set right [lindex $columns [expr {$k + 1}]]
+    create_blockage -region [list $left $strip $right [expr {$strip + $buffer_height}]] -soft
+  }
+}
+
 # cut the rows around the macros
 cut_rows -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO_Y)
 
@@ -247,6 +266,30 @@ place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -min_
 if {$::env(SCAN)} {
   source $::env(SCAN_TCL)
   scan_swap
+}
+
+# hold the lanes in their rows for global placement
+# Lane logic that strays into the band reaches its buffers through the channels, which the band's
+# own traffic fills. Placement releases these fences once the cells stand in them.
+set fences [dict create \
+  lanes_north [list $x0 [expr {$north_inner + $buffer_height}] $x1 [expr {$y1 - $buffer_height}]] \
+  lanes_south [list $x0 [expr {$y0 + $buffer_height}] $x1 $south_inner]]
+dict for {name box} $fences {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box left bottom right top
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  set group($name) [odb::dbGroup_create $region $name]
+}
+dict for {name lane} $lane_of {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+    $group([expr {$lane < 4 ? "lanes_north" : "lanes_south"}]) addInst $inst
+  }
+}
+dict for {name box} $fences {
+  puts "floorplan: [llength [$group($name) getInsts]] cells held in $name for global placement"
 }
 
 source $::env(FLOW_DIR)/pdn.tcl

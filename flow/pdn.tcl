@@ -20,14 +20,14 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TM1_STRAP_WIDTH) -pitch
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # horizontal Metal5 straps that spread the taps' current across the lane rows and the band
-# Each strap lies on a rail of its own net (VSS on even row boundaries, VDD on odd ones), so the
-# rail stacks of the other net never cut it. They stand in a grid of their own, because straps
-# parallel to the rails in the rails' grid would leave the rows unconnected for the grid builder.
+# Each strap lies midway between two rails, clear of the rail stacks' Metal5 pads, with the VSS
+# strap half a pitch from the VDD one. They stand in a grid of their own, because straps parallel
+# to the rails in the rails' grid would leave the rows unconnected for the grid builder.
 set spread_pitch [expr {$::env(M5_SPREAD_ROWS) * $row_height}]
-set spread_spacing [expr {3 * $row_height - $::env(M5_SPREAD_WIDTH)}]
+set spread_spacing [expr {$spread_pitch / 2.0 - $::env(M5_SPREAD_WIDTH)}]
 define_pdn_grid -name spread -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid spread -layer Metal5 -width $::env(M5_SPREAD_WIDTH) -pitch $spread_pitch \
-  -offset $row_height -spacing $spread_spacing
+  -offset [expr {$row_height / 2.0}] -spacing $spread_spacing
 add_pdn_connect -grid spread -layers {Metal5 TopMetal1}
 
 # Metal5 straps across the SRAMs' Metal4 supply pins

@@ -13,6 +13,16 @@ if {$::env(SCAN)} {
   global_placement -incremental -density $::env(PLACE_DENSITY)
 }
 
+# Release the lane rows' fences once the cells stand in them. The placer keeps every other cell
+# out of a fenced area, and the buffers of the tree and of repair must stand among the lanes.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # buffer the ports, then repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports

@@ -9,7 +9,8 @@ set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_M2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_M3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 
-global_route -congestion_report_file $reports/5_congestion.rpt -verbose
+file delete -force $reports/5_congestion.rpt
+global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -congestion_report_file $reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_global_route
 
