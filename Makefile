@@ -58,7 +58,7 @@ define run_stage
 endef
 
 # Implementation flow
-.PHONY: all synth floorplan place cts route finish gds pictures views pnr-script
+.PHONY: all synth floorplan place cts route finish gds pictures views eco pnr-script
 
 all: gds pictures
 
@@ -97,9 +97,18 @@ $(PICTURE_DIR)/layout.png: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/picture.tcl
 	@mkdir -p $(PICTURE_DIR)
 	$(call run_stage,pictures,PICTURE_DEF=$(BUILD_DIR)/6_final.def $(PICTURE_CMD) $(FLOW_DIR)/picture.tcl)
 
-$(VIEW_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/views.tcl
+$(VIEW_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/views.tcl
 	@mkdir -p $(VIEW_DIR)
-	$(call run_stage,views,$(PNR_CMD) $(FLOW_DIR)/views.tcl)
+	$(call run_stage,views_slow,VIEW_CORNER=slow $(PNR_CMD) $(FLOW_DIR)/views.tcl)
+	$(call run_stage,views_typ,VIEW_CORNER=typ $(PNR_CMD) $(FLOW_DIR)/views.tcl)
+	$(call run_stage,views_fast,VIEW_CORNER=fast $(PNR_CMD) $(FLOW_DIR)/views.tcl)
+
+# Engineering change on the final database, as make eco ECO_EDITS=eco/fix.tcl; with no edits it
+# runs a round of timing repair on the extracted wires
+ECO_EDITS ?=
+ECO_SPEF ?= $(BUILD_DIR)/6_final.spef
+eco: $(BUILD_DIR)/6_final.odb
+	$(call run_stage,7_eco,ECO_EDITS=$(ECO_EDITS) ECO_SPEF=$(ECO_SPEF) $(PNR_CMD) $(FLOW_DIR)/eco.tcl)
 
 # Run a script of your own in the router with the flow's settings, as make pnr-script SCRIPT=x.tcl
 pnr-script:
