@@ -10,13 +10,13 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# cell rails on Metal1 and vertical TopMetal1 straps
+# cell rails on Metal1 and vertical TopMetal1 straps from die edge to die edge
 # The stacks from the rails to TopMetal1 keep to two cuts a layer, because a stack as wide as
 # its strap would close Metal2 to Metal5 under every strap for signals.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TM1_STRAP_WIDTH) -pitch $::env(TM1_STRAP_PITCH) \
-  -offset $::env(TM1_STRAP_OFFSET)
+  -offset $::env(TM1_STRAP_OFFSET) -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # horizontal Metal5 straps that spread the taps' current across the lane rows and the band
@@ -37,7 +37,7 @@ add_pdn_stripe -grid macros -layer Metal5 -width $::env(MACRO_M5_WIDTH) -pitch $
 add_pdn_connect -grid macros -layers {Metal4 Metal5}
 add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 
-pdngen
+pdngen -dont_add_pins
 
 # add five TopMetal1 taps a supply, under the chip's straps across the middle of the band
 # The grid carries current well upright on TopMetal1 and poorly across on Metal5, so the taps
