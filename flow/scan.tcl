@@ -381,7 +381,7 @@ proc scan_stitch {{chains 8} {gate_name {u_scan_out.g_chain[%d].u_gate}}} {
             if {$previous ne "" && [dict get $domain $previous] ne [dict get $domain $inst]} {
                 set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${k}_$changes"]
                 set tie [odb::dbInst_create $block $tie_master "scan_tie_${k}_$changes"]
-                set high [odb::dbNet_create $block "scan_tie_${k}_$changes"]
+                set high [odb::dbNet_create $block "scan_tie_${k}_${changes}_high"]
                 set out [odb::dbNet_create $block "scan_lockup_${k}_${changes}_q"]
                 incr changes
                 [$tie findITerm L_HI] connect $high
