@@ -177,6 +177,8 @@ def check_layers(design, settings):
     for layer, nets in design.wire_layers.items():
         if layer not in SIGNAL_LAYERS and not layer.startswith("Via") and layer not in ("VIRTUAL", "RECT", "MASK"):
             failures.append(f"{len(nets)} signal nets are routed on {layer}, such as {sorted(nets)[0]}")
+    used = sorted(layer for layer in design.wire_layers if layer in SIGNAL_LAYERS)
+    print(f"  routing layers {settings['MIN_ROUTING_LAYER']} to {settings['MAX_ROUTING_LAYER']}, signal wires on {', '.join(used) or 'none yet'}")
     return failures
 
 
@@ -519,6 +521,10 @@ def mutations(design, settings):
     def top_layer(d, s):
         s["MAX_ROUTING_LAYER"] = "TopMetal1"
     yield "signals allowed on TopMetal1", "layers", top_layer
+
+    def top_wire(d, s):
+        d.wire_layers["TopMetal1"].add(next(iter(d.loads)))
+    yield "a signal wire on TopMetal1", "layers", top_wire
 
     def stretch_die(d, s):
         x0, y0, x1, y1 = d.die
