@@ -2,7 +2,9 @@
 """Floorplan and scan check"""
 
 import argparse
+import contextlib
 import copy
+import io
 import os
 import re
 import subprocess
@@ -566,7 +568,8 @@ def main():
         for label, check, plant in mutations(design, settings):
             bad_design, bad_settings = copy.deepcopy(design), dict(settings)
             plant(bad_design, bad_settings)
-            caught = run_checks(bad_design, bad_settings, args.utilization_tolerance, quiet=True)
+            with contextlib.redirect_stdout(io.StringIO()):
+                caught = run_checks(bad_design, bad_settings, args.utilization_tolerance, quiet=True)
             if check in caught:
                 print(f"floorplan check: self-test: {label}: caught by {check}")
             else:
