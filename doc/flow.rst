@@ -1,0 +1,155 @@
+Implementation flow
+===================
+
+The flow takes the block from ``rtl/*.sv`` to a routed database and a GDS file at full size. It is
+driven by ``make`` from the repository's root. ``tools/README.rst`` names the tool that runs each
+step.
+
+Running it
+----------
+
+``make`` builds everything up to the GDS file and the pictures. Each stage can also be built on
+its own, and builds the stages before it where needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Produces (under ``build/dpb/``)
+   * - ``make synth``
+     - ``1_synth.v``, the synthesized netlist, and ``reports/synth_*``
+   * - ``make floorplan``
+     - ``2_floorplan.odb`` and ``.def``: outline, macros, pins, scan flip-flops, power grid
+   * - ``make place``
+     - ``3_place.odb`` and ``.def``: placed cells and stitched scan chains
+   * - ``make cts``
+     - ``4_cts.odb`` and ``.def``: clock trees, setup and hold repair
+   * - ``make route``
+     - ``5_route.odb`` and ``.def``: global and detailed routes, antenna repair, fill
+   * - ``make finish``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef`` and the final reports
+   * - ``make gds``
+     - ``6_final.gds``, the DEF merged with the cells' and SRAMs' GDS
+   * - ``make pictures``
+     - ``pictures/6_final*.png``; ``make picture-3_place`` draws any stage
+   * - ``make views``
+     - ``views/``: ``dpb.lef``, ``dpb_slow.lib``, ``dpb_typ.lib``, ``dpb_fast.lib``, ``dpb.v``,
+       ``dpb.spef``, ``dpb.sdc`` and ``dpb.gds``
+   * - ``make eco``
+     - ``7_eco.odb`` and ``.def``: an ECO round on the final database (see below)
+
+Logs are in ``build/dpb/logs/``, one for each stage, and ``build/dpb/reports/times.txt`` keeps
+the run time of every stage. ``reports/*.slack`` gives the worst setup slack, its total and the
+worst hold slack of every mode and corner at each stage. A full run takes about two minutes on
+eight threads.
+
+A stage runs again only when its inputs change in content. Each stage keeps a key in
+``build/dpb/STAGE.key``: a checksum of the key before it, of its own scripts and of its settings
+in ``flow/settings.mk``. Editing ``flow/cts.tcl`` therefore reruns the clock tree and everything
+after it, and touching a file without changing it reruns nothing. ``make BUILD_DIR=...`` builds
+into another folder, and any setting can be given on the command line the same way.
+
+``make pnr-script SCRIPT=x.tcl`` runs a script of your own in the router with the flow's
+environment, which is the quickest way to load a stage's database and look at it.
+
+The flow reads ``constraints/dpb.func.sdc`` and ``constraints/dpb.shift.sdc`` and times both
+modes at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C) in one session.
+``SCAN=0`` leaves scan insertion and the shift mode out.
+
+Floorplan
+---------
+
+The outline follows from the synthesized area. Utilization counts the routed design, so the
+synthesized cell area is first grown by ``CELL_AREA_GROWTH``, the share that scan flip-flops,
+the clock tree and repair added in the last full run (24%). The core then takes the grown cell
+area and the SRAMs at 62%, and the die, 15 um larger on each side, has an aspect of 1.5. The
+site grid rounds the core's inset to 15.36 um in x and 15.12 um in y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cell area
+     - 1.085 mm2 (lanes 0.890 mm2)
+   * - SRAMs
+     - 1.532 mm2 (16 of 596.48 x 118.78 um, 5 of 416.64 x 191.34 um)
+   * - Core
+     - 2,646.24 x 1,753.92 um, 4.641 mm2
+   * - Die
+     - 2,676.96 x 1,784.16 um, 4.776 mm2
+   * - Channels between the buffers of a strip
+     - 86.77 um
+   * - Lane rows
+     - 363 um each
+   * - Centre band
+     - 556 um
+
+Four lane buffers stand in each of four strips, flush with the west and east edges of the core,
+and the three channels between them share what is left of the width. A buffers stand on the north
+and south edges with their pins towards their lane row, B buffers on the inner strips with their
+pins the other way. Lanes 0 to 3 are in the north, lanes 4 to 7 in the south, lane 0 and lane 4
+at the west.
+
+The centre band holds two coefficient SRAMs facing each other under lanes 1 and 2, and the fifth
+at the east end, so that the channels' mouths stay open. Its height is the larger of two figures:
+the height that gives the band the lane rows' density of cells, and two SRAM heights plus a
+corridor of ``COEF_GAP_MIN`` (170 um). The lanes hold 82% of the cells, so the corridor decides.
+Below 170 um the corridor between the SRAMs' pin rows overflowed in global routing.
+
+The root clock gates are placed side by side in the middle of the band. The pins of ``clk``,
+``rst_n``, ``step_strobe`` and ``link_*`` lie on the east edge within the band's span, ``clk`` at
+its middle; ``apb_*`` and ``scan_*`` lie on the west edge within the same span, all on Metal3.
+
+For global placement alone, each lane's logic is held in its lane row. Synthesis names registers
+by their hierarchy, and the flow gives each other cell to the lane whose registers alone its
+outputs feed. Without this, the placer puts lane logic in the band and lane wires crowd the
+channels. The fences are taken away after global placement, because the placer keeps every other
+cell out of a fenced area, and the clock tree and repair buffers must stand among the lanes.
+Soft blockages keep global placement out of the inner strips' channels.
+
+Macros keep ``MACRO_HALO_X`` (8 um) and ``MACRO_HALO_Y`` (10 um) free of rows. The 8 um keep
+the rail vias off a TopMetal1 strap that straddles a macro's side, and the 10 um leave room in
+front of the SRAMs' pin rows.
+
+Power grid
+----------
+
+Cell rails are on Metal1. Vertical TopMetal1 straps 6 um wide at a 38 um pitch run from die edge
+to die edge, and join the rails through stacks of at most two cuts, which keep Metal2 to Metal5
+open under the straps. Horizontal Metal5 straps 2 um wide, one pair every 8 rows, lie midway
+between rails and spread current across the rows. Over each SRAM, Metal5 straps 1.2 um wide at a
+12.6 um pitch cross its Metal4 supply pins; they stay under 1.4 um so that a single cut to them
+is legal. TopMetal2 is left to the chip.
+
+VDD and VSS each enter at five TopMetal1 taps of 6 x 20 um in one row across the middle of the
+band, at a tenth, three tenths, half, seven tenths and nine tenths of the width, on the nearest
+strap of their net. The grid carries current well upright and poorly across, so one row of taps
+gives each a column of a fifth of the die. ``reports/power_sources.toml`` lists the tap centres
+for the sign-off configuration. With activity of 0.2 on every net (228 mW at the typical corner),
+the worst static drop was 1.08% on VDD and 1.12% on VSS; the limit is 1.6% at the workload's
+full-load power.
+
+Clock tree and timing repair
+----------------------------
+
+Trees are built from buffers of drive 8 and 16, with leaves of at most eight sinks, the library's
+fanout limit, and a skew limit of 150 ps. The constraints are then read again so that port delays
+count from the tree's mean arrival. Setup is repaired with 0.05 ns in hand and hold with 0.1 ns,
+the margin that hold into the SRAMs needs at the fast corner.
+
+Routing
+-------
+
+Signals and clocks route on Metal2 to Metal5. Global routing keeps 25% of the tracks on Metal2
+and Metal3 and 10% above in reserve for the detailed router, repairs timing on its routes, and
+cures antenna violations before detailed routing. Fill cells without decap fill the rows before
+detailed routing.
+
+ECO
+---
+
+``make eco ECO_EDITS=eco/fix.tcl`` loads ``6_final.odb`` with ``ECO_SPEF`` (by default the flow's
+own extraction), takes the fill out, sources the edits inside an incremental routing session,
+legalizes, routes what changed, fills again and writes ``7_eco.*``. Without ``ECO_EDITS`` it runs
+one round of setup and hold repair.

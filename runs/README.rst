@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is a run of the implementation flow at full size that decided something. Slack is in
+ns at the slow corner (setup) and at the fast corner (hold), from the router's own timing of the
+stage reached; overflow is in global-routing tracks over the reserve; area is that of all placed
+cells and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - `001 <001-first-route.rst>`_
+     - routed
+     - -0.21
+     - -0.49
+     - 0.10
+     - 1,024
+     - 14
+     - 2.88
+   * - `002 <002-hard-fences.rst>`_
+     - global route, failed
+     - 0.03
+     - 0
+     - 0.10
+     - 44,373
+     - not run
+     - 2.88
+   * - `003 <003-corridor.rst>`_
+     - routed
+     - 0.52
+     - 0
+     - 0.10
+     - 0
+     - 0
+     - 2.88
+   * - `004 <004-grid-spreading.rst>`_
+     - placed
+     - -0.68
+     - -5.38
+     - -0.29
+     - not run
+     - not run
+     - 2.80
+   * - `005 <005-clean-build.rst>`_
+     - final, GDS, views
+     - 0.64
+     - 0
+     - 0.067
+     - 0
+     - 0
+     - 2.88
