@@ -157,7 +157,7 @@ proc scan::clock_port {net} {
 
 # Tell where a data net comes from: a port, a constant, a flop's instance, or logic
 proc scan::data_source {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         if {[llength [$net getBTerms]]} { return [list port] }
         set driver [$net getFirstOutput]
         if {[scan::null $driver]} { return [list constant] }
@@ -170,6 +170,27 @@ proc scan::data_source {net} {
         if {$net eq ""} { return [list constant] }
     }
     return [list logic]
+}
+
+# Tell whether a flop's output reaches nothing but one flop's data input
+proc scan::feeds_one_flop {inst} {
+    set loads {}
+    set todo [list [scan::net $inst Q]]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        if {[llength [$net getBTerms]]} { return 0 }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getInst] eq $inst} continue
+            set cell [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^sg13g2_(buf|dlygate)} $cell]} {
+                lappend todo [scan::net [$iterm getInst] X]
+            } else {
+                lappend loads [list $cell [[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    expr {[llength $loads] == 1 && [scan::is_flop [lindex $loads 0 0]] && [lindex $loads 0 1] eq "D"}
 }
 
 proc scan::centre {inst} {
@@ -366,6 +387,12 @@ proc scan_stitch {{chains 8} {gate_name {u_scan_out.g_chain[%d].u_gate}}} {
                 lappend others {*}$group
             }
         }
+        # End on a unit whose last flop feeds more than one flop's data input,
+        # which no synchronizer's first stage does, even where buffers hid one.
+        set tail [llength $order]
+        while {$tail > 0 && [scan::feeds_one_flop [lindex [dict get $members [lindex $order $tail-1]] end]]} { incr tail -1 }
+        if {$tail == 0} { error "scan_stitch: chain $k has no flop on $primary to end on" }
+        set order [concat [lreplace $order $tail-1 $tail-1] [lrange $order $tail-1 $tail-1]]
         if {[llength $others]} {
             if {[llength $order] < 2} { error "scan_stitch: chain $k has too few flops on $primary to start and end on it" }
             set order [concat [lrange $order 0 end-1] $others [lrange $order end end]]

@@ -440,16 +440,15 @@ def trace_chains(design, chains=8):
                     failures.append(f"chain {k} passes from {here} to {there} at {inst} without a lockup latch")
             previous, latch = inst, None
 
-        # A synchronizer's first stage reads a foreign clock's flop, a port or a constant.
+        # A synchronizer's first stage feeds nothing but its second stage, so no
+        # chain may end on a flop whose output reaches a single flop's data input.
         flops_only = [inst for inst in order if inst in flops]
         if flops_only:
             last = flops_only[-1]
-            d_driver = design.drivers.get(design.pin_net.get((last, "D")))
-            q_loads = [load for load in design.loads.get(design.pin_net.get((last, "Q")), []) if load[0] not in gates]
-            foreign = d_driver is None or d_driver[0] == "PIN" or (
-                d_driver[0] in flops and clock_port(design, d_driver[0], cache) != clock_port(design, last, cache))
-            if foreign and len(q_loads) == 1 and q_loads[0][1] == "D":
-                failures.append(f"chain {k} ends on the synchronizer first stage {last}")
+            loads = [load for load in follow(design, design.pin_net.get((last, "Q")), lambda inst, pin: True)
+                     if load[0] not in gates and load[0] != last]
+            if len(loads) == 1 and loads[0][0] in flops and loads[0][1] == "D":
+                failures.append(f"chain {k} ends on {last}, which feeds only {loads[0][0]}, as a synchronizer's first stage does")
 
     lengths = [len([inst for inst in order if inst in flops]) for order in found_chains]
     stray = flops - visited
