@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/dpb.v"
-def = "build/final/dpb.def"
-gds = "build/final/dpb.gds"
+synth = "build/dpb/1_synth.v"
+def = "build/dpb/6_final.def"
+gds = "build/dpb/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -23,3 +23,47 @@ sdc = ["constraints/dpb.shift.sdc"]
 
 [decks]
 extra_rules = false
+
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_toggle", "u_apb.response_toggle", "u_apb.core_alive"]
+reason = "The APB request toggle, the core's response toggle and the core-ready flag each enter the other clock through a two-flop dpb_sync, and both ends of each toggle pair clear together on the crossing resets."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_addr", "u_apb.request_wdata", "u_apb.response_rdata", "u_apb.response_error"]
+reason = "The request word and the response word are held without a reset from the edge that flips their toggle, and the other clock takes them only once the synchronized toggle has changed."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "Each reset pin clears its own domain's reset synchronizer, and both pins together clear the crossing reset synchronizers of both domains, which release on their own clock."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "In scan test scan_mode bypasses every reset synchronizer, so the tester holds the resets directly and keeps them inactive while the chains shift."
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flip-flops, chain wiring and lockup latches are added after synthesis by the floorplan and placement steps; with scan_en low every scan flop takes its functional input."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Each lockup latch passes a scan chain from one clock's flip-flops to the other's and is transparent while the launching clock is low."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "Every register is a 32-bit word, so the byte offset within a word is ignored."
