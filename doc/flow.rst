@@ -135,8 +135,9 @@ Clock tree and timing repair
 
 Trees are built from buffers of drive 8 and 16, with leaves of at most eight sinks, the library's
 fanout limit, and a skew limit of 150 ps. The constraints are then read again so that port delays
-count from the tree's mean arrival. Setup is repaired with 0.05 ns in hand and hold with 0.1 ns,
-the margin that hold into the SRAMs needs at the fast corner.
+count from the tree's mean arrival. Setup is repaired with 0.05 ns in hand and hold with 0.15 ns.
+The SRAMs ask up to 0.33 ns of hold at the fast corner and 1.08 ns at the slow one, and with
+0.1 ns in hand the lane buffers' write data met hold at sign-off by only 26 ps.
 
 Routing
 -------

@@ -57,3 +57,11 @@ cells and SRAMs.
      - 0
      - 0
      - 2.88
+   * - `006 <006-hold-margin.rst>`_
+     - final, GDS, views
+     - 0.52
+     - 0
+     - 0.105
+     - 0
+     - 0
+     - 2.89
