@@ -11,7 +11,7 @@ hold at the fast corner, on the write data into a lane buffer::
 The SRAMs' hold times are large (0.33 ns at the fast corner, 1.08 ns at the slow one), and
 sign-off extracts the fast corner with the lower RC of the rules, which shortens the wires that
 hold repair had counted on. Repairing hold with 0.15 ns in hand, in place of 0.1 ns, cost about
-450 more hold buffers and some setup slack; routing stayed clean.
+370 more hold buffers at the clock tree and 91 at global routing and some setup slack; routing stayed clean.
 
 .. list-table::
    :header-rows: 1
@@ -19,9 +19,9 @@ hold repair had counted on. Repairing hold with 0.15 ns in hand, in place of 0.1
    * - Figure
      - Margin 0.1 ns (run 005)
      - Margin 0.15 ns
-   * - Hold buffers, clock-tree and route stages
-     - 1,525 and 0
-     - 1,894 and 91
+   * - Hold buffers at the clock tree
+     - 1,525
+     - 1,894
    * - Cells and SRAMs
      - 2.881 mm2
      - 2.886 mm2
