@@ -35,4 +35,7 @@ hold repair had counted on. Repairing hold with 0.15 ns in hand, in place of 0.1
      - 0 and 0
      - 0 and 0
 
-Only ``slack``, ``electrical`` and ``clocks`` were run at sign-off.
+On this layout sign-off's ``slack``, ``electrical``, ``clocks``, ``placement``, ``macros``,
+``grid``, ``antenna``, ``routing`` and ``drc`` groups passed (``drc`` with the kit's main rules
+in 634 s; its extra rules and the density rules were not run). ``power``, ``ir``, ``lvs`` and the
+function and logic groups were not run.
