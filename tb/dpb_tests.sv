@@ -1,0 +1,986 @@
+// Converter bank test sequences
+
+`timescale 1ns/1ps
+
+package dpb_tests_pkg;
+
+  import dpb_pkg::*;
+  import dpb_model_pkg::*;
+  import dpb_bench_pkg::*;
+
+  class dpb_tests extends dpb_bench;
+
+    function new(virtual dpb_tb_in_if io, virtual dpb_tb_out_if out, dpb_model model);
+      super.new(io, out, model);
+    endfunction
+
+    task run();
+      case (test)
+        "workload": test_workload();
+        "registers": test_registers();
+        "loader": test_loader();
+        "parity": test_parity();
+        "missing": test_missing();
+        "overrun": test_overrun();
+        "link": test_link();
+        "masks": test_masks();
+        "bist": test_bist();
+        "resets": test_resets();
+        "timing": test_timing();
+        default: model.fail($sformatf("unknown test %s", test));
+      endcase
+    endtask
+
+    // ------------------------------------------------------------------ workload
+
+    // A type with a diagonal of about one half, so states decay from any start.
+    task load_diagonal_type(int t);
+      bit [31:0] value;
+      write_reg(A_COEF_ADDR, {20'b0, t[2:0], 4'd0, 5'd0});
+      for (int i = 0; i < STATES; i++)
+        for (int n = 0; n < OPERANDS; n++) begin
+          if (n == i)
+            value = {random_coef_half(9), 16'h2000 + random_coef_half(9)};
+          else
+            value = random_coef(n < STATES ? 8 : 12);
+          write_reg(A_COEF_DATA, value);
+        end
+    endtask
+
+    task test_workload();
+      int full_steps = 3;
+      int fund_steps = 3;
+      int steps = full_steps + fund_steps;
+      longint first_edge;
+      longint edge_cycle;
+      real full_start, full_end, fund_start, fund_end, idle_start, idle_end;
+      watchdog_cycles = 80_000;
+      start_bench();
+
+      $display("dpb_tb: BIST clears the SRAMs");
+      run_bist();
+
+      $display("dpb_tb: loading two converter types and initial states");
+      load_rows(0, 0, STATES, 9, 12);
+      load_diagonal_type(1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        write_reg(A_STATE_ADDR, {20'b0, lane[3:0], 3'(lane), 5'd0});
+        for (int j = 0; j < 4; j++)
+          load_word(random_half(20), random_half(20));
+      end
+      for (int s = 0; s < SLOTS; s++)
+        set_slot(s, 1, s % 2, 4'hF);
+      set_ctrl(1);
+      send_slots('1, 19);
+      wait_voltages();
+
+      // full-load steps, then fundamental-only steps with late voltages
+      first_edge = cycle() + 20;
+      for (int step = 0; step < steps; step++) begin
+        edge_cycle = first_edge + step * STEP_LIMIT;
+        strobe_at(edge_cycle);
+        if (step < full_steps)
+          $display("dpb_tb: full-load step %0d", step + 1);
+        else
+          $display("dpb_tb: fundamental-only step %0d", step + 1);
+        if (step == full_steps - 1)
+          for (int s = 0; s < SLOTS; s++)
+            set_slot(s, 1, s % 2, 4'h1);
+        if (step < full_steps)
+          wait_cycles($urandom_range(300, 50));
+        else
+          wait_until(edge_cycle + 1_900 + $urandom_range(250));
+        send_slots('1, 19);
+      end
+      wait_voltages();
+      wait_until(edge_cycle + STEP_LIMIT);
+      idle_start = $realtime;
+      $display("dpb_tb: idle");
+      wait_cycles(STEP_LIMIT / 2);
+      idle_end = $realtime;
+
+      full_start = start_ns[1];
+      full_end = start_ns[full_steps];
+      fund_start = start_ns[full_steps + 1];
+      fund_end = start_ns[steps - 1] + STEP_LIMIT * period_ns;
+      check_counters();
+      check_reg(A_STATUS);
+      if (model.full_steps != full_steps)
+        model.fail($sformatf("%0d full-load steps seen, expected %0d", model.full_steps, full_steps));
+      expect_no_unknown_currents();
+      $display("FIGURE step_cycles %0d", model.step_cycles_max);
+      $display("FIGURE full_start_ns %0.0f", full_start);
+      $display("FIGURE full_end_ns %0.0f", full_end);
+      $display("FIGURE fund_start_ns %0.0f", fund_start);
+      $display("FIGURE fund_end_ns %0.0f", fund_end);
+      $display("FIGURE idle_start_ns %0.0f", idle_start);
+      $display("FIGURE idle_end_ns %0.0f", idle_end);
+    endtask
+
+    // ------------------------------------------------------------------ registers
+
+    task test_registers();
+      bit [31:0] data;
+      bit [11:0] unmapped [$];
+      bit [11:0] address;
+      start_bench(0);
+
+      $display("dpb_tb: reset values");
+      for (bit [11:0] offset = 0; offset <= A_PARITY_INJECT; offset += 4)
+        if (model.mapped(offset) && !model.write_only(offset))
+          check_reg(offset);
+      read_reg(A_ID, data);
+      if (data != ID_VALUE)
+        model.fail($sformatf("ID reads %08x", data));
+
+      $display("dpb_tb: read-write registers with reserved bits set");
+      repeat (3) begin
+        write_reg(A_CTRL, $urandom);
+        check_reg(A_CTRL);
+        for (int s = 0; s < SLOTS; s++) begin
+          write_reg(A_SLOT + 4 * s, $urandom);
+          check_reg(A_SLOT + 4 * s);
+        end
+        data = $urandom;
+        data[4:0] = $urandom_range(OPERANDS - 1);
+        write_reg(A_COEF_ADDR, data);
+        check_reg(A_COEF_ADDR);
+        data = $urandom;
+        data[4:0] = $urandom_range(OPERANDS - 1);
+        write_reg(A_STATE_ADDR, data);
+        check_reg(A_STATE_ADDR);
+        write_reg(A_STATE_RE, $urandom);
+        check_reg(A_STATE_RE);
+        write_reg(A_PARITY_INJECT, $urandom);
+        check_reg(A_PARITY_INJECT);
+      end
+      write_reg(A_PARITY_INJECT, 0);
+      bank = model.bank;
+
+      $display("dpb_tb: address bits 1 and 0 are ignored");
+      write_reg(A_CTRL | 12'h3, {30'b0, bank, 1'b0});
+      check_reg(A_CTRL | 12'h1);
+      write_reg(A_SLOT + 12'h6, $urandom);
+      check_reg(A_SLOT + 12'h4);
+      check_reg(A_ID | 12'h2);
+
+      $display("dpb_tb: unmapped addresses fail and read 0");
+      unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h060, 12'h07C, 12'h098, 12'h09C, 12'h0FC,
+                   12'h100, 12'h7FC, 12'h800, 12'hFFC};
+      repeat (6) begin
+        address = {$urandom_range(12'hFFF, 12'h098) >> 2, 2'b00};
+        unmapped.push_back(address);
+      end
+      foreach (unmapped[index]) begin
+        expect_access(0, unmapped[index] | 12'($urandom_range(3)), 0, 1);
+        expect_access(1, unmapped[index], $urandom, 1);
+      end
+      for (bit [11:0] offset = 0; offset <= A_PARITY_INJECT; offset += 4)
+        if (model.mapped(offset) && !model.write_only(offset))
+          check_reg(offset);
+
+      $display("dpb_tb: write-only registers read, read-only registers written");
+      check_reg(A_BIST_CTRL);
+      check_reg(A_COUNT_CLEAR);
+      check_reg(A_COEF_DATA);
+      check_reg(A_STATE_IM);
+      write_reg(A_ID, $urandom);
+      write_reg(A_STATUS, $urandom);
+      write_reg(A_BIST_RESULT, $urandom);
+      for (int c = 0; c < COUNTERS; c++)
+        write_reg(A_STEP_COUNT + 4 * c, $urandom);
+      check_reg(A_ID);
+      check_reg(A_STATUS);
+      check_reg(A_BIST_RESULT);
+      check_counters();
+
+      $display("dpb_tb: loads and BIST need a stopped bank");
+      set_ctrl(1);
+      expect_access(1, A_COEF_DATA, $urandom, 1);
+      expect_access(1, A_STATE_IM, $urandom, 1);
+      expect_access(1, A_BIST_CTRL, 32'h1, 1);
+      expect_access(1, A_BIST_CTRL, 32'h0, 0);
+      expect_access(1, A_STATE_RE, $urandom, 0);
+      expect_access(1, A_COEF_ADDR, {20'b0, 3'd2, 4'd1, 5'd3}, 0);
+      expect_access(1, A_STATE_ADDR, {20'b0, 4'd3, 3'd1, 5'd3}, 0);
+      check_reg(A_COEF_ADDR);
+      check_reg(A_STATE_ADDR);
+      check_reg(A_STATUS);
+
+      // a step of unloaded memory keeps the bank busy with ENABLE low
+      for (int s = 0; s < SLOTS; s++)
+        set_slot(s, s == 0, 0, 4'hF);
+      strobe_now();
+      set_ctrl(0);
+      expect_access(1, A_COEF_DATA, $urandom, 1);
+      expect_access(1, A_STATE_IM, $urandom, 1);
+      check_reg(A_STATUS);
+      wait_step_end();
+      expect_access(1, A_COEF_DATA, $urandom, 0);
+      expect_access(1, A_STATE_RE, $urandom, 0);
+      expect_access(1, A_STATE_IM, $urandom, 0);
+      check_reg(A_COEF_ADDR);
+      check_reg(A_STATE_ADDR);
+
+      $display("dpb_tb: counters and their clear");
+      for (int v = 0; v < 5; v++)
+        send_voltage(!bank, v, 1, v % 4, random_phasor(22));
+      for (int v = 0; v < 3; v++)
+        send_voltage(bank, 8 + 3 * v, 2, 1, random_phasor(22));
+      wait_voltages();
+      strobe_now();
+      wait_cycles(4);
+      check_counters();
+      check_reg(A_STATUS);
+      write_reg(A_COUNT_CLEAR, 32'hFFFF_FFFE);
+      check_counters();
+      write_reg(A_COUNT_CLEAR, 32'h1);
+      check_counters();
+      for (int c = 0; c < COUNTERS; c++) begin
+        read_reg(A_STEP_COUNT + 4 * c, data);
+        if (data != 0)
+          model.fail($sformatf("counter %0d reads %0d after the clear", c, data));
+      end
+    endtask
+
+    // ------------------------------------------------------------------ loader
+
+    task test_loader();
+      bit [21:0] tie [LANES];
+      start_bench();
+      tie = '{22'd1, -22'sd1, 22'd3, -22'sd3, 22'h1FFFFF, 22'h200000, 22'd5, -22'sd7};
+
+      $display("dpb_tb: coefficient address runs across rows and types");
+      send_slots(8'b0100_0100, 22, 24);
+      send_slots(8'b0100_0100, 22, 24);
+      load_rows(2, 0, 4, 12, 12);
+      check_reg(A_COEF_ADDR);
+      write_reg(A_COEF_ADDR, {20'b0, 3'd2, 4'd15, 5'd16});
+      for (int n = 16; n < OPERANDS; n++)
+        write_reg(A_COEF_DATA, random_coef(12));
+      check_reg(A_COEF_ADDR);
+      // row 0 of type 3 halves state 0, which rounds the ties half up
+      write_reg(A_COEF_DATA, {16'h0000, 16'h2000});
+      for (int n = 1; n < OPERANDS; n++)
+        write_reg(A_COEF_DATA, 0);
+      for (int i = 1; i < 4; i++)
+        for (int n = 0; n < OPERANDS; n++)
+          write_reg(A_COEF_DATA, random_coef(n < STATES ? 12 : 13));
+      check_reg(A_COEF_ADDR);
+
+      $display("dpb_tb: state address runs across slots");
+      for (int lane = 0; lane < LANES; lane++) begin
+        write_reg(A_STATE_ADDR, {20'b0, lane[3:0], 3'd5, 5'd16});
+        for (int n = 16; n < OPERANDS; n++)
+          load_word(random_half(22), random_half(22));
+        load_word(tie[lane], tie[(lane + 3) % LANES]);
+        for (int n = 1; n < 4; n++)
+          load_word(random_half(21), random_half(21));
+        check_reg(A_STATE_ADDR);
+        if (lane == 3)
+          send_slots(8'b0100_0100, 22, 0);
+      end
+
+      $display("dpb_tb: states and inputs of slot 1");
+      for (int lane = 0; lane < LANES; lane++) begin
+        write_reg(A_STATE_ADDR, {20'b0, lane[3:0], 3'd1, 5'd0});
+        for (int n = 0; n < 4; n++)
+          load_word(random_half(21), random_half(21));
+        write_reg(A_STATE_ADDR, {20'b0, lane[3:0], 3'd1, 5'd16});
+        for (int k = 0; k < INPUTS; k++) begin
+          write_reg(A_STATE_IM, {10'b0, random_half(22)});
+        end
+        check_reg(A_STATE_ADDR);
+      end
+
+      $display("dpb_tb: lanes 8 and up store nothing");
+      for (int lane = 8; lane < 16; lane += 7) begin
+        write_reg(A_STATE_ADDR, {20'b0, lane[3:0], 3'd1, 5'd0});
+        for (int n = 0; n < 4; n++)
+          load_word(random_half(22), random_half(22));
+        write_reg(A_STATE_ADDR, {20'b0, lane[3:0], 3'd6, 5'd0});
+        load_word(random_half(22), random_half(22));
+        check_reg(A_STATE_ADDR);
+      end
+      write_reg(A_STATE_ADDR, {20'b0, 4'd9, 3'd1, 5'd16});
+      write_reg(A_STATE_IM, $urandom);
+      check_reg(A_STATE_ADDR);
+
+      $display("dpb_tb: two steps on the loaded words");
+      wait_voltages();
+      set_slot(1, 1, 2, 4'h1);
+      set_slot(6, 1, 3, 4'h1);
+      set_ctrl(1);
+      strobe_now();
+      send_slots(8'b0100_0010, 22);
+      wait_step_end();
+      wait_voltages();
+      run_step();
+      check_counters();
+      expect_no_unknown_currents();
+    endtask
+
+    // ------------------------------------------------------------------ parity
+
+    task test_parity();
+      start_bench();
+      load_rows(4, 0, 4, 12, 12);
+      load_states(0, 4'h1, 21);
+      load_states(1, 4'h1, 21);
+      // give the input whose voltage is withheld later a known word in both buffers
+      write_reg(A_STATE_ADDR, {20'b0, 4'd4, 3'd1, 5'd16});
+      load_word(random_half(21), random_half(21));
+
+      $display("dpb_tb: parity injection register");
+      write_reg(A_PARITY_INJECT, 3);
+      check_reg(A_PARITY_INJECT);
+      write_reg(A_PARITY_INJECT, 1);
+      send_slots(8'b0000_0011, 22);
+      wait_voltages();
+      check_reg(A_PARITY_INJECT);
+
+      $display("dpb_tb: injected errors in a state and an input");
+      write_reg(A_STATE_ADDR, {20'b0, 4'd2, 3'd0, 5'd1});
+      load_word(random_half(21), random_half(21));
+      check_reg(A_PARITY_INJECT);
+      write_reg(A_PARITY_INJECT, 3);
+      write_reg(A_STATE_ADDR, {20'b0, 4'd7, 3'd0, 5'd3});
+      load_word(random_half(21), random_half(21));
+      write_reg(A_PARITY_INJECT, 2);
+      write_reg(A_STATE_ADDR, {20'b0, 4'd5, 3'd1, 5'd16});
+      load_word(random_half(21), random_half(21));
+      check_reg(A_PARITY_INJECT);
+      set_slot(0, 1, 4, 4'h1);
+      set_slot(1, 1, 4, 4'h1);
+      set_ctrl(1);
+
+      // step 1 reads the injected words; step 2 misses one voltage
+      strobe_now();
+      for (int s = 0; s < 2; s++)
+        for (int lane = 0; lane < LANES; lane++)
+          for (int k = 0; k < INPUTS; k++)
+            if (!(s == 1 && lane == 4 && k == 0))
+              send_voltage(bank, lane, s, k, random_phasor(22), $urandom_range(3));
+      wait_step_end();
+      check_counters();
+      wait_voltages();
+      $display("dpb_tb: poisoned rows stay flagged");
+      strobe_now();
+      send_slots(8'b0000_0011, 22);
+      wait_step_end();
+      check_counters();
+      wait_voltages();
+
+      $display("dpb_tb: a reload clears the error");
+      stop_bank();
+      write_reg(A_STATE_ADDR, {20'b0, 4'd2, 3'd0, 5'd0});
+      for (int n = 0; n < 4; n++)
+        load_word(random_half(21), random_half(21));
+      write_reg(A_STATE_ADDR, {20'b0, 4'd5, 3'd1, 5'd0});
+      for (int n = 0; n < 4; n++)
+        load_word(random_half(21), random_half(21));
+      set_ctrl(1);
+      strobe_now();
+      send_slots(8'b0000_0011, 22);
+      wait_step_end();
+      wait_voltages();
+      run_step();
+      check_counters();
+      if (model.flagged_currents == 0)
+        model.fail("no flagged current was produced");
+    endtask
+
+    // ------------------------------------------------------------------ missing voltages
+
+    task send_missing(bit [SLOTS-1:0] slots, int skip_slot, int skip_input);
+      for (int s = 0; s < SLOTS; s++)
+        if (slots[s])
+          for (int lane = 0; lane < LANES; lane++)
+            for (int k = 0; k < INPUTS; k++)
+              if (!(s == skip_slot && (skip_input < 0 || k == skip_input)))
+                send_voltage(bank, lane, s, k, random_phasor(21), $urandom_range(2));
+    endtask
+
+    task test_missing();
+      start_bench();
+      load_rows(6, 0, 4, 11, 12);
+      load_rows(6, 8, 4, 11, 12);
+      load_states(3, 4'b0101, 20);
+      load_states(5, 4'b0001, 20);
+      set_slot(3, 1, 6, 4'b0001);
+      set_slot(5, 0, 6, 4'b0001);
+      set_ctrl(1);
+      send_slots(8'b0010_1000, 21);
+      wait_voltages();
+
+      $display("dpb_tb: slot 3 runs the fundamental, slot 5 is off");
+      strobe_now();
+      send_slots(8'b0010_1000, 21);
+      wait_step_end();
+      wait_voltages();
+
+      $display("dpb_tb: harmonic 2 and slot 5 enabled with their voltages");
+      strobe_now();
+      set_slot(3, 1, 6, 4'b0101);
+      set_slot(5, 1, 6, 4'b0001);
+      send_slots(8'b0010_1000, 21);
+      wait_step_end();
+      wait_voltages();
+      strobe_now();
+      set_slot(3, 1, 6, 4'b0001);
+      set_slot(5, 0, 6, 4'b0001);
+      send_slots(8'b0010_1000, 21);
+      wait_step_end();
+      wait_voltages();
+      check_counters();
+
+      $display("dpb_tb: harmonic 2 and slot 5 enabled without their voltages");
+      strobe_now();
+      set_slot(3, 1, 6, 4'b0101);
+      set_slot(5, 1, 6, 4'b0001);
+      send_missing(8'b0000_1000, 3, 2);
+      wait_step_end();
+      wait_voltages();
+      strobe_now();
+      send_slots(8'b0010_1000, 21);
+      wait_step_end();
+      wait_voltages();
+      check_counters();
+
+      $display("dpb_tb: recovery");
+      strobe_now();
+      send_slots(8'b0010_1000, 21);
+      wait_step_end();
+      wait_voltages();
+      run_step();
+      check_counters();
+      expect_no_unknown_currents();
+    endtask
+
+    // ------------------------------------------------------------------ strobe overruns
+
+    task test_overrun();
+      start_bench();
+      load_rows(1, 0, 4, 11, 12);
+      load_states(0, 4'h1, 20);
+      load_states(7, 4'h1, 20);
+      set_slot(0, 1, 1, 4'h1);
+      set_slot(7, 1, 1, 4'h1);
+      set_ctrl(1);
+      send_slots(8'b1000_0001, 21);
+      wait_voltages();
+
+      $display("dpb_tb: early strobe");
+      strobe_now();
+      send_slots(8'b1000_0001, 21);
+      wait_cycles(12);
+      strobe_now();
+      wait_step_end();
+      wait_voltages();
+      check_counters();
+      check_reg(A_STATUS);
+
+      $display("dpb_tb: double strobe");
+      @(negedge io.clk);
+      io.step_strobe = 1;
+      @(negedge io.clk);
+      io.step_strobe = 0;
+      @(negedge io.clk);
+      io.step_strobe = 1;
+      @(negedge io.clk);
+      io.step_strobe = 0;
+      send_slots(8'b1000_0001, 21);
+      wait_step_end();
+      wait_voltages();
+      check_counters();
+
+      $display("dpb_tb: held strobe");
+      @(negedge io.clk);
+      io.step_strobe = 1;
+      send_slots(8'b1000_0001, 21);
+      wait_step_end();
+      wait_voltages();
+      check_reg(A_STATUS);
+      wait_cycles(30);
+      io.step_strobe = 0;
+      wait_cycles(4);
+      check_counters();
+      check_reg(A_STATUS);
+
+      $display("dpb_tb: strobe right after the end of a step");
+      strobe_now();
+      send_slots(8'b1000_0001, 21);
+      wait_step_end();
+      strobe_now();
+      wait_step_end();
+      wait_voltages();
+
+      $display("dpb_tb: strobe while disabled");
+      set_ctrl(0);
+      strobe_now();
+      wait_cycles(8);
+      check_reg(A_STATUS);
+      check_counters();
+      set_ctrl(1);
+      send_slots(8'b1000_0001, 21);
+      wait_voltages();
+      run_step();
+      check_counters();
+      expect_no_unknown_currents();
+    endtask
+
+    // ------------------------------------------------------------------ link drops
+
+    task test_link();
+      start_bench();
+      load_rows(0, 0, 4, 11, 12);
+      load_states(2, 4'h1, 20);
+      set_slot(2, 1, 0, 4'h1);
+      set_ctrl(1);
+      send_slots(8'b0000_0100, 21);
+      wait_voltages();
+      for (int round = 0; round < 4; round++) begin
+        if (round == 2) begin
+          $display("dpb_tb: bank bit changed");
+          bank = !bank;
+          set_ctrl(1);
+        end
+        $display("dpb_tb: voltages mixed with wrong-bank and out-of-range lanes, round %0d", round);
+        strobe_now();
+        send_slots(8'b0000_0100, 21);
+        for (int lane = 0; lane < LANES; lane++)
+          for (int k = 0; k < INPUTS; k++) begin
+            send_voltage(!bank, lane, 2, k, random_phasor(22), round % 2);
+            send_voltage(bank, lane + 8, 2, k, random_phasor(22), round % 2);
+          end
+        for (int v = 0; v < 16; v++)
+          send_voltage($urandom_range(1), $urandom_range(15, 8), $urandom_range(7), $urandom_range(3),
+                       random_phasor(22));
+        wait_step_end();
+        wait_voltages();
+        check_counters();
+      end
+      run_step();
+      check_counters();
+      expect_no_unknown_currents();
+    endtask
+
+    // ------------------------------------------------------------------ masks
+
+    task test_masks();
+      start_bench();
+      run_bist();
+      $display("dpb_tb: one type, full-range rows 0 to 7 and moderate rows 8 to 15");
+      load_rows(5, 0, 8, 16, 16);
+      load_rows(5, 8, 8, 12, 12);
+      for (int lane = 0; lane < LANES; lane++) begin
+        write_reg(A_STATE_ADDR, {20'b0, lane[3:0], 3'(lane), 5'd0});
+        for (int j = 0; j < 4; j++)
+          load_word(random_half(22), random_half(22));
+      end
+      for (int s = 0; s < SLOTS; s++)
+        set_slot(s, 1, 5, s);
+      set_ctrl(1);
+      send_slots('1, 22);
+      wait_voltages();
+      for (int step = 0; step < 4; step++) begin
+        $display("dpb_tb: masks step %0d with a burst of 256 voltages", step + 1);
+        strobe_now();
+        send_slots('1, 22);
+        for (int s = 0; s < SLOTS; s++)
+          set_slot(s, 1, 5, (step == 0) ? s + 8 : $urandom_range(15));
+        wait_step_end();
+        wait_voltages();
+        check_counters();
+      end
+      expect_no_unknown_currents();
+    endtask
+
+    // ------------------------------------------------------------------ BIST
+
+    task test_bist();
+      bit [31:0] status;
+      start_bench();
+
+      $display("dpb_tb: BIST start with link traffic");
+      // back-to-back voltages, so that some are in flight when BIST starts
+      send_slots(8'h7F, 22);
+      wait_cycles($urandom_range(120, 60));
+      write_reg(A_BIST_CTRL, 1);
+
+      $display("dpb_tb: accesses, strobes and voltages during BIST");
+      set_ctrl(1);
+      strobe_now();
+      expect_access(1, A_STATE_IM, $urandom, 1);
+      expect_access(1, A_COEF_DATA, $urandom, 1);
+      expect_access(1, A_BIST_CTRL, 1, 1);
+      check_reg(A_STATUS);
+      set_ctrl(0);
+      for (int v = 0; v < 8; v++)
+        send_voltage(!bank, v, 3, 1, random_phasor(22));
+      wait_voltages();
+      check_counters();
+      wait_cycles(7_000);
+
+      $display("dpb_tb: BIST end with link traffic");
+      for (int round = 0; round < 6; round++)
+        send_slots(8'b0100_0000, 22, 8);
+      wait_bist();
+      wait_voltages();
+      check_counters();
+      check_reg(A_STATUS);
+
+      $display("dpb_tb: memory is zero and flags are clear");
+      for (int i = 0; i < STATES; i += 4) begin
+        write_reg(A_COEF_ADDR, {20'b0, 3'd0, i[3:0], 5'd0});
+        for (int n = 0; n < OPERANDS; n++)
+          write_reg(A_COEF_DATA, random_coef(14));
+      end
+      // step 1 reads every word of slots 0 to 6 in buffer B, step 2 the stale rows of slot 7 in A
+      for (int s = 0; s < SLOTS; s++)
+        set_slot(s, 1, 0, s < 7 ? 4'hF : 4'h1);
+      send_slots(8'b0100_0000, 22);
+      wait_voltages();
+      set_ctrl(1);
+      strobe_now();
+      for (int s = 0; s < SLOTS; s++)
+        set_slot(s, 1, 0, s < 7 ? 4'h1 : 4'hF);
+      send_slots('1, 22);
+      wait_step_end();
+      wait_voltages();
+      run_step();
+      check_counters();
+      expect_no_unknown_currents();
+
+      $display("dpb_tb: a second START clears BIST_DONE, a core reset ends BIST");
+      stop_bank();
+      write_reg(A_BIST_CTRL, 1);
+      check_reg(A_STATUS);
+      wait_cycles(500);
+      assert_resets(1, 0);
+      #(RESET_MIN_NS);
+      release_resets(1, 0);
+      wait_ready();
+      check_reg(A_STATUS);
+      check_reg(A_BIST_RESULT);
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------ resets
+
+    // Shared by the two branches of a reset trial.
+    bit  trial_reset_seen;
+    real trial_reset_ns;
+
+    // Run one access with a reset landing at a chosen point of it.
+    task reset_trial(int kind, int position);
+      bit core = (kind != 1);
+      bit apb = (kind != 0);
+      int op = $urandom_range(2);
+      bit write;
+      bit [11:0] addr;
+      bit [31:0] data, expected_data;
+      real fraction = $urandom_range(19_000, 500) / 1000.0;
+      bit [11:0] state_addr_before = model.state_addr;
+      int lane_before = model.state_addr[11:8];
+      int word_before = SLOT_WORDS * model.state_addr[7:5] + model.state_addr[4:0];
+      bit [7:0] slot_before = model.slot[1];
+      response_t response, first_response, check;
+
+      // the access, a load, a read or a register write
+      case (op)
+        0: begin
+          write = 1;
+          addr = A_STATE_IM;
+          data = {10'b0, random_half(22)};
+        end
+        1: begin
+          write = 0;
+          addr = ($urandom_range(1)) ? A_ID : A_STATE_ADDR;
+          data = 0;
+        end
+        default: begin
+          write = 1;
+          addr = A_SLOT + 4;
+          data = $urandom_range(255);
+        end
+      endcase
+      expected_data = (addr == A_ID) ? ID_VALUE : {20'b0, model.state_addr};
+
+      @(negedge io.apb_clk);
+      trial_reset_seen = 0;
+      trial_reset_ns = 0.0;
+      fork
+        begin
+          apb_transfer(write, addr, data, 1, response);
+          if (!response.aborted && !trial_reset_seen) begin
+            if (response.error)
+              model.fail($sformatf("trial %0d/%0d: access failed before the reset", kind, position));
+            else if (write)
+              model.apply_write(addr, data);
+            else if (response.rdata != expected_data)
+              model.fail($sformatf("trial %0d/%0d: read %08x, expected %08x", kind, position,
+                                   response.rdata, expected_data));
+          end
+        end
+        begin
+          #(position * APB_PERIOD_NS + fraction);
+          trial_reset_seen = 1;
+          trial_reset_ns = $realtime;
+          assert_resets(core, apb);
+        end
+      join
+
+      // judge an access that ended after the reset
+      if (response.finish_ns > trial_reset_ns && !response.aborted) begin
+        if (apb)
+          model.fail($sformatf("trial %0d/%0d: access completed during the APB reset", kind, position));
+        else if (!response.error && response.finish_ns > trial_reset_ns + APB_PERIOD_NS)
+          model.fail($sformatf("trial %0d/%0d: access completed %0.1f ns after the core reset",
+                               kind, position, response.finish_ns - trial_reset_ns));
+        else if (!response.error && !write && response.rdata != expected_data)
+          model.fail($sformatf("trial %0d/%0d: read %08x, expected %08x", kind, position,
+                               response.rdata, expected_data));
+      end
+
+      // hold the minimum length, release, and fail the first access
+      if (trial_reset_ns + RESET_MIN_NS > $realtime)
+        #(trial_reset_ns + RESET_MIN_NS - $realtime);
+      if (core && op == 0 && !(response.finish_ns < trial_reset_ns && !response.error))
+        model.forget_word(lane_before, word_before);
+      release_resets(core, apb);
+      apb_transfer(0, A_ID, 0, 1, first_response);
+      if (!first_response.error)
+        model.fail($sformatf("trial %0d/%0d: access in the first cycle after the reset did not fail",
+                             kind, position));
+      if (first_response.rdata != 0)
+        model.fail($sformatf("trial %0d/%0d: failed access read %08x", kind, position, first_response.rdata));
+      wait_ready();
+
+      // an APB reset alone leaves the write either done or not, never twice
+      if (!core && write && (response.aborted || response.finish_ns >= trial_reset_ns)) begin
+        apb_transfer(0, op == 0 ? A_STATE_ADDR : A_SLOT + 4, 0, 0, check);
+        if (op == 0) begin
+          if (check.rdata[11:0] != state_addr_before) begin
+            model.apply_write(addr, data);
+            if (check.rdata[11:0] != model.state_addr)
+              model.fail($sformatf("trial %0d/%0d: STATE_ADDR %03x after an APB reset, was %03x",
+                                   kind, position, check.rdata[11:0], state_addr_before));
+          end
+        end
+        else if (check.rdata[7:0] == data[7:0])
+          model.slot[1] = data[7:0];
+        else if (check.rdata[7:0] != slot_before)
+          model.fail($sformatf("trial %0d/%0d: SLOT[1] %02x after an APB reset", kind, position, check.rdata[7:0]));
+      end
+      check_reg(A_STATE_ADDR);
+      check_reg(A_COEF_ADDR);
+      check_reg(A_SLOT + 4);
+      check_reg(A_STATUS);
+      if (model.slot[1] != 0)
+        set_slot(1, 0, 0, 4'h0);
+    endtask
+
+    task setup_reset_slot();
+      set_slot(0, 1, 0, 4'h1);
+      set_ctrl(1);
+    endtask
+
+    task test_resets();
+      bit [31:0] data;
+      start_bench();
+
+      // state columns of type 0 are zero, so a step cut by a reset heals in the next step
+      write_reg(A_COEF_ADDR, 0);
+      for (int i = 0; i < 4; i++)
+        for (int n = 0; n < OPERANDS; n++)
+          write_reg(A_COEF_DATA, n < STATES ? 0 : random_coef(13));
+      load_states(0, 4'h1, 20);
+      setup_reset_slot();
+      send_slots(8'b0000_0001, 21);
+      wait_voltages();
+      run_step();
+
+      $display("dpb_tb: a reset in each cycle of an APB access, with link traffic");
+      stop_bank();
+      for (int kind = 0; kind < 3; kind++)
+        for (int position = 0; position < 14; position++) begin
+          for (int v = 0; v < 12; v++)
+            send_voltage($urandom_range(1), $urandom_range(9), $urandom_range(7), $urandom_range(3),
+                         random_phasor(22), $urandom_range(6));
+          reset_trial(kind, position);
+        end
+      wait_voltages();
+      check_counters();
+
+      $display("dpb_tb: core reset alone in mid-step");
+      setup_reset_slot();
+      send_slots(8'b0000_0001, 21);
+      wait_voltages();
+      strobe_now();
+      send_slots(8'b0000_0001, 21);
+      wait_step_end();
+      wait_voltages();
+      strobe_now();
+      send_slots(8'b0000_0011, 21);
+      wait_cycles($urandom_range(120, 30));
+      assert_resets(1, 0);
+      wait_cycles(2);
+      expect_access(0, A_STATUS, 0, 1);
+      expect_access(1, A_CTRL, 1, 1);
+      #(RESET_MIN_NS + $urandom_range(200));
+      release_resets(1, 0);
+      expect_access(0, A_ID, 0, 1, 1);
+      wait_voltages();
+      wait_ready();
+      check_reg(A_CTRL);
+      check_reg(A_SLOT);
+      check_reg(A_STATUS);
+      check_counters();
+      setup_reset_slot();
+      send_slots(8'b0000_0001, 21);
+      wait_voltages();
+      strobe_now();
+      send_slots(8'b0000_0001, 21);
+      wait_step_end();
+      wait_voltages();
+      run_step();
+
+      $display("dpb_tb: APB reset alone in mid-step");
+      strobe_now();
+      send_slots(8'b0000_0001, 21);
+      wait_cycles($urandom_range(40, 5));
+      fork
+        check_reg(A_SLOT);
+        begin
+          #($urandom_range(60_000, 1_000) / 1000.0);
+          assert_resets(0, 1);
+        end
+      join
+      #(RESET_MIN_NS);
+      release_resets(0, 1);
+      expect_access(0, A_ID, 0, 1, 1);
+      wait_ready();
+      wait_step_end();
+      wait_voltages();
+      check_reg(A_CTRL);
+      check_reg(A_SLOT);
+      check_counters();
+      run_step();
+
+      $display("dpb_tb: both resets together from a random state");
+      write_reg(A_STATE_RE, $urandom);
+      write_reg(A_PARITY_INJECT, $urandom_range(3));
+      for (int s = 1; s < SLOTS; s++)
+        set_slot(s, 0, $urandom_range(7), $urandom_range(15));
+      strobe_now();
+      send_slots(8'b1000_0001, 21);
+      wait_cycles($urandom_range(100, 10));
+      fork
+        check_reg(A_STATUS);
+        begin
+          #($urandom_range(100_000, 1_000) / 1000.0);
+          assert_resets(1, 1);
+        end
+      join
+      #(RESET_MIN_NS);
+      release_resets(1, 1);
+      expect_access(0, A_ID, 0, 1, 1);
+      wait_ready();
+      for (bit [11:0] offset = 0; offset <= A_PARITY_INJECT; offset += 4)
+        if (model.mapped(offset) && !model.write_only(offset))
+          check_reg(offset);
+
+      $display("dpb_tb: normal operation after the resets");
+      wait_voltages();
+      setup_reset_slot();
+      send_slots(8'b0000_0001, 21);
+      wait_voltages();
+      strobe_now();
+      send_slots(8'b0000_0001, 21);
+      wait_step_end();
+      wait_voltages();
+      run_step();
+      check_counters();
+    endtask
+
+    // ------------------------------------------------------------------ voltage timing
+
+    // Voltages in the cycles around a strobe edge: up to the edge they serve the starting step.
+    task timing_step(ref bit skip [LANES][INPUTS]);
+      voltage_t plan [int];
+      voltage_t entry;
+      bit later [LANES][INPUTS];
+      longint edge_cycle;
+      int lane, k;
+      int offset;
+
+      // every input, then a burst into the edge, then a few after it
+      offset = -48;
+      for (int l = 0; l < LANES; l++)
+        for (int j = 0; j < INPUTS; j++)
+          if (!skip[l][j]) begin
+            entry.tag = input_tag(bank, l, 0, j);
+            entry.data = random_phasor(21);
+            plan[offset] = entry;
+            offset++;
+          end
+      for (offset = -16; offset <= 0; offset++) begin
+        entry.tag = input_tag(bank, $urandom_range(LANES - 1), 0, $urandom_range(INPUTS - 1));
+        entry.data = random_phasor(21);
+        plan[offset] = entry;
+      end
+      foreach (later[l, j])
+        later[l][j] = 0;
+      for (offset = 1; offset <= 8; offset++) begin
+        entry = plan[0];
+        if (offset > 1) begin
+          entry.tag = input_tag(bank, $urandom_range(LANES - 1), 0, $urandom_range(INPUTS - 1));
+        end
+        entry.data = random_phasor(21);
+        plan[offset] = entry;
+        later[entry.tag[8:5]][entry.tag[1:0]] = 1;
+      end
+
+      // drive the plan and the strobe cycle by cycle
+      link_hold = 1;
+      edge_cycle = cycle() + 60;
+      wait_until(edge_cycle - 50);
+      for (longint c = edge_cycle - 49; c <= edge_cycle + 9; c++) begin
+        offset = c - edge_cycle;
+        io.step_strobe = (offset == 0);
+        if (plan.exists(offset)) begin
+          io.link_in_valid = 1;
+          io.link_in_tag = plan[offset].tag;
+          io.link_in_data = plan[offset].data;
+        end
+        else
+          io.link_in_valid = 0;
+        @(negedge io.clk);
+      end
+      io.link_in_valid = 0;
+      link_hold = 0;
+      skip = later;
+      wait_step_end();
+    endtask
+
+    task test_timing();
+      bit skip [LANES][INPUTS];
+      start_bench();
+      load_rows(7, 0, 4, 11, 13);
+      load_states(0, 4'h1, 20);
+      set_slot(0, 1, 7, 4'h1);
+      set_ctrl(1);
+      foreach (skip[l, j])
+        skip[l][j] = 0;
+      for (int step = 0; step < 8; step++) begin
+        $display("dpb_tb: voltages around strobe edge %0d", step + 1);
+        timing_step(skip);
+      end
+      check_counters();
+      expect_no_unknown_currents();
+    endtask
+
+  endclass
+
+endpackage
