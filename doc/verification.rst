@@ -1,0 +1,261 @@
+Verification
+============
+
+The converter bank is verified at its ports by one self-checking testbench,
+``dpb_tb``. The testbench and its reference model were written from the
+specification, Converter bank interface, alone and without the RTL. Every current
+that leaves the bank and every register that is read is compared with the
+model, and a run passes only when its last line is ``BENCH PASS``.
+
+Testbench
+---------
+
+The testbench has four parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/dpb_model.sv``
+     - Reference model: both buffers of every lane word for word with their
+       parity bits, received flags, the coefficient store, rounding and
+       saturation, the expected currents of each step with their tags, and
+       the registers and counters
+   * - ``tb/dpb_bench.sv``
+     - APB master and judge, solver link driver, strobe, reset, loading and
+       BIST procedures
+   * - ``tb/dpb_tests.sv``
+     - The test sequences, one for each run
+   * - ``tb/dpb_tb.sv``, ``tb/dpb_tb_if.sv``
+     - Clocks, the design under test, and the monitor that feeds every sampled
+       link input, strobe edge and current to the model
+
+The model follows the bank cycle by cycle at the ports. A voltage is written
+into the buffer that is next in the cycle it is sampled, and a step is computed
+at the clock edge that samples its strobe, so the model needs no knowledge of
+the pipeline. Currents may leave in any order. Each one is looked up by its
+tag, and at the end of the step every expected current must have left. A
+flagged current must appear once with ``link_out_valid`` low and its tag and
+data on the port.
+
+Some outcomes are not fixed by the specification, such as a voltage sampled
+while a BIST start is crossing into the core, or a load cut by a reset. The
+model then marks the affected words unknown, and it also notes whether their
+parity is still known to be correct. Each counter is kept as a lower and an
+upper bound. A current computed from an unknown word is checked for its tag
+only, and the runs that must be fully predicted fail when any current was not.
+
+The testbench places its procedures in classes and reaches the signals through
+two virtual interfaces, one driven and one read. Verilator inlines module
+tasks into their callers, which made a C++ file of 66 MB that had not compiled
+after half an hour. With a single interface for both directions, Verilator's
+scheduling of the interface writes did not converge.
+
+The core clock period comes from ``+period_ns``. ``apb_clk`` runs at 20 ns from
+a random phase, so the two clocks have no fixed relation. A seed is given with
+``+seed=N``, and a watchdog ends a run that exceeds its cycle limit.
+
+Running the testbench
+---------------------
+
+``tb/bench.f`` lists the kit models, the RTL and the testbench. From the
+project's root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -f tb/bench.f --top dpb_tb -Mdir build/tb/obj -o dpb_tb
+   build/tb/obj/dpb_tb +test=resets +seed=10 +period_ns=7.692
+
+The sign-off command builds and runs the same testbench from the bench section
+of ``design.json``. The twelve runs take about 3 seconds together at RTL.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Run
+     - What it checks
+     - Design review
+   * - ``+test=workload``
+     - BIST, two types of contractive coefficients, all 8 slots with all
+       harmonics in all lanes, every voltage sent during the step before. Three
+       full-load steps at a strobe period of 2,600 cycles, three fundamental-only
+       steps with the voltages sent after cycle 1,900 of the step, then idle
+       with the bank enabled. Every current is checked, and the time from the
+       strobe's sampling edge to the last current of a full-load step must be at
+       most 2,600 cycles.
+     - R8, R7
+   * - ``+test=registers``
+     - Reset values, the ID, reserved bits, ignored address bits 1 and 0,
+       unmapped addresses, loads and BIST refused while enabled or while a
+       step runs, counters and their clear
+     -
+   * - ``+test=loader``
+     - Coefficient address runs across rows and into the next type, state
+       address runs across slots, lanes 8 and up store nothing, loads while
+       the link is busy, rounding of ties in both directions
+     -
+   * - ``+test=parity``
+     - Injected errors in a state and an input, each half, rows written with
+       inverted parity in later steps, a missing voltage, a reload that clears
+       the error, ``PARITY_COUNT`` and ``INVALID_COUNT``
+     -
+   * - ``+test=missing``
+     - A harmonic and a slot enabled while running, first with their voltages,
+       then without: one step of invalid currents, correct parity, recovery
+     - R1
+   * - ``+test=overrun``
+     - Early strobe, double strobe, held strobe, strobe right after the end of
+       a step, strobe while disabled
+     - R5
+   * - ``+test=link``
+     - Voltages with the wrong bank bit and with lanes 8 to 15 mixed into
+       every step and sent after the valid ones, a change of the bank bit
+     -
+   * - ``+test=masks``
+     - All 16 masks over the slots, saturation, stale words of inactive rows,
+       and a back-to-back burst of 256 voltages in every step with no drop
+     - R7
+   * - ``+test=bist``
+     - Back-to-back voltages across the start, traffic across the end,
+       strobes and loads refused during BIST, ``BIST_RESULT`` at 0, every word
+       of slots 0 to 6 in buffer B read as zero with its flag clear, the stale
+       rows of slot 7 in buffer A read as zero, ``BIST_DONE`` cleared by the
+       next start, BIST ended by a core reset
+     - R4
+   * - ``+test=resets``
+     - Each reset alone and both together, held for exactly 80 ns, landing in
+       each of 14 ``apb_clk`` cycles of a load, a read or a register write,
+       with link traffic. The in-flight access must end with an error or be
+       abandoned, never complete late or twice, and the access in the first
+       ``apb_clk`` cycle after the release must fail. Then a core reset in
+       mid-step, an APB reset in mid-step, both resets from a random state,
+       and normal steps after all of them.
+     - R3
+   * - ``+test=timing``
+     - Voltages in every cycle from 48 cycles before to 8 cycles after the
+       strobe's sampling edge, with a burst that fills the input queue at the
+       edge and the same word written in the edge cycle and the next one
+     -
+
+The resets run is listed twice, with seeds 10 and 12, because the phases of the
+resets against both clocks come from the seed.
+
+Workload figures
+----------------
+
+The workload prints these figures for throughput and power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+   * - ``step_cycles``
+     - Largest number of cycles from the edge that samples the strobe to the
+       edge that samples the last current of a full-load step
+   * - ``full_start_ns``, ``full_end_ns``
+     - Steps 2 and 3, both full-load
+   * - ``fund_start_ns``, ``fund_end_ns``
+     - Steps 5 and 6, fundamental-only with late voltages
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - 1,300 cycles with the bank enabled and no strobe
+
+Four-state check
+----------------
+
+``tools/four_state.sh`` simulates the bank in four states with
+``tests/four_state/four_state_tb.sv``. Both resets are held for 200 ns and
+released, a few accesses, voltages and a strobe follow, and ``link_out_valid``,
+``apb_ready``, ``apb_slverr`` and ``scan_out`` must never be unknown from
+100 ns after the reset was asserted. The script first runs the same testbench
+without any reset, which must give a result other than
+``tests/four_state/expected.txt``, and then the real run, which must match it
+and end without error.
+
+Decisions where the specification is silent
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What the testbench does
+   * - Received flags after ``rst_n``
+     - The flags are not in the list of what the core reset clears, so the
+       model takes them as unknown and every run sends all voltages again
+       before the first step after a core reset.
+   * - Read of a write-only register, write of a read-only one
+     - Either an error or an accepted access is allowed. A read must return 0,
+       and a write must change nothing.
+   * - State address carry from slot 7, coefficient address carry from type 7,
+       operand or index of 20 or more
+     - Not used by any run.
+   * - ``PARITY_INJECT`` and link voltages
+     - The injection applies to the next word loaded through ``STATE_IM``
+       only. Voltages do not consume it.
+   * - ``PARITY_INJECT`` with a lane of 8 or more
+     - Not used by any run.
+   * - Voltages sampled while a BIST start crosses into the core
+     - Each may be dropped or not, so ``DROP_COUNT`` gets a range. Either way
+       the word must be zero with its flag clear after BIST, as the
+       specification requires of every word.
+   * - End of BIST
+     - A voltage sampled before a status read that still shows BIST busy must
+       be dropped. One sampled between that read and the read that shows it
+       done may go either way.
+   * - Length of a step that is not full-load
+     - Any step ends within 2,600 cycles. A strobe comes earlier only after a
+       status read has shown ``BUSY`` low, or in the overrun run while
+       currents of the step are still due.
+   * - An access completing just after a core reset
+     - A normal response is accepted only at the first ``apb_clk`` edge after
+       the reset is asserted.
+   * - Cycle of the last current
+     - The edge at which the solver would sample it.
+
+Open faults
+-----------
+
+Two faults in the RTL make runs fail. They stay listed here until fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seen in
+     - Fault
+   * - Every run
+     - The coefficient store's own assertion fires on every row of every step,
+       with g_sram[1] read at consecutive edges and SRAMs 1 to 3 read twice
+       within five cycles. In the timing run (seed 1) the first step starts at
+       cycle 3,389 with one fundamental-only slot, and the assertion fires at
+       cycles 3,395 to 3,397 and then once in every row of 20 cycles. The
+       currents at the ports are still correct in simulation, but the two-cycle
+       read path of the coefficient SRAMs is broken.
+   * - ``+test=bist``, 8 of seeds 1 to 10
+     - A voltage sampled while the BIST start is in flight survives BIST. With
+       seed 6 the voltage of lane 3, slot 4, input 0, sampled at cycle 277
+       during the start access (cycles 268 to 287), leaves its received flag
+       set, and the first step sends that converter's current valid where it
+       must be flagged. With seed 2 the voltage of lane 0, slot 1, input 1,
+       sampled at cycle 278, is still in buffer B and changes the converter's
+       state by exactly its contribution.
+   * - Four-state check
+     - The lane assertion "write-back not at its fixed latency" fires 56 times
+       from 1,096 ns, with the bank disabled. It never fires in two-state
+       simulation.
+
+Not checked
+-----------
+
+A flagged current is matched by any cycle with ``link_out_valid`` low that
+shows its tag and data. A stale value on the port can therefore stand in for a
+flagged current whose data is zero, and its wrong write-back is then caught
+only by the next step that reads it. The counters are not driven to their
+saturation at 0xFFFF. No run makes BIST
+fail, so the fail bits of ``BIST_RESULT`` and ``STATUS.BIST_FAIL`` are only
+seen at 0. Test mode and the scan chains are outside this testbench.
