@@ -1,0 +1,144 @@
+Converter bank power
+====================
+
+The bank saves power in two ways. Clock gates cut the clock of every unit that has nothing to
+do, in a hierarchy that starts at three root gates beside the clock root, and the SRAMs are
+enabled only in the cycles that read or write them. Four targets measure how well this works:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Standard-cell power while idle
+     - 15% of full load
+   * - Standard-cell power with only the fundamental enabled
+     - 25% of full load
+   * - SRAM power with only the fundamental enabled
+     - 25% of full load
+   * - Flip-flops and latches behind at least one clock gate
+     - 90%
+
+Full-load power itself, and the static IR drop at that power, are measured by the sign-off
+command. This page describes the scripts in ``power/`` that measure the four targets above on
+the routed design, how to run them and what they gave.
+
+Running the checks
+------------------
+
+Both checks work on the final layout of a build folder (``build/dpb`` unless you give
+``BUILD_DIR``), and make builds that layout first where it is out of date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Time
+     - Writes (under ``build/dpb/power/``)
+   * - ``make gating``
+     - seconds
+     - ``gating.rpt``, the fan-out of every gate at the top of a clock
+   * - ``make power-windows``
+     - about 10 minutes
+     - ``power_WINDOW.rpt``, ``power_WINDOW_srams.rpt``, ``power_WINDOW_instances.rpt`` and
+       ``WINDOW.annotation`` for each window, ``summary.txt``, ``run.txt``
+
+Each prints a PASS or FAIL line for every target, and exits with an error on a miss or on any
+step that could not run. A missing file, a report that cannot be read, a workload that does not
+pass on the netlist, or activity for fewer than 95% of the pins is a failure and never a pass.
+``run.txt`` names the commit, and the checksums of the netlist and DEF, that a run measured.
+
+Workload windows
+----------------
+
+The testbench's workload run (``+test=workload``) loads two converter types, runs full-load steps
+with every harmonic enabled, then steps with only the fundamental enabled, and then leaves the
+bank idle for half a step. It prints the bounds of three windows as figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Figures
+     - Covers
+   * - ``full``
+     - ``full_start_ns``, ``full_end_ns``
+     - full-load steps after the first
+   * - ``fund``
+     - ``fund_start_ns``, ``fund_end_ns``
+     - fundamental-only steps after the first
+   * - ``idle``
+     - ``idle_start_ns``, ``idle_end_ns``
+     - half a step with no strobe after the last step
+
+The first step of each kind is left out, because it still carries the previous setting's
+write-backs and link traffic. The full window is the one that the sign-off command uses.
+
+Activity
+--------
+
+``power/run_windows.sh`` simulates the testbench of ``design.json`` around the routed netlist
+``6_final.v``, with the fill cells taken out. The standard cells are modelled from the typical
+Liberty, except the clock gate ``sg13g2_slgcp_1``, whose Liberty is a state table and which
+``power/clock_gate.v`` models. The SRAMs use the kit's behavioural models. Every register
+starts at zero, and the reset then acts as in the testbench. The simulator is the one that
+``VERILATE_CMD`` names, and ``tools/README.rst`` says which it is.
+
+The workload runs twice. The first run gives the window bounds and must end in ``BENCH PASS``.
+The second run, in ``power/power_main.cpp``, traces every net and cell pin under ``dut`` in
+each window and must print the same figures as the first. A SAIF trace opened in mid-run counts
+the time before it as low and one toggle for every bit that is high when it opens. The harness
+therefore opens a second trace, a probe, at the same step and closes it at once, and
+``power/saif_window.py`` subtracts the probe's toggles and the time before the window from the
+trace. The result is one SAIF file for each window.
+
+Power
+-----
+
+``power/windows.tcl`` reads the snapshot of ``6_final.def`` in OpenROAD with the typical
+Liberty of the cells and SRAMs (1.2 V, 25 C), reads the functional constraints with propagated
+clocks, extracts the wires with the kit's ``IHP_rcx_patterns.rules``, and then, for each window,
+reads its SAIF file and writes ``report_power`` for the whole block, for the SRAMs and for every
+instance. Clock pins take their activity from the trace like every other pin, so a gated clock
+that stops draws no clock power.
+
+``power/check_power.py`` takes standard-cell power as the sum of the sequential, combinational
+and clock groups, and SRAM power as the sum of the 21 SRAM instances, which must equal the
+macro group to within 1%. It also refuses a window in which the trace gives the activity of
+fewer than 95% of the pins.
+
+Power from a SAIF file treats the SRAM enables ``A_MEN``, ``A_REN`` and ``A_WEN`` as
+independent signals, which understates an SRAM that is enabled in few cycles. The SRAM target is
+therefore judged on the larger of two ratios: the ratio of SRAM power, and the ratio of the mean
+share of time for which ``A_MEN`` is high.
+
+Clock gating
+------------
+
+``power/gating.py`` reads the final netlist and the typical Liberty, and walks back from the
+clock pin of every flip-flop and latch through buffers, inverters and clock gates to ``clk`` or
+``apb_clk``. A register counts as gated when at least one clock gate lies on that path. The check
+also fails when a gate named by ``ROOT_GATES`` does not take its clock straight from a clock
+port, or when a register is clocked from anything but ``clk`` and ``apb_clk``.
+
+How the checks were seen to fail
+--------------------------------
+
+Every run of the checks also feeds them a bad input, which must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Outcome
+   * - Gating
+     - the final netlist with every ``sg13g2_slgcp_1`` replaced by a buffer from ``CLK`` to
+       ``GCLK`` (``bypassed.v``)
+     - FAIL, 0 of 8,288 registers behind a gate, and no root gate found
+   * - Annotation
+     - the full window's SAIF file read under the scope ``dpb_tb/absent``
+     - 0% of the pins annotated, refused
+   * - Power targets
+     - the full window's reports given as every window's (``planted/``)
+     - FAIL, idle/full standard-cell power 100.0%
