@@ -8,6 +8,8 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
+BRACE = re.compile(r"[{}]")
+
 
 def fail(message):
     print(f"gating: FAIL: {message}", flush=True)
@@ -25,7 +27,7 @@ def blocks(text, keyword):
         depth = 1
         position = found.end()
         while depth:
-            brace = re.compile(r"[{}]").search(text, position)
+            brace = BRACE.search(text, position)
             if not brace:
                 break
             depth += 1 if brace.group() == "{" else -1
