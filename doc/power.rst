@@ -39,7 +39,7 @@ Both checks work on the final layout of a build folder (``build/dpb`` unless you
      - seconds
      - ``gating.rpt``, the fan-out of every gate at the top of a clock
    * - ``make power-windows``
-     - about 10 minutes
+     - about 7 minutes on four threads
      - ``power_WINDOW.rpt``, ``power_WINDOW_srams.rpt``, ``power_WINDOW_instances.rpt`` and
        ``WINDOW.annotation`` for each window, ``summary.txt``, ``run.txt``
 
@@ -71,8 +71,8 @@ bank idle for half a step. It prints the bounds of three windows as figures:
      - ``idle_start_ns``, ``idle_end_ns``
      - half a step with no strobe after the last step
 
-The first step of each kind is left out, because it still carries the previous setting's
-write-backs and link traffic. The full window is the one that the sign-off command uses.
+The first step of each kind is left out. The full window is the one that the sign-off command
+uses.
 
 Activity
 --------
@@ -142,3 +142,137 @@ Every run of the checks also feeds them a bad input, which must fail:
    * - Power targets
      - the full window's reports given as every window's (``planted/``)
      - FAIL, idle/full standard-cell power 100.0%
+
+Results
+-------
+
+The figures below come from one run, named here P1: the scripts of commit ``4971cdf`` on the
+layout built from that commit's flow inputs (``finish.key`` ``abab54195b6c3723``, netlist
+checksum ``e544792ef489``, DEF checksum ``ace2f12977d3``). ``design.json`` still named the
+testbench's earlier files at that commit, so P1 took the file list of ``tb/bench.json`` in its
+place. The workload passed on the netlist in both runs, and every pin was annotated in every
+window. Power is at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Length (us)
+     - Total (mW)
+     - Standard cells (mW)
+     - Of which clock (mW)
+     - SRAMs (mW)
+     - SRAMs enabled
+   * - ``full``
+     - 40.0
+     - 134.2
+     - 111.5
+     - 30.3
+     - 22.7
+     - 44.5%
+   * - ``fund``
+     - 40.0
+     - 29.5
+     - 29.3
+     - 13.5
+     - 0.22
+     - 3.6%
+   * - ``idle``
+     - 10.0
+     - 16.0
+     - 16.0
+     - 8.8
+     - 0.003
+     - 0.0%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - P1
+     - Verdict
+   * - Idle standard-cell power
+     - 15%
+     - 14.3%
+     - PASS
+   * - Fundamental-only standard-cell power
+     - 25%
+     - 26.2%
+     - FAIL
+   * - Fundamental-only SRAM power
+     - 25%
+     - 8.0% (1.0% by power, 8.0% by time enabled)
+     - PASS
+   * - Registers behind a clock gate
+     - 90%
+     - 91.9% (7,616 of 8,288)
+     - PASS
+
+The 8,288 registers are 8,284 flip-flops and the 4 scan lockup latches; 92 run on ``apb_clk``.
+The gates at the top of the core clock fan out as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Gates below it
+     - Registers below it
+   * - ``u_clock_root.u_gate_lanes``
+     - 56
+     - 5,824
+   * - ``u_clock_root.u_gate_coef``
+     - 0
+     - 544
+   * - ``u_clock_root.u_gate_ctrl``
+     - 0
+     - 348
+   * - 180 gates that synthesis inferred in ``u_link_in``
+     - 0
+     - 900
+   * - none (free clock)
+     -
+     - 672
+
+Where the idle and fundamental-only power goes, from the instance reports of P1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Full (mW)
+     - Fund (mW)
+     - Idle (mW)
+   * - Free clock tree (262 buffers)
+     - 4.3
+     - 4.3
+     - 4.3
+   * - Gated clock trees
+     - 24.4
+     - 7.8
+     - 3.2
+   * - ``u_link_in`` and its 180 inferred gates
+     - 4.7
+     - 4.6
+     - 4.8
+   * - Lanes and their MACs
+     - 33.9
+     - 4.7
+     - 0.0
+   * - ``u_regs``, ``u_apb``, ``u_sequencer``, ``u_link_out``
+     - 3.8
+     - 3.0
+     - 2.7
+
+In idle, the gated trees that still toggle are those below the 180 gates in ``u_link_in``. Their
+enables toggle about as often as ``link_in_data``, which the testbench changes while
+``link_in_valid`` is low, and the link's input queue and its trees draw about 8 mW, half of the
+idle power. The fundamental-only figure misses its limit by 1.4 mW, less than this part draws.
+
+What was not run
+----------------
+
+Power was measured at the typical corner only, from a zero-delay simulation, so glitches are
+not counted. The SRAM figures rest on the kit's typical Liberty and are estimates. The
+simulation starts every register at zero. No IR drop was computed for the fundamental-only and
+idle windows, which draw less than the full window that the sign-off command uses.
