@@ -51,26 +51,28 @@
     "top": "dpb_tb",
     "files": [
       "tb/dpb_model.sv",
+      "tb/dpb_tb_if.sv",
+      "tb/dpb_bench.sv",
+      "tb/dpb_tests.sv",
       "tb/dpb_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=registers +seed=1",
-      "+test=loader +seed=1",
-      "+test=parity +seed=1",
-      "+test=missing +seed=1",
-      "+test=overrun +seed=1",
-      "+test=link +seed=1",
-      "+test=masks +seed=1",
-      "+test=bist +seed=1",
-      "+test=resets +seed=1",
-      "+test=timing +seed=1"
+      "+test=registers +seed=2",
+      "+test=loader +seed=3",
+      "+test=parity +seed=4",
+      "+test=missing +seed=5",
+      "+test=overrun +seed=6",
+      "+test=link +seed=7",
+      "+test=masks +seed=8",
+      "+test=bist +seed=9",
+      "+test=resets +seed=10",
+      "+test=timing +seed=11",
+      "+test=resets +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
