@@ -64,7 +64,9 @@ module dpb_coef_store
     end
   end
 
-  logic [COEF_W-1:0] read_data [COEF_SRAMS];
+  logic [COEF_W-1:0]     read_data [COEF_SRAMS];
+  logic [COEF_SRAMS-1:0] functional_reads;
+  logic [COEF_SRAMS-1:0] all_reads;
 
   for (genvar n = 0; n < COEF_SRAMS; n++) begin : g_sram
     logic                   read_hit;
@@ -172,18 +174,22 @@ module dpb_coef_store
     end
 
     assign read_data[n] = read_register;
-
-    // Check the read spacing that the multicycle path needs: the functional
-    // interleave reads an SRAM at most once in five edges, and no two reads
-    // of either port come at consecutive edges.
-    assert property (@(posedge clk) disable iff (!rst_n)
-        functional_read |-> !$past(functional_read, 1) && !$past(functional_read, 2)
-                            && !$past(functional_read, 3) && !$past(functional_read, 4))
-      else $error("coefficient SRAM read twice within five cycles");
-
-    assert property (@(posedge clk) disable iff (!rst_n) read_issued |-> !$past(read_issued, 1))
-      else $error("coefficient SRAM read at consecutive edges");
+    assign functional_reads[n] = functional_read;
+    assign all_reads[n] = read_issued;
   end
+
+  // Check the read spacing that the multicycle path needs: the functional
+  // interleave reads an SRAM at most once in five edges, and no two reads
+  // of either port come at consecutive edges. The checks are written over
+  // the vectors because the simulator keeps the history of a $past wrongly
+  // inside a generate loop.
+  assert property (@(posedge clk) disable iff (!rst_n)
+      (functional_reads & ($past(functional_reads, 1) | $past(functional_reads, 2)
+                           | $past(functional_reads, 3) | $past(functional_reads, 4))) == '0)
+    else $error("coefficient SRAM read twice within five cycles");
+
+  assert property (@(posedge clk) disable iff (!rst_n) (all_reads & $past(all_reads, 1)) == '0)
+    else $error("coefficient SRAM read at consecutive edges");
 
   // select and broadcast root
   logic              root_valid;
