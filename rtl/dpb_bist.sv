@@ -32,8 +32,15 @@ module dpb_bist
   localparam int GUARD = 8;
   localparam int LAST_ELEMENT = 5;
 
+  // Let the input queue drain for this many cycles after busy rises, which
+  // stops new voltages: 16 entries, the bus register and the lane's write.
+  // A voltage taken before the start is then written before BIST clears
+  // every word and flag, instead of after it.
+  localparam int SETTLE = 24;
+
   typedef enum logic [2:0] {
     IDLE,
+    SETTLE_QUEUE,
     PREPARE,
     ENTER,
     MARCH,
@@ -42,8 +49,9 @@ module dpb_bist
   } state_t;
 
   state_t     state;
-  logic [2:0] wait_count;
+  logic [4:0] wait_count;
   logic       wait_over;
+  logic       settled;
   logic [2:0] element;
   logic [8:0] address;
   logic       second;
@@ -54,7 +62,8 @@ module dpb_bist
   logic       op_write;
   logic       op_value;
 
-  assign wait_over = wait_count == 3'(GUARD - 1);
+  assign wait_over = wait_count == 5'(GUARD - 1);
+  assign settled = wait_count == 5'(SETTLE - 1);
 
   // March C-: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
   assign pair = (element != 3'd0) && (element != 3'(LAST_ELEMENT));
@@ -71,7 +80,7 @@ module dpb_bist
       result <= '0;
       hold <= 1'b0;
       flags_clear <= 1'b0;
-      wait_count <= 3'd0;
+      wait_count <= 5'd0;
       element <= 3'd0;
       address <= 9'd0;
       second <= 1'b0;
@@ -90,22 +99,31 @@ module dpb_bist
         // take the start, clear the results
         IDLE: begin
           if (start) begin
-            state <= PREPARE;
+            state <= SETTLE_QUEUE;
             busy <= 1'b1;
             done <= 1'b0;
             result <= '0;
-            hold <= 1'b1;
             bist_clear <= 1'b1;
-            wait_count <= 3'd0;
+            wait_count <= 5'd0;
+          end
+        end
+
+        // drain the queue, then stop the functional accesses
+        SETTLE_QUEUE: begin
+          wait_count <= wait_count + 5'd1;
+          if (settled) begin
+            wait_count <= 5'd0;
+            state <= PREPARE;
+            hold <= 1'b1;
           end
         end
 
         // Clear the collars while hold stops the functional accesses, then
         // switch every SRAM to its BIST port.
         PREPARE: begin
-          wait_count <= wait_count + 3'd1;
+          wait_count <= wait_count + 5'd1;
           if (wait_over) begin
-            wait_count <= 3'd0;
+            wait_count <= 5'd0;
             state <= ENTER;
             bist_clear <= 1'b0;
             bist_en <= 1'b1;
@@ -114,9 +132,9 @@ module dpb_bist
 
         // stay quiet after the switch
         ENTER: begin
-          wait_count <= wait_count + 3'd1;
+          wait_count <= wait_count + 5'd1;
           if (wait_over) begin
-            wait_count <= 3'd0;
+            wait_count <= 5'd0;
             state <= MARCH;
             element <= 3'd0;
             address <= 9'd0;
@@ -153,9 +171,9 @@ module dpb_bist
 
         // take the results after the last compare, switch back
         DRAIN: begin
-          wait_count <= wait_count + 3'd1;
+          wait_count <= wait_count + 5'd1;
           if (wait_over) begin
-            wait_count <= 3'd0;
+            wait_count <= 5'd0;
             state <= LEAVE;
             result <= fail;
             bist_en <= 1'b0;
@@ -165,9 +183,9 @@ module dpb_bist
 
         // stay quiet after the switch, then release the functional side
         LEAVE: begin
-          wait_count <= wait_count + 3'd1;
+          wait_count <= wait_count + 5'd1;
           if (wait_over) begin
-            wait_count <= 3'd0;
+            wait_count <= 5'd0;
             state <= IDLE;
             busy <= 1'b0;
             done <= 1'b1;
