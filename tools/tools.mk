@@ -19,3 +19,12 @@ GDS_CMD = $(GDS_TOOL) -zz -r
 # settings of the router that OpenROAD lacks, sourced by every stage
 PNR_HOOKS := tools/pnr_hooks.tcl
 export PNR_HOOKS
+
+# simulation of netlists: the scan shift test and the power windows
+SIM_TOOL := poppy
+SIMULATOR = $(SIM_TOOL) sim
+VERILATE_CMD = $(SIM_TOOL) verilate
+FOUR_STATE_CMD = bash tools/four_state.sh
+
+# equivalence of the routed netlist with the RTL
+EQUIV_TOOL := eqcheck
