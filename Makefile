@@ -5,6 +5,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/settings.mk
+include power/power.mk
+-include tools/equiv.mk
 
 BUILD_DIR ?= build/$(DESIGN_TOP)
 REPORT_DIR := $(BUILD_DIR)/reports
@@ -124,3 +126,41 @@ picture-%: $(BUILD_DIR)/%.odb $(FLOW_DIR)/picture.tcl
 # Benchmarks
 
 # Sign-off
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/dpb.toml
+
+.PHONY: bench early flow-gate floorplan-check scan-shift four-state checks signoff ci
+
+# Testbench on the RTL, its coverage and mutants, with the lock and the design description
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/bench
+
+# Constraints and taps on the placed layout
+early: $(BUILD_DIR)/3_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/ci/early
+
+# Routed layout: router DRC, slack, unrouted nets, grid and placement
+flow-gate: $(BUILD_DIR)/6_final.odb
+	python3 tests/flow_gate.py $(BUILD_DIR)
+
+# Floorplan and scan targets, with planted faults that must fail
+floorplan-check: $(BUILD_DIR)/6_final.odb
+	python3 tests/floorplan_check.py $(BUILD_DIR)/6_final.def --self-test
+
+# Scan shift through every chain of the routed netlist
+scan-shift: $(BUILD_DIR)/6_final.odb
+	SIMULATOR="$(SIMULATOR)" python3 tests/scan_shift/scan_shift.py $(BUILD_DIR)/6_final.v --work build/scan_shift
+
+# No control output unknown after reset, in four-state simulation
+four-state:
+	$(FOUR_STATE_CMD)
+
+# The project's own checks of the targets that sign-off does not measure
+checks: flow-gate floorplan-check scan-shift four-state gating power-windows equiv
+
+# Whole sign-off of a clean build
+signoff: gds views checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# Continuous integration: bench, full flow to routing, layout gates, equivalence, early sign-off
+ci: bench flow-gate floorplan-check early equiv scan-shift four-state
