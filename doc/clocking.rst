@@ -13,8 +13,10 @@ its answer comes back the same way. Each toggle and the core-ready flag pass
 through a two-flop ``dpb_sync``. The held words have no reset and are loaded
 at the edge that flips their toggle, so the receiving clock takes them only
 after the synchronized toggle has changed. The functional constraints bound
-every path out of the toggles, the held words and ``core_alive`` to one core
-period, which keeps the held words settled before the toggle arrives.
+every path out of the toggles and ``core_alive`` to one core period, and every
+path out of the held words to two. The receiving side reads a held word no
+earlier than the second edge after its synchronizer has taken the toggle, so
+the word is settled before it is used.
 
 ==========================================================  ===========  ================================
 Source in ``u_apb``                                         Direction    Scheme
