@@ -57,14 +57,15 @@ in the README's table of open items.
        holds the queue drain and the loader off around each change of
        ``A_BIST_EN``.
      - bench run ``+test=bist`` with link traffic around its start and end, and
-       the datasheet-rule assertion in each SRAM wrapper
+       the datasheet-rule assertion in each SRAM wrapper; the run passes on
+       the RTL and on both netlists (sign-off ``gatesim``)
    * - R5
      - A strobe 2,575 cycles after the last, or one held high for two cycles,
        swapped the buffers while slot 7 still read operands.
      - moderate
      - Only a rising edge of ``step_strobe`` while the sequencer is idle starts
        a step. Every other rising edge is ignored and counted as an overrun.
-     - bench run ``+test=strobe`` (early, double and held strobe)
+     - bench run ``+test=overrun`` (early, double and held strobe)
    * - R6
      - ``scan_en`` was held by case analysis in both modes, so its net of about
        10,500 pins was timed in no mode.
@@ -81,7 +82,7 @@ in the README's table of open items.
        cycles later. Write-backs are at least 17 cycles apart and the queue
        depth is derived from that.
      - the write-back assertion in ``dpb_sequencer`` in runs with every mask
-       (``+test=masks``), and the burst run ``+test=burst`` at the queue's bound
+       and the 256-voltage bursts at the queue's bound, both in ``+test=masks``
    * - R8
      - In a fundamental-only step the walk ends near cycle 660 while voltages
        keep arriving. A lane root gate that followed only the walk dropped
@@ -99,4 +100,6 @@ in the README's table of open items.
      - moderate
      - The area was derived from the kit's cell sizes with tree and repair:
        about 1.7 mm2 of cells, a core of about 5.2 mm2.
-     - cell and area counts of the first synthesis and placement (run records)
+     - cell and area counts of synthesis and placement in the run records. The
+       synthesized cells came to 1.09 mm2, so the core was sized from the
+       measured area (4.64 mm2) rather than the 5.2 mm2 estimate
