@@ -93,12 +93,17 @@ t-2                                                  read data registered beside
 t-1      command registered at the lane input        select, broadcast root register
 t        state read from the current buffer          channel register in the strip gap
 t+1      read data registered beside the SRAM        lane input register
-t+2      multiply stage 1, parity check registered
-t+3      multiply stage 2, product in carry-save
-t+4      accumulate (one 44-bit add), flags merged
-t+5      round, saturate, parity
+t+2      four real products, parity check registered
+t+3      accumulate (one 44-bit add), flags merged
+t+4      round, saturate, parity
+t+5      write register
 t+6      write into the next buffer
 =======  ==========================================  =======================================
+
+The four 16 x 22 real products are registered apart and added into the
+accumulator as four terms with one carry-propagate add. This left about 1 ns
+more slack in synthesis than a merged complex product, for about 1% more
+cells.
 
 A full-load step takes the strobe's input register, at most 16 cycles of
 queue drain, about 5 cycles to fill the command pipeline, 2,560 operand
@@ -206,8 +211,12 @@ Floorplan
 
 The die is a landscape rectangle, 1.5 times as wide as high, sized for 62%
 utilization of the core by standard cells and macros. The core is 15 um
-inside the die. With about 1.7 mm2 of placed cells (1.53 mm2 of SRAM and the
-rest logic), the core is about 5.2 mm2, about 2,790 x 1,860 um.
+inside the die. The first estimate was about 1.7 mm2 of placed cells. Synthesis
+gave 1.09 mm2 of standard cells and 1.53 mm2 of SRAM, and placement, scan, the
+clock tree and repair add about 24% to the standard cells, so the core is
+sized from the synthesized area with that growth (see the flow notes,
+Converter bank flow). The result is a die of 2,676.96 x 1,784.16 um
+(4.78 mm2) and a core of 4.64 mm2.
 
 =========================  ==============================================
 Band, north to south       Contents
@@ -224,8 +233,8 @@ south lane row             logic of lanes 4 to 7
 south edge                 A buffers of lanes 4 to 7, pins facing north
 =========================  ==============================================
 
-Four buffers of 596.48 um across a core of about 2,790 um leave three
-channels of about 135 um in each strip. The SRAMs block Metal1 to Metal4, so
+Four buffers of 596.48 um across the core leave three channels of about
+87 um in each strip. The SRAMs block Metal1 to Metal4, so
 every connection between the centre band and a lane row (coefficient
 broadcast, distribution bus, output chain, lane commands, BIST and clock)
 passes through these channels. A lane's MAC sits midway between its buffers,
