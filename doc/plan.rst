@@ -214,8 +214,7 @@ utilization of the core by standard cells and macros. The core is 15 um
 inside the die. The first estimate was about 1.7 mm2 of placed cells. Synthesis
 gave 1.09 mm2 of standard cells and 1.53 mm2 of SRAM, and placement, scan, the
 clock tree and repair add about 24% to the standard cells, so the core is
-sized from the synthesized area with that growth (see the flow notes,
-Converter bank flow). The result is a die of 2,676.96 x 1,784.16 um
+sized from the synthesized area with that growth (see Implementation flow). The result is a die of 2,676.96 x 1,784.16 um
 (4.78 mm2) and a core of 4.64 mm2.
 
 =========================  ==============================================

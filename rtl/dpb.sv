@@ -352,6 +352,7 @@ module dpb
   dpb_link_in u_link_in (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .link_in_valid   (link_in_valid),
     .link_in_tag     (link_in_tag),
     .link_in_data    (link_in_data),

@@ -5,6 +5,7 @@ module dpb_link_in
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // pins
   input  logic                  link_in_valid,
@@ -107,7 +108,18 @@ module dpb_link_in
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
 
-  always_ff @(posedge clk) begin
+  // Clock the entries only in cycles with a sampled voltage, so that their
+  // leaf gates stay still while the link is quiet.
+  logic clk_queue;
+
+  dpb_clock_gate u_gate_queue (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (clk_queue)
+  );
+
+  always_ff @(posedge clk_queue) begin
     if (push) begin
       entry_word[write_pointer] <= in_word;
       entry_lane[write_pointer] <= in_tag[8:5];

@@ -11,6 +11,11 @@ package dpb_bench_pkg;
   localparam real RESET_MIN_NS = 80.0;
   localparam int READY_APB_CYCLES = 12;
   localparam int APB_TIMEOUT = 64;
+  localparam int BIST_CYCLES = 10_296;
+  localparam int BIST_SLACK = 0;
+  localparam int RELEASE_WINDOW = 32;
+  localparam int CORE_RELEASE_EDGE = 3;
+  localparam int READY_APB_EDGE = 3;
 
   typedef struct {
     bit [TAG_W-1:0]    tag;
@@ -439,14 +444,29 @@ package dpb_bench_pkg;
 
     // ---------------------------------------------------------------- BIST
 
-    task run_bist();
+    // Run BIST under a valid voltage in every cycle. BIST drops each one, so
+    // DROP_COUNT grows by the number of cycles from the core taking START to
+    // BIST ending. The voltages go to slot s, which the caller sends again.
+    task run_bist(int s = SLOTS - 1);
+      bit [31:0] count_before, count_after;
+      int drops;
+      read_reg(A_DROP_COUNT, count_before);
+      for (int v = 0; v < BIST_CYCLES + 600; v++)
+        send_voltage(bank, v % LANES, s, (v / LANES) % INPUTS, random_phasor(22));
+      wait_cycles(20);
       write_reg(A_BIST_CTRL, 1);
       if (model.bist_phase != BIST_RUNNING) begin
         model.fail("BIST did not start");
         return;
       end
-      wait_cycles(9_000);
+      wait_cycles(BIST_CYCLES - 400);
       wait_bist();
+      wait_voltages();
+      read_reg(A_DROP_COUNT, count_after);
+      drops = int'(count_after[15:0]) - int'(count_before[15:0]);
+      $display("dpb_tb: BIST dropped %0d voltages sent in every cycle", drops);
+      if (drops < BIST_CYCLES - BIST_SLACK || drops > BIST_CYCLES + BIST_SLACK)
+        model.fail($sformatf("BIST ran %0d cycles, expected %0d", drops, BIST_CYCLES));
     endtask
 
     task wait_bist();

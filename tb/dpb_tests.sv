@@ -441,6 +441,11 @@ package dpb_tests_pkg;
       send_missing(8'b0000_1000, 3, 2);
       wait_step_end();
       wait_voltages();
+      // two missing steps, so that both buffers are read without their voltages
+      strobe_now();
+      send_missing(8'b0000_1000, 3, 2);
+      wait_step_end();
+      wait_voltages();
       strobe_now();
       send_slots(8'b0010_1000, 21);
       wait_step_end();
@@ -601,6 +606,20 @@ package dpb_tests_pkg;
     task test_bist();
       bit [31:0] status;
       start_bench();
+
+      $display("dpb_tb: nonzero words before BIST");
+      // a coefficient row on all SRAMs of type 0, and a state in every slot of every lane
+      write_reg(A_COEF_ADDR, {20'b0, 3'd0, 4'd1, 5'd0});
+      for (int n = 0; n < OPERANDS; n++)
+        write_reg(A_COEF_DATA, {random_coef_half(14) | 16'h0001, random_coef_half(14) | 16'h0001});
+      write_reg(A_STATE_RE, {10'b0, random_half(21) | 22'h1});
+      for (int lane = 0; lane < LANES; lane++)
+        for (int s = 0; s < SLOTS; s++) begin
+          // slot 7 is read only in the rows of harmonics 1 to 3
+          int j = (s < 7) ? $urandom_range(STATES - 1) : $urandom_range(STATES - 1, 4);
+          write_reg(A_STATE_ADDR, {20'b0, lane[3:0], s[2:0], j[4:0]});
+          write_reg(A_STATE_IM, {10'b0, random_half(21) | 22'h1});
+        end
 
       $display("dpb_tb: BIST start with link traffic");
       // back-to-back voltages, so that some are in flight when BIST starts
@@ -902,6 +921,59 @@ package dpb_tests_pkg;
       wait_voltages();
       run_step();
       check_counters();
+
+      $display("dpb_tb: exact release latencies");
+      stop_bank();
+      release_drops();
+      ready_latency();
+    endtask
+
+    // Release rst_n half a clk cycle before a sampling edge, with a wrong-bank
+    // voltage in every cycle: the core counts those it samples after leaving reset.
+    task release_drops();
+      bit [31:0] drops;
+      @(negedge io.clk);
+      assert_resets(1, 0);
+      #(RESET_MIN_NS);
+      @(negedge io.clk);
+      release_resets(1, 0);
+      link_hold = 1;
+      for (int c = 0; c < RELEASE_WINDOW; c++) begin
+        io.link_in_valid = 1;
+        io.link_in_tag = input_tag(!bank, $urandom_range(LANES - 1), $urandom_range(SLOTS - 1),
+                                   $urandom_range(INPUTS - 1));
+        io.link_in_data = random_phasor(22);
+        @(negedge io.clk);
+      end
+      io.link_in_valid = 0;
+      link_hold = 0;
+      wait_ready();
+      read_reg(A_DROP_COUNT, drops);
+      $display("dpb_tb: %0d of %0d voltages after the release counted", drops, RELEASE_WINDOW);
+      if (drops != RELEASE_WINDOW - CORE_RELEASE_EDGE)
+        model.fail($sformatf("core left reset with %0d of %0d voltages counted, expected %0d",
+                             drops, RELEASE_WINDOW, RELEASE_WINDOW - CORE_RELEASE_EDGE));
+    endtask
+
+    // Release apb_rst_n alone at a falling apb_clk edge and start a read p cycles
+    // later: it fails while the core-ready flag is still clear.
+    task ready_latency();
+      response_t response;
+      for (int p = 0; p < 6; p++) begin
+        @(negedge io.apb_clk);
+        assert_resets(0, 1);
+        #(RESET_MIN_NS);
+        @(negedge io.apb_clk);
+        release_resets(0, 1);
+        repeat (p)
+          @(negedge io.apb_clk);
+        apb_transfer(0, A_ID, 0, 1, response);
+        $display("dpb_tb: read started %0d apb_clk cycles after the APB reset: slverr %0d", p, response.error);
+        if (response.error != (p < READY_APB_EDGE))
+          model.fail($sformatf("read started %0d apb_clk cycles after the APB reset: slverr %0d", p,
+                               response.error));
+        wait_ready();
+      end
     endtask
 
     // ------------------------------------------------------------------ voltage timing
