@@ -275,7 +275,9 @@ An access fails when
 An access that starts in the first ``apb_clk`` cycle after ``apb_rst_n`` or
 ``rst_n`` rises always fails, because the core-ready flag takes at least two
 ``apb_clk`` cycles to rise. It rises at most 12 ``apb_clk`` cycles after both
-resets are high.
+resets are high. When ``apb_rst_n`` rises while ``rst_n`` stays high, an access
+whose setup phase is sampled at one of the first four rising edges of
+``apb_clk`` after the release fails, and from the fifth edge on the flag is set.
 
 Registers
 ---------
@@ -413,7 +415,7 @@ Memory BIST
 
 Writing ``BIST_CTRL.START`` while the bank is stopped runs a March C- test on
 all 21 SRAMs through their BIST ports. ``STATUS.BIST_BUSY`` is 1 until it ends,
-about 11,000 cycles later; then ``STATUS.BIST_DONE`` is 1 and ``BIST_RESULT``
+10,296 cycles after the core takes the START; then ``STATUS.BIST_DONE`` is 1 and ``BIST_RESULT``
 holds a fail bit for each SRAM. ``BIST_DONE`` and ``BIST_RESULT`` clear at the
 next START. BIST leaves every word of every SRAM at 0, which is a word with
 correct parity, and clears every received flag. Link inputs during BIST are
@@ -429,7 +431,10 @@ reset synchronizers of both clock domains see it.
 * ``rst_n`` clears the core: the registers, the counters, the slot table, the
   queue, the sequencer (to idle, A current) and BIST (to idle, results
   cleared). SRAM contents are kept. While it is low, link inputs are dropped
-  uncounted, ``link_out_valid`` is 0 and every APB access fails.
+  uncounted, ``link_out_valid`` is 0 and every APB access fails. The core
+  leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises: a
+  link input sampled at that edge or earlier is dropped uncounted, and one
+  sampled at a later edge is handled normally.
 * ``apb_rst_n`` clears the APB side. An access in flight is abandoned without
   a response. Its write takes effect if it had already reached the core, and
   no request is ever repeated after the reset. The core registers are kept.

@@ -68,7 +68,7 @@ project's root:
    build/tb/obj/dpb_tb +test=resets +seed=10 +period_ns=7.692
 
 The sign-off command builds and runs the same testbench from the bench section
-of ``design.json``. The twelve runs take about 3 seconds together at RTL.
+of ``design.json``. The twelve runs take about 2 seconds together at RTL.
 
 Runs
 ----
@@ -81,7 +81,8 @@ Runs
      - What it checks
      - Design review
    * - ``+test=workload``
-     - BIST, two types of contractive coefficients, all 8 slots with all
+     - BIST under a voltage in every cycle, which must drop exactly 10,296 of
+       them, two types of contractive coefficients, all 8 slots with all
        harmonics in all lanes, every voltage sent during the step before. Three
        full-load steps at a strobe period of 2,600 cycles, three fundamental-only
        steps with the voltages sent after cycle 1,900 of the step, then idle
@@ -106,7 +107,8 @@ Runs
      -
    * - ``+test=missing``
      - A harmonic and a slot enabled while running, first with their voltages,
-       then without: one step of invalid currents, correct parity, recovery
+       then without: two steps of invalid currents, one from each buffer,
+       correct parity, recovery
      - R1
    * - ``+test=overrun``
      - Early strobe, double strobe, held strobe, strobe right after the end of
@@ -117,11 +119,14 @@ Runs
        every step and sent after the valid ones, a change of the bank bit
      -
    * - ``+test=masks``
-     - All 16 masks over the slots, saturation, stale words of inactive rows,
+     - BIST length as in the workload, all 16 masks over the slots,
+       saturation, stale words of inactive rows,
        and a back-to-back burst of 256 voltages in every step with no drop
      - R7
    * - ``+test=bist``
-     - Back-to-back voltages across the start, traffic across the end,
+     - A nonzero coefficient row of type 0 and a nonzero state in every slot of
+       every lane loaded before BIST, back-to-back voltages across the start,
+       traffic across the end,
        strobes and loads refused during BIST, ``BIST_RESULT`` at 0, every word
        of slots 0 to 6 in buffer B read as zero with its flag clear, the stale
        rows of slot 7 in buffer A read as zero, ``BIST_DONE`` cleared by the
@@ -134,7 +139,12 @@ Runs
        abandoned, never complete late or twice, and the access in the first
        ``apb_clk`` cycle after the release must fail. Then a core reset in
        mid-step, an APB reset in mid-step, both resets from a random state,
-       and normal steps after all of them.
+       and normal steps after all of them. Last, the exact release latencies:
+       with a voltage for lane 8 or more in every cycle, the inputs sampled at
+       the first two ``clk`` edges after ``rst_n`` rises must go uncounted and
+       all later ones counted, and after ``apb_rst_n`` alone rises, a read
+       whose setup phase is sampled at ``apb_clk`` edge 1 to 4 must fail and
+       one sampled at edge 5 or 6 must not.
      - R3
    * - ``+test=timing``
      - Voltages in every cycle from 48 cycles before to 8 cycles after the
@@ -207,7 +217,11 @@ Decisions where the specification is silent
    * - End of BIST
      - A voltage sampled before a status read that still shows BIST busy must
        be dropped. One sampled between that read and the read that shows it
-       done may go either way.
+       done may go either way. The length itself is taken from
+       ``DROP_COUNT``: with a valid voltage in every cycle from before the
+       START write to after the end, BIST drops one voltage for each cycle it
+       runs, which gives the 10,296 cycles of the specification with no
+       dependence on the phase of ``apb_clk``.
    * - Length of a step that is not full-load
      - Any step ends within 2,600 cycles. A strobe comes earlier only after a
        status read has shown ``BUSY`` low, or in the overrun run while

@@ -14,8 +14,8 @@ package dpb_bench_pkg;
   localparam int BIST_CYCLES = 10_296;
   localparam int BIST_SLACK = 0;
   localparam int RELEASE_WINDOW = 32;
-  localparam int CORE_RELEASE_EDGE = 3;
-  localparam int READY_APB_EDGE = 3;
+  localparam int CORE_RELEASE_EDGE = 2;
+  localparam int READY_APB_EDGE = 4;
 
   typedef struct {
     bit [TAG_W-1:0]    tag;

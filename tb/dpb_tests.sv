@@ -928,8 +928,8 @@ package dpb_tests_pkg;
       ready_latency();
     endtask
 
-    // Release rst_n half a clk cycle before a sampling edge, with a wrong-bank
-    // voltage in every cycle: the core counts those it samples after leaving reset.
+    // Release rst_n half a clk cycle before a sampling edge, with a voltage for
+    // a lane of 8 or more in every cycle: the core counts those it samples after leaving reset.
     task release_drops();
       bit [31:0] drops;
       @(negedge io.clk);
@@ -940,7 +940,7 @@ package dpb_tests_pkg;
       link_hold = 1;
       for (int c = 0; c < RELEASE_WINDOW; c++) begin
         io.link_in_valid = 1;
-        io.link_in_tag = input_tag(!bank, $urandom_range(LANES - 1), $urandom_range(SLOTS - 1),
+        io.link_in_tag = input_tag($urandom_range(1), $urandom_range(15, LANES), $urandom_range(SLOTS - 1),
                                    $urandom_range(INPUTS - 1));
         io.link_in_data = random_phasor(22);
         @(negedge io.clk);
