@@ -5,8 +5,6 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/settings.mk
-include power/power.mk
--include tools/equiv.mk
 
 BUILD_DIR ?= build/$(DESIGN_TOP)
 REPORT_DIR := $(BUILD_DIR)/reports
@@ -15,6 +13,9 @@ PICTURE_DIR := $(BUILD_DIR)/pictures
 VIEW_DIR := $(BUILD_DIR)/views
 FLOW_DIR := flow
 SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
+
+include power/power.mk
+-include tools/equiv.mk
 
 export BUILD_DIR REPORT_DIR FLOW_DIR PICTURE_DIR VIEW_DIR SYNTH_NETLIST THREADS SCAN
 export PLATFORM_DIR TECH_LEF CELL_LEF CELL_GDS MACRO_LEFS MACRO_GDS KLAYOUT_TECH RCX_RULES
