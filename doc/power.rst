@@ -146,6 +146,69 @@ Every run of the checks also feeds them a bad input, which must fail:
 Results
 -------
 
+The current figures come from run P2: the scripts of commit ``186e5c0`` on the
+layout built from that commit (netlist checksum ``88db9a2d5eee``, DEF checksum
+``388dd944d30c``), the same layout that sign-off run S2 judged. Since P1 the
+solver link's input queue has a unit clock gate that stops its clock while the
+queue is empty, in place of the 180 gates that synthesis had inferred there.
+The workload passed on the netlist, and every pin was annotated in every
+window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Total (mW)
+     - Standard cells (mW)
+     - Of which clock (mW)
+     - SRAMs (mW)
+     - SRAMs enabled
+   * - ``full``
+     - 126.1
+     - 103.4
+     - 23.8
+     - 22.7
+     - 44.5%
+   * - ``fund``
+     - 21.3
+     - 21.1
+     - 7.3
+     - 0.23
+     - 3.6%
+   * - ``idle``
+     - 7.5
+     - 7.5
+     - 2.8
+     - 0.003
+     - 0.0%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - P2
+     - Verdict
+   * - Idle standard-cell power
+     - 15%
+     - 7.2%
+     - PASS
+   * - Fundamental-only standard-cell power
+     - 25%
+     - 20.4%
+     - PASS
+   * - Fundamental-only SRAM power
+     - 25%
+     - 8.0% (1.0% by power, 8.0% by time enabled)
+     - PASS
+   * - Registers behind a clock gate
+     - 90%
+     - 91.8% (7,614 of 8,290)
+     - PASS
+
+Earlier run P1
+--------------
+
 The figures below come from one run, named here P1: the scripts of commit ``4971cdf`` on the
 layout built from that commit's flow inputs (``finish.key`` ``abab54195b6c3723``, netlist
 checksum ``e544792ef489``, DEF checksum ``ace2f12977d3``). ``design.json`` still named the
