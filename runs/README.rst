@@ -65,3 +65,19 @@ cells and SRAMs.
      - 0
      - 0
      - 2.89
+   * - `007 <007-signoff-s1.rst>`_
+     - final, whole sign-off
+     - 0.42
+     - 0
+     - 0.072
+     - 0
+     - 0
+     - 2.87
+   * - `008 <008-signoff-s2.rst>`_
+     - final, whole sign-off
+     - 0.68
+     - 0
+     - 0.050
+     - 0
+     - 0
+     - 2.87
