@@ -65,3 +65,12 @@ link data, gave way to one gate that is closed while the queue is empty.
 The project's own checks on this layout: the floorplan and scan check (8 of 8,
 all seven planted faults caught), the scan shift through all eight chains of
 1,035 and 1,036 flip-flops, the four-state check, and equivalence (E2) passed.
+
+Static IR drop of S2 at the full window's power (typical corner, five
+TopMetal1 pins a rail), from the sign-off command's ``ir`` logs::
+
+    VDD  Worstcase IR drop: 6.45e-03 V   Percentage drop  : 0.54 %
+    VSS  Worstcase IR drop: 7.10e-03 V   Percentage drop  : 0.59 %
+
+The limit is 1.6% at the full-load power. IR drop in the fundamental-only and
+idle windows was not run; at their lower power it can only be smaller.
