@@ -19,7 +19,10 @@ The figures from runs are in the run records, each under the run that made it.
 Sizing
 ------
 
-The number of lanes is the parameter ``LANES`` in ``dpb_pkg`` (8). A lane
+The number of lanes is the parameter ``LANES`` in ``dpb_pkg`` (8). The RTL is
+frozen at commit ``186e5c0``, and the outline below is sized from its measured
+cell area. A later RTL change needs a reason from a report, a review or a
+failing test, given in its commit and in the run records. A lane
 updates one converter in 20 rows of 20 operand cycles, so the number of slots
 per lane follows from the step:
 
