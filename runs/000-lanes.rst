@@ -5,10 +5,12 @@ The first synthesis of the full RTL with ``LANES = 8`` (commit ``de23642``
 and the control units of ``8c9744f``) gave 79,745 cells, 8,284 registers and
 2.62 mm2 of area, of which 1.53 mm2 is the 21 SRAMs. A lane came to about
 8,500 cells against the plan's 10,000. Placement, scan, the clock tree and
-repair add about 16% in cells, so eight lanes place at about 92,000 cells,
-the nearest of the accepted 4 to 9 to the planned 100,000 (nine lanes would
-place at about 102,000 but break the step budget, which covers eight
-converters a lane). ``LANES`` stays 8, and the plan's per-lane estimate is
+repair add about 16% in cells, so eight lanes place at about 92,000 cells.
+Nine lanes would place at about 102,000, nearer the planned 100,000, but the
+floorplan holds two rows of four lanes between mirrored SRAM strips, and a
+ninth lane with its two buffers has no place in it without a third row or
+uneven strips. The miss of 8% against the plan's size was taken instead.
+``LANES`` stays 8, and the plan's per-lane estimate is
 corrected in the specification's floorplan section.
 
 =================  =======  ======================
