@@ -103,3 +103,59 @@ in the README's table of open items.
      - cell and area counts of synthesis and placement in the run records. The
        synthesized cells came to 1.09 mm2, so the core was sized from the
        measured area (4.64 mm2) rather than the 5.2 mm2 estimate
+
+Second review
+-------------
+
+A second reading of the plan found four more cases. Their state is given as of
+the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - State
+   * - S1
+     - A slot or harmonic that is off for an odd number of steps resumes from
+       the state of two steps back, because its words in the other buffer
+       were not written. The reference model keeps two buffers the same way,
+       so the bench agrees with the design.
+     - serious
+     - Copy the states of a slot or harmonic that is switched off from the
+       current to the next buffer in its first idle step, in the frames that
+       it frees.
+     - open: the specification and the model still describe the two-buffer
+       behaviour, and the RTL has no copy
+   * - S2
+     - A reset of one domain clears the crossing logic in the running domain
+       asynchronously, so two flops of a toggle pair can clear on either side
+       of an edge and repeat a held request, or an APB write can complete
+       while the core resets.
+     - serious
+     - Synchronize the assertion of the other domain's reset as well, and
+       block requests and responses before the toggles clear.
+     - open: the bench's reset runs at zero delay cannot show it, and no
+       timing check covers the asynchronous clear
+   * - S3
+     - The two-cycle path from the coefficient SRAMs is not valid if BIST
+       reads one SRAM at consecutive edges.
+     - serious
+     - BIST issues one operation every second cycle, and compares two edges
+       after each read. The coefficient store asserts the spacing for both
+       ports.
+     - handled: the assertion holds in every bench run, ``+test=bist`` passes
+       on RTL and netlists
+   * - S4
+     - After power-up without BIST, input words hold random bits, so the
+       first step after loading only the states poisons most converters with
+       parity errors.
+     - moderate
+     - The loader also writes input words 16 to 19 (index 16 to 19 of
+       ``STATE_ADDR``), with parity, and sets their received flags. A user
+       who loads the states alone still meets the case.
+     - open: loading the inputs avoids it, but a parity error on an input
+       whose received flag is clear still poisons the row
