@@ -43,9 +43,19 @@ The ``rtl`` failure names only lane pipeline registers without reset
 address). The sequential proof of the same routed netlist against the RTL
 (``make equiv``, run E2, exit 0) passes, and all twelve bench runs pass on the
 synthesized and routed netlists (``gatesim``). The cause of the
-register-by-register difference was not isolated. The registers are listed
-under ``[[retimed]]``, so that what they feed rests on the check's random
-runs; the result of that run is in the README.
+register-by-register difference was not isolated. A trial run of the ``rtl`` check alone with these registers listed under
+``[[retimed]]`` failed as well, on 816 registers and 160 SRAM inputs that they
+feed (the buffers' addresses and write enables), which its random runs found
+different::
+
+    FAIL  rtl          4 of 6 items passed, 223 s
+            fail registers: 816 of 6282 registers' next states differ from the RTL
+            fail macros: 160 of 4268 macro inputs differ from the RTL
+
+The listing was taken out again, and the check stays open in
+``signoff/pending``. The next step is to compare one such register's next
+state by hand in the synthesized netlist, starting from the lane's unit clock
+gates.
 
 Power run P2 (typical corner)::
 

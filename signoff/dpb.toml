@@ -67,12 +67,3 @@ reason = "Each lockup latch passes a scan chain from one clock's flip-flops to t
 what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "Every register is a 32-bit word, so the byte offset within a word is ignored."
-
-# The sequential proof of the routed netlist against the RTL (make equiv) passes
-# and every bench run passes on both netlists, but the register-by-register
-# comparison finds next states of these lane pipeline registers that differ
-# from some start states. They have no reset and sit behind the lane's unit
-# clock gates; what they feed rests on the random runs.
-[[retimed]]
-registers = ["g_lane*.u_lane.command_*", "g_lane*.u_lane.fetch_*", "g_lane*.u_lane.operand_*", "g_lane*.u_lane.writeback_*", "g_lane*.u_lane.read_command", "g_lane*.u_lane.u_mac.product_*"]
-reason = "Lane pipeline registers without reset behind the unit clock gates; the sequential proof of the routed netlist against the RTL passes (make equiv), and their register-by-register comparison fails from some start states, a cause not yet isolated"
