@@ -77,6 +77,13 @@ end of the step imposes. Across a frame change the gap between two
 write-backs is at least 17 cycles (a frame whose last active operand is
 position 19 followed by one whose last is position 16).
 
+The link's input queue drains one voltage a cycle except in the cycles
+reserved for the lanes' write-backs. Any n write-backs span at least
+20(n - 1) - 3 cycles, so a back-to-back burst of 32 x ``LANES`` voltages (one
+for every input of every converter) meets at most (32 x ``LANES`` + 2) / 20 + 1
+write-back cycles, 13 at eight lanes, and the queue peaks at 14 entries. Its
+depth is that bound plus two, 16 at eight lanes (10 at four, 18 at nine).
+
 Coefficient (type t, row i, operand n) is stored in SRAM n mod 5 at word
 64t + 4i + n div 5, so each coefficient SRAM is read at most once in any five
 cycles. The read data of a coefficient SRAM is taken two cycles after the read,
