@@ -81,7 +81,9 @@ load_ff = 15.0
 figure = "bench_step_cycles"
 max = 2600
 
-# outline, 7 mm2 at most
+# outline at 62% utilization, aspect 1.5:1: 2.87 mm2 of cells and SRAMs
+# placed at RTL freeze needs a 4.63 mm2 core and a die of about 4.76 mm2;
+# the bound leaves about 1% for fixes after the freeze
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 4800000
