@@ -42,42 +42,80 @@ of the receiving clock to be taken at once.
 Resets
 ------
 
-Each domain has its own reset synchronizer and a crossing reset
-synchronizer. The crossing synchronizers are cleared by the AND of both pins,
-so either pin clears them asynchronously at the same moment in both domains.
-``scan_mode`` bypasses all four.
+Each domain has its own reset synchronizer and a peer reset synchronizer. The
+own synchronizer is cleared by the domain's own pin and clears the domain's
+logic at once. The peer synchronizer samples the other domain's pin on the
+domain's own clock, and is cleared at once by its own pin, so its output
+(``peer_up``) is high only while both pins are high. A third register after it
+(``crossing_live``) is the reset of every crossing flop of the domain.
+``scan_mode`` bypasses all four, so the tester holds the pins directly.
 
-=======================  ===========  ============================  ==========================================
-Synchronizer             Clock        Cleared by                    Clears in the crossing
-=======================  ===========  ============================  ==========================================
-``u_apb_reset``          ``apb_clk``  ``apb_rst_n``                 APB access state (pending, ok, fail)
-``u_apb_cross_reset``    ``apb_clk``  ``apb_rst_n`` or ``rst_n``    request toggle, response receiver,
-                                                                    ``waiting``, ``arrived``, core-ready flag
-``u_core_reset``         ``clk``      ``rst_n``                     ``req_valid``, ``outstanding``, registers
-``u_core_cross_reset``   ``clk``      ``apb_rst_n`` or ``rst_n``    request receiver, ``accept``, ``owed``,
-                                                                    response toggle, ``core_alive``
-=======================  ===========  ============================  ==========================================
+=======================  ===========  ===================================  ==========================================
+Synchronizer             Clock        Cleared at once by                   Resets
+=======================  ===========  ===================================  ==========================================
+``u_apb_reset``          ``apb_clk``  ``apb_rst_n``                        APB access state (pending, ok, fail)
+``u_apb_peer_reset``     ``apb_clk``  ``apb_rst_n``, samples ``rst_n``     request toggle, response receiver,
+                                                                           ``waiting``, ``arrived``, core-ready flag
+``u_core_reset``         ``clk``      ``rst_n``                            ``req_valid``, ``outstanding``, registers
+``u_core_peer_reset``    ``clk``      ``rst_n``, samples ``apb_rst_n``     request receiver, ``accept``, ``owed``,
+                                                                           response toggle, ``core_alive``
+=======================  ===========  ===================================  ==========================================
 
-Both ends of each toggle pair come out of reset at 0, so a reset of one
-domain alone can neither repeat an old request nor complete a pending one.
-With the core in reset the core-ready flag is low, and an access then ends in
-its first access cycle with ``apb_slverr``. An access that was waiting for an
-answer when the core reset came ends with ``apb_slverr`` as well, because the
-access state survives a core reset. After a reset of the APB side alone, a
-request that has already reached the registers still completes there, its
-answer is dropped (``owed`` is clear), and the next request waits until it is
-done (``outstanding``). The core-ready flag rises 4 to 6 ``apb_clk`` edges
-after both pins are high.
+When one pin falls, its own domain clears its crossing flops at once, because
+nothing in that domain runs. The domain that keeps running sees the pin through
+its peer synchronizer and acts in two steps on its own clock:
 
-A crossing reset can clear its flops just before a clock edge at which the
-other flops of that domain sample them. Every decision is therefore taken
-from a single register that the crossing reset holds at 0 (``arrived`` on
-the APB side, ``accept`` on the core side) and registered once more on the
-domain's own reset. A clear at any moment then either lets a complete answer
-through or turns the access into an error, and never makes a request or an
-answer out of a half-cleared pair.
+1. While ``peer_up`` is low, it takes no request or response. The core stops
+   taking requests and sending answers. The APB side launches nothing, takes
+   no answer, and ends a pending access with ``apb_slverr``.
+2. One edge later ``crossing_live`` falls and clears its own crossing flops,
+   its own toggles among them.
 
-Each reset must be held low for at least four ``apb_clk`` cycles (80 ns), as
-the interface specification (Converter bank interface, Resets) states. The
-clears themselves are asynchronous, so this length gives both synchronizers
-of each domain at least two edges inside the reset.
+A toggle that the resetting domain cleared passes a synchronizer and one more
+register before the running domain acts on it. It therefore reaches the
+decision no earlier than the third edge after the pin fell, by which time
+``peer_up`` is low even if the peer synchronizer's first stage went
+metastable. No half-cleared pair can then make a request or an answer.
+
+When both pins are high again, each domain's ``crossing_live`` rises at the
+third edge of its own clock, and the handshakes start from both ends at 0.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Let the pin of domain D fall at time 0 and stay low for L, with P_D the period
+of D and P_R that of the domain R that keeps running.
+
+* R's peer synchronizer output falls by 3 P_R, and R's ``crossing_live`` by
+  4 P_R. R's toggles are then 0.
+* D's crossing flops stay cleared until the third edge of D after the pin
+  rises, no earlier than L + 2 P_D, and sample R's toggles from the next edge.
+  So R must have cleared them first, which needs L >= 4 P_R - 2 P_D.
+* R must see the pin at two edges at least, which needs L >= 2 P_R.
+
+=============  =====  =====  ========================  =================================
+Pin            P_D    P_R    Bound                     Specified minimum
+=============  =====  =====  ========================  =================================
+``rst_n``      7.692  20     80 - 15.4 = 64.6 ns       4 ``apb_clk`` cycles (80 ns)
+``apb_rst_n``  20     7.692  2 x 7.692 = 15.4 ns       2 ``apb_clk`` cycles (40 ns)
+=============  =====  =====  ========================  =================================
+
+The interface specification (Converter bank interface, Resets) gives these
+lengths. A pin's own domain needs no length of its own, because its
+synchronizers clear at once.
+
+What the sequence leaves at the ports:
+
+* After ``rst_n`` alone, an access that the core answered before the APB side
+  saw the reset completes normally. Any other access in flight ends with
+  ``apb_slverr``, and its request is never taken after the reset, because the
+  APB side cleared its request toggle before the core's receiver left reset.
+* After ``apb_rst_n`` alone, a request that has already reached the registers
+  still completes there, its answer is dropped (``owed`` is clear), and the
+  next request waits until it is done (``outstanding``). A request that the
+  core had not yet taken is never taken.
+
+The race that this structure removes, a clear of two flops of one pair on
+either side of an edge, is a matter of wire delays of about 0.2 ns. The bench
+runs at zero delay and cannot show it. What the bench shows is the outcome of a
+reset alone in every cycle of a transfer.

@@ -159,9 +159,15 @@ with an arithmetic shift and saturation to -2^21 .. 2^21 - 1. Coefficients
 (type t, row i, operand n) are A(t,i,n) for n = 0 to 15 and B(t,i,n-16) for
 n = 16 to 19.
 
-Rows of inactive harmonics, and every row of a disabled slot, are neither read
-nor written by the step. The buffer that receives the write-backs therefore
-keeps, in those words, whatever it held before.
+A row is inactive when its harmonic is masked or its slot is disabled. A row
+that was active in the previous step and is inactive in this one is copied: the
+step reads its state from the current buffer and writes it, unchanged, to the
+same word of the next buffer. A copied row reads no input and no coefficient,
+is checked for parity like any row, and returns no current. Other inactive rows
+are neither read nor written. The state of an inactive row is therefore the last
+one computed, in both buffers, however many steps the row stays inactive. The
+previous step is the last step started since ``rst_n``, so the first step after
+a reset copies nothing.
 
 Buffers
 -------
@@ -188,9 +194,13 @@ A row carries two flags from its reads to its write-back.
   reloaded. Each such row adds 1 to ``PARITY_COUNT`` (rows of different lanes
   add separately).
 * Missing flag: some input operand read by the row has its received flag
-  clear. The row is written with correct parity.
+  clear. Such an input is taken as zero and its parity is not checked. The
+  row is written with correct parity.
 
-The result of a flagged row is still computed from the data read, as above.
+The result of a flagged row is still computed from the data read, as above,
+with every missing input taken as zero. A copied row is written with the value
+that it read. It has a parity flag if that state has a parity error, and never a
+missing flag.
 The scheme follows Exploiting Error Detection Latency for Parity-based Soft
 Error Detection, section III.A: each half is checked one stage after its read
 and the flag travels with the row.
@@ -221,9 +231,9 @@ change of the slot table therefore takes effect at the next step. Every other
 rising edge (during a step, while disabled, or during BIST) is ignored and adds
 1 to ``OVERRUN_COUNT``. A strobe held high starts nothing more.
 
-The strobe must be low for at least one cycle between steps. A step with all
-64 converters active ends within 2,600 cycles, so a strobe period of 2,600
-cycles (20 us) or more never overruns.
+The strobe must be low for at least one cycle between steps. Every step ends
+within 2,600 cycles, including a step that copies rows, so a strobe period of
+2,600 cycles (20 us) or more never overruns.
 
 Solver link input
 -----------------
@@ -424,9 +434,23 @@ dropped and counted.
 Resets
 ------
 
-Both resets are asynchronous in assertion and synchronized in release. Each
-must be held low for at least four ``apb_clk`` cycles (80 ns), so that the
-reset synchronizers of both clock domains see it.
+Both resets are asynchronous in assertion and synchronized in release within
+their own domain. The other domain sees each reset through a synchronizer, in
+assertion and in release. The minimum lengths below follow from the sequence
+given in the clocking notes (Converter bank clocking, Resets):
+
+=============  ==========================================  ====================
+Reset          Must be held low for at least               Reason
+=============  ==========================================  ====================
+``rst_n``      4 ``apb_clk`` cycles (80 ns)                the APB side must
+                                                           block and clear its
+                                                           end of the handshakes
+                                                           before the core's
+                                                           crossing logic leaves
+                                                           reset
+``apb_rst_n``  2 ``apb_clk`` cycles (40 ns)                the core must see it
+                                                           at two ``clk`` edges
+=============  ==========================================  ====================
 
 * ``rst_n`` clears the core: the registers, the counters, the slot table, the
   queue, the sequencer (to idle, A current) and BIST (to idle, results
@@ -436,12 +460,14 @@ reset synchronizers of both clock domains see it.
   link input sampled at that edge or earlier is dropped uncounted, and one
   sampled at a later edge is handled normally.
 * ``apb_rst_n`` clears the APB side. An access in flight is abandoned without
-  a response. Its write takes effect if it had already reached the core, and
-  no request is ever repeated after the reset. The core registers are kept.
+  a response. Its request takes effect once if it had already reached the core,
+  and never otherwise. The core registers are kept.
 
-Either reset also clears both ends of the request and response handshakes
-between the domains at the same time, so a reset of one domain alone neither
-repeats an old request nor completes a pending one.
+An APB access that is in flight when ``rst_n`` falls either completes normally,
+if the core answered it before the APB side saw the reset, or ends with
+``apb_slverr`` at 1. It never ends with ``apb_ready`` at 1 and ``apb_slverr``
+at 0 unless the core has carried it out. No request is ever carried out twice,
+whichever reset falls and in whichever cycle.
 
 Test mode
 ---------

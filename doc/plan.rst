@@ -77,6 +77,24 @@ end of the step imposes. Across a frame change the gap between two
 write-backs is at least 17 cycles (a frame whose last active operand is
 position 19 followed by one whose last is position 16).
 
+A row that was active in the previous step and is inactive in this one is
+copied, so that its state in both buffers is the last one computed. The
+sequencer keeps the enables and masks of the previous step beside the shadow
+table, and walks a copied row like an active one, in row order, in a frame of
+20 cycles. The frame's only read is the row's own state, at operand position
+19, and the lane multiplies it by 1.0 (16384 + 0j in Q2.14) in place of the
+broadcast coefficient, so the value written back is the value read, with the
+parity flag of that read. A copied row reads no coefficient SRAM and returns
+no current. Its write-back follows 6 cycles after position 19, like that of a
+row whose last operand is an input, so the write-back bounds below hold for
+copied rows too. A step walks at most the union of the rows active in it and in
+the step before, at most 128 frames, so a step that copies still ends within
+the full-load step.
+
+An input whose received flag is clear is read as zero, and its parity is not
+checked. Words that the solver never sent, which hold any bits after power-up,
+then mark the step's currents invalid but never poison a state.
+
 The link's input queue drains one voltage a cycle except in the cycles
 reserved for the lanes' write-backs. Any n write-backs span at least
 20(n - 1) - 3 cycles, so a back-to-back burst of 32 x ``LANES`` voltages (one
@@ -167,11 +185,13 @@ APB        ``apb_clk``  20 ns   APB slave, asynchronous to ``clk``
 
 APB requests cross into the core as a toggle with held address and data,
 taken through a two-flop synchronizer, and responses come back the same way.
-The resets are the only other asynchronous inputs. Each domain has two reset
-synchronizers: its own, cleared by its own reset pin, and a crossing reset,
-cleared by either pin. The crossing resets clear both ends of every toggle pair
-and the APB side's core-ready flag at the same moment in both domains. The
-crossings are detailed in the clocking notes (Converter bank clocking).
+The resets are the only other asynchronous inputs. Each domain has its own
+reset synchronizer, cleared at once by its own pin, and a peer reset
+synchronizer that samples the other domain's pin on its own clock. A domain
+that keeps running while the other resets first blocks requests and answers,
+and one edge later clears its end of every toggle pair. Each reset's minimum
+length is derived from that sequence. The crossings and the derivation are in
+the clocking notes (Converter bank clocking).
 
 Clock gating is hierarchical. Three root gates beside the clock root cut the
 lanes, the coefficient store, and the sequencer datapath with the loader and
