@@ -6,12 +6,12 @@ and the control units of ``8c9744f``) gave 79,745 cells, 8,284 registers and
 2.62 mm2 of area, of which 1.53 mm2 is the 21 SRAMs. A lane came to about
 8,500 cells against the plan's 10,000. Placement, scan, the clock tree and
 repair add about 16% in cells, so eight lanes place at about 92,000 cells.
-Nine lanes would place at about 102,000, nearer the planned 100,000, but the
-floorplan holds two rows of four lanes between mirrored SRAM strips, and a
-ninth lane with its two buffers has no place in it without a third row or
-uneven strips. The miss of 8% against the plan's size was taken instead.
-``LANES`` stays 8, and the plan's per-lane estimate is
-corrected in the specification's floorplan section.
+The requirements fix the block at 21 SRAMs, five coefficient SRAMs and two
+buffers a lane, and at about 4.7 mm2 as placed. Nine lanes would make 23 SRAMs
+and a larger block, so ``LANES`` stays 8. The placed count of about 92,000
+cells against the estimate of about 100,000 is the estimate's error: a lane
+came to about 8,500 cells where the plan had counted 10,000. The plan's
+per-lane estimate is corrected in the specification's floorplan section.
 
 =================  =======  ======================
 Item               Plan     First synthesis
