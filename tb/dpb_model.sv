@@ -9,6 +9,7 @@ package dpb_model_pkg;
   localparam int STEP_LIMIT = 2600;
   localparam int COUNT_MAX = 16'hFFFF;
   localparam bit [31:0] ID_VALUE = 32'h4450_1000 | LANES;
+  localparam bit [31:0] COEF_ONE = 32'h0000_4000;
 
   // register offsets
   localparam bit [11:0] A_ID = 12'h000;
@@ -449,9 +450,12 @@ package dpb_model_pkg;
 
     function void start_step();
       int next;
+      bit [7:0] previous [SLOTS];
       close_step();
-      foreach (slot[s])
+      foreach (slot[s]) begin
+        previous[s] = shadow[s];
         shadow[s] = slot[s];
+      end
       current ^= 1;
       next = current ^ 1;
       foreach (flag[l, b, s, k])
@@ -468,22 +472,32 @@ package dpb_model_pkg;
       step_start = cycle;
       last_current = cycle;
       full_load = 1;
+      // The shadow is cleared by rst_n, so the first step after it copies nothing.
       for (int s = 0; s < SLOTS; s++) begin
         if (!shadow[s][0] || shadow[s][7:4] != 4'hF)
           full_load = 0;
-        if (shadow[s][0])
-          for (int l = 0; l < LANES; l++)
-            for (int i = 0; i < STATES; i++)
-              if (shadow[s][4 + i / 4])
-                compute_row(l, s, i);
+        for (int l = 0; l < LANES; l++)
+          for (int i = 0; i < STATES; i++)
+            if (row_active(shadow[s], i))
+              compute_row(l, s, i, 0);
+            else if (row_active(previous[s], i))
+              compute_row(l, s, i, 1);
       end
       unseen = currents.size();
       step_phase = (unseen > 0) ? RUNNING : UNSURE;
     endfunction
 
-    function void compute_row(int lane, int s, int i);
+    function bit row_active(bit [7:0] entry, int i);
+      return entry[0] && entry[4 + i / 4];
+    endfunction
+
+    // An active row, or a row that went inactive this step and is copied
+    // through a coefficient of 1.0 on its own state, with no input and no current.
+    function void compute_row(int lane, int s, int i, bit copy);
       int t = shadow[s][3:1];
       bit [3:0] mask = shadow[s][7:4];
+      bit [31:0] coefficient;
+      bit coefficient_known;
       int cur = current;
       int next = current ^ 1;
       int word;
@@ -503,7 +517,7 @@ package dpb_model_pkg;
 
       // read the active operands
       for (int n = 0; n < OPERANDS; n++) begin
-        if (!harmonic_active(mask, n))
+        if (copy ? n != i : !harmonic_active(mask, n))
           continue;
         word = SLOT_WORDS * s + n;
         if (mem_known[lane][cur][word]) begin
@@ -520,14 +534,16 @@ package dpb_model_pkg;
           else
             missing_unknown = 1;
         end
-        if (coef_known[t][i][n] && coef[t][i][n] == '0)
+        coefficient = copy ? COEF_ONE : coef[t][i][n];
+        coefficient_known = copy || coef_known[t][i][n];
+        if (coefficient_known && coefficient == '0)
           continue;
-        if (!coef_known[t][i][n] || !mem_known[lane][cur][word]) begin
+        if (!coefficient_known || !mem_known[lane][cur][word]) begin
           value_known = 0;
           continue;
         end
-        a = longint'($signed(coef[t][i][n][15:0]));
-        b = longint'($signed(coef[t][i][n][31:16]));
+        a = longint'($signed(coefficient[15:0]));
+        b = longint'($signed(coefficient[31:16]));
         c = longint'($signed(mem[lane][cur][word][21:0]));
         d = longint'($signed(mem[lane][cur][word][44:23]));
         acc_re += a * c - b * d;
@@ -558,7 +574,7 @@ package dpb_model_pkg;
         count(C_PARITY, 0, 1);
 
       // expect the current of a harmonic's first row
-      if (i % 4 != 0)
+      if (copy || i % 4 != 0)
         return;
       flag_sure = parity_flag || missing_flag;
       out.tag = {step_bank, lane[3:0], s[2:0], i[3:2]};

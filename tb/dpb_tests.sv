@@ -8,6 +8,18 @@ package dpb_tests_pkg;
   import dpb_model_pkg::*;
   import dpb_bench_pkg::*;
 
+  // Slot tables of the masks run's last steps, {EN, MASK} per slot. Slots 1, 3, 6
+  // and 7 are inactive in part for one step, slots 2 and 4 for two, and slot 5
+  // copies the rows of harmonic 2 with their parity error and keeps them off.
+  localparam int MASK_TABLES = 5;
+  localparam bit [4:0] MASK_TABLE [MASK_TABLES][SLOTS] = '{
+    '{5'h1F, 5'h1F, 5'h1F, 5'h1F, 5'h1F, 5'h14, 5'h1F, 5'h1F},
+    '{5'h1F, 5'h1B, 5'h1D, 5'h0F, 5'h0F, 5'h11, 5'h11, 5'h1F},
+    '{5'h1F, 5'h1F, 5'h1D, 5'h1F, 5'h0F, 5'h11, 5'h1F, 5'h11},
+    '{5'h1F, 5'h1F, 5'h1F, 5'h1F, 5'h1F, 5'h11, 5'h1F, 5'h1F},
+    '{5'h1F, 5'h1F, 5'h1F, 5'h1F, 5'h1F, 5'h11, 5'h1F, 5'h1F}
+  };
+
   class dpb_tests extends dpb_bench;
 
     function new(virtual dpb_tb_in_if io, virtual dpb_tb_out_if out, dpb_model model);
@@ -583,11 +595,27 @@ package dpb_tests_pkg;
         for (int j = 0; j < 4; j++)
           load_word(random_half(22), random_half(22));
       end
-      for (int s = 0; s < SLOTS; s++)
-        set_slot(s, 1, 5, s);
+      // a parity error in state 9 of slot 5, lane 3, which only harmonic 2 reads
+      write_reg(A_PARITY_INJECT, 1);
+      write_reg(A_STATE_ADDR, {20'b0, 4'd3, 3'd5, 5'd9});
+      load_word(random_half(20), random_half(20));
       set_ctrl(1);
       send_slots('1, 22);
       wait_voltages();
+
+      $display("dpb_tb: rows inactive for one and for two steps, then active again");
+      for (int step = 0; step < MASK_TABLES; step++) begin
+        for (int s = 0; s < SLOTS; s++)
+          set_slot(s, MASK_TABLE[step][s][4], 5, MASK_TABLE[step][s][3:0]);
+        strobe_now();
+        send_slots('1, 22);
+        wait_step_end();
+        wait_voltages();
+        check_counters();
+      end
+
+      for (int s = 0; s < SLOTS; s++)
+        set_slot(s, 1, 5, s);
       for (int step = 0; step < 4; step++) begin
         $display("dpb_tb: masks step %0d with a burst of 256 voltages", step + 1);
         strobe_now();
