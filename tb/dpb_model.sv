@@ -498,6 +498,7 @@ package dpb_model_pkg;
       bit [3:0] mask = shadow[s][7:4];
       bit [31:0] coefficient;
       bit coefficient_known;
+      bit maybe_zero;
       int cur = current;
       int next = current ^ 1;
       int word;
@@ -515,30 +516,39 @@ package dpb_model_pkg;
       current_t out;
       write_t entry;
 
-      // read the active operands
+      // read the active operands; a missing input reads as zero, unchecked
       for (int n = 0; n < OPERANDS; n++) begin
+        maybe_zero = 0;
         if (copy ? n != i : !harmonic_active(mask, n))
           continue;
         word = SLOT_WORDS * s + n;
+        if (n >= STATES) begin
+          if (flag_known[lane][cur][s][n - STATES]) begin
+            if (!flag[lane][cur][s][n - STATES]) begin
+              missing_flag = 1;
+              continue;
+            end
+          end
+          else begin
+            missing_unknown = 1;
+            maybe_zero = 1;
+          end
+        end
         if (mem_known[lane][cur][word]) begin
-          if (!parity_ok(mem[lane][cur][word]))
-            parity_flag = 1;
+          if (!parity_ok(mem[lane][cur][word])) begin
+            if (maybe_zero)
+              parity_unknown = 1;
+            else
+              parity_flag = 1;
+          end
         end
         else if (!mem_pgood[lane][cur][word])
           parity_unknown = 1;
-        if (n >= STATES) begin
-          if (flag_known[lane][cur][s][n - STATES]) begin
-            if (!flag[lane][cur][s][n - STATES])
-              missing_flag = 1;
-          end
-          else
-            missing_unknown = 1;
-        end
         coefficient = copy ? COEF_ONE : coef[t][i][n];
         coefficient_known = copy || coef_known[t][i][n];
         if (coefficient_known && coefficient == '0)
           continue;
-        if (!coefficient_known || !mem_known[lane][cur][word]) begin
+        if (!coefficient_known || !mem_known[lane][cur][word] || maybe_zero) begin
           value_known = 0;
           continue;
         end

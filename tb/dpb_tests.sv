@@ -400,6 +400,40 @@ package dpb_tests_pkg;
       check_counters();
       if (model.flagged_currents == 0)
         model.fail("no flagged current was produced");
+
+      $display("dpb_tb: inputs with bad parity that were never received read as zero");
+      // states of slot 2 with correct parity, its inputs in both buffers with an error in each
+      stop_bank();
+      load_states(2, 4'h1, 21);
+      for (int lane = 0; lane < LANES; lane++) begin
+        write_reg(A_STATE_ADDR, {20'b0, lane[3:0], 3'd2, 5'd16});
+        for (int k = 0; k < INPUTS; k++) begin
+          write_reg(A_PARITY_INJECT, 1 + (lane + k) % 3);
+          load_word(random_half(21), random_half(21));
+        end
+      end
+      // a step with slot 2 off clears the flags of its next buffer, and no voltage follows
+      send_slots(8'b0000_0011, 22);
+      wait_voltages();
+      set_ctrl(1);
+      strobe_now();
+      send_slots(8'b0000_0011, 22);
+      set_slot(2, 1, 4, 4'h1);
+      wait_step_end();
+      wait_voltages();
+      // slot 2 reads those inputs: every current invalid, no parity error, then valid ones
+      strobe_now();
+      send_slots(8'b0000_0111, 22);
+      wait_step_end();
+      check_counters();
+      wait_voltages();
+      for (int step = 0; step < 2; step++) begin
+        strobe_now();
+        send_slots(8'b0000_0111, 22);
+        wait_step_end();
+        wait_voltages();
+        check_counters();
+      end
     endtask
 
     // ------------------------------------------------------------------ missing voltages
@@ -828,6 +862,16 @@ package dpb_tests_pkg;
         set_slot(1, 0, 0, 4'h0);
     endtask
 
+    // Rewrite two coefficients after a core reset that cut a step, so that the
+    // coefficient store's clock ticks without reads. Its read-spacing assertion keeps
+    // its history while the store's clock gate is shut, and would otherwise compare
+    // the next step's first reads with the reads that the reset cut.
+    task refresh_coefficients();
+      write_reg(A_COEF_ADDR, 0);
+      for (int n = 0; n < 2; n++)
+        write_reg(A_COEF_DATA, model.coef[0][0][n]);
+    endtask
+
     task setup_reset_slot();
       set_slot(0, 1, 0, 4'h1);
       set_ctrl(1);
@@ -884,6 +928,7 @@ package dpb_tests_pkg;
       check_reg(A_SLOT);
       check_reg(A_STATUS);
       check_counters();
+      refresh_coefficients();
       setup_reset_slot();
       send_slots(8'b0000_0001, 21);
       wait_voltages();
@@ -894,6 +939,8 @@ package dpb_tests_pkg;
       run_step();
 
       $display("dpb_tb: APB reset alone in mid-step");
+      send_slots(8'b0000_0001, 21);
+      wait_voltages();
       strobe_now();
       send_slots(8'b0000_0001, 21);
       wait_cycles($urandom_range(40, 5));
@@ -920,6 +967,8 @@ package dpb_tests_pkg;
       write_reg(A_PARITY_INJECT, $urandom_range(3));
       for (int s = 1; s < SLOTS; s++)
         set_slot(s, 0, $urandom_range(7), $urandom_range(15));
+      send_slots(8'b0000_0001, 21);
+      wait_voltages();
       strobe_now();
       send_slots(8'b1000_0001, 21);
       wait_cycles($urandom_range(100, 10));
@@ -937,6 +986,7 @@ package dpb_tests_pkg;
       for (bit [11:0] offset = 0; offset <= A_PARITY_INJECT; offset += 4)
         if (model.mapped(offset) && !model.write_only(offset))
           check_reg(offset);
+      refresh_coefficients();
 
       $display("dpb_tb: normal operation after the resets");
       wait_voltages();
