@@ -8,7 +8,9 @@ package dpb_bench_pkg;
   import dpb_model_pkg::*;
 
   localparam real APB_PERIOD_NS = 20.0;
-  localparam real RESET_MIN_NS = 80.0;
+  localparam real CORE_RESET_MIN_NS = 80.0;
+  localparam real APB_RESET_MIN_NS = 40.0;
+  localparam real RESET_MIN_NS = CORE_RESET_MIN_NS;
   localparam int READY_APB_CYCLES = 12;
   localparam int APB_TIMEOUT = 64;
   localparam int BIST_CYCLES = 10_296;
@@ -16,6 +18,7 @@ package dpb_bench_pkg;
   localparam int RELEASE_WINDOW = 32;
   localparam int CORE_RELEASE_EDGE = 2;
   localparam int READY_APB_EDGE = 4;
+  localparam int CORE_RESET_ANSWER_EDGES = 4;
 
   typedef struct {
     bit [TAG_W-1:0]    tag;
@@ -354,6 +357,10 @@ package dpb_bench_pkg;
         io.rst_n = 0;
       if (apb)
         io.apb_rst_n = 0;
+    endfunction
+
+    function real reset_min_ns(bit core, bit apb);
+      return core ? CORE_RESET_MIN_NS : APB_RESET_MIN_NS;
     endfunction
 
     function void release_resets(bit core, bit apb);

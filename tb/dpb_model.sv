@@ -302,15 +302,7 @@ package dpb_model_pkg;
         word[22] ^= parity_inject[0];
         word[45] ^= parity_inject[1];
         parity_inject = '0;
-        for (int b = 0; b < 2; b++) begin
-          mem[lane][b][SLOT_WORDS * s + n] = word;
-          mem_known[lane][b][SLOT_WORDS * s + n] = 1;
-          mem_pgood[lane][b][SLOT_WORDS * s + n] = parity_ok(word);
-          if (n >= STATES) begin
-            flag[lane][b][s][n - STATES] = 1;
-            flag_known[lane][b][s][n - STATES] = 1;
-          end
-        end
+        store_word(lane, s, n, word);
       end
       if (n < OPERANDS - 1)
         n++;
@@ -319,6 +311,19 @@ package dpb_model_pkg;
         s++;
       end
       state_addr = {lane[3:0], s[2:0], n[4:0]};
+    endfunction
+
+    // Store a loaded word in both buffers.
+    function void store_word(int lane, int s, int n, bit [WORD_W-1:0] word);
+      for (int b = 0; b < 2; b++) begin
+        mem[lane][b][SLOT_WORDS * s + n] = word;
+        mem_known[lane][b][SLOT_WORDS * s + n] = 1;
+        mem_pgood[lane][b][SLOT_WORDS * s + n] = parity_ok(word);
+        if (n >= STATES) begin
+          flag[lane][b][s][n - STATES] = 1;
+          flag_known[lane][b][s][n - STATES] = 1;
+        end
+      end
     endfunction
 
     // A load whose outcome is not known, such as one cut by a reset.
@@ -711,19 +716,22 @@ package dpb_model_pkg;
         mem_known[entry.lane][entry.buffer][entry.word] = 0;
       end
       recent_inputs.delete();
-      // a cut BIST leaves every SRAM unknown
-      if (bist_phase != BIST_IDLE) begin
-        foreach (mem_known[l, b, w]) begin
-          mem_known[l][b][w] = 0;
-          mem_pgood[l][b][w] = 0;
-        end
-        foreach (coef_known[t, i, n])
-          coef_known[t][i][n] = 0;
-      end
+      if (bist_phase != BIST_IDLE)
+        forget_memories();
       forget_flags();
       reset_registers();
       in_reset = 1;
       reset_serial++;
+    endfunction
+
+    // A BIST cut by a reset leaves every SRAM unknown.
+    function void forget_memories();
+      foreach (mem_known[l, b, w]) begin
+        mem_known[l][b][w] = 0;
+        mem_pgood[l][b][w] = 0;
+      end
+      foreach (coef_known[t, i, n])
+        coef_known[t][i][n] = 0;
     endfunction
 
     function void core_reset_release();

@@ -8,6 +8,8 @@ package dpb_tests_pkg;
   import dpb_model_pkg::*;
   import dpb_bench_pkg::*;
 
+  typedef enum int {REQUEST_LOAD, REQUEST_BIST, REQUEST_CLEAR, REQUEST_READ} request_e;
+
   // Slot tables of the masks run's last steps, {EN, MASK} per slot. Slots 1, 3, 6
   // and 7 are inactive in part for one step, slots 2 and 4 for two, and slot 5
   // copies the rows of harmonic 2 with their parity error and keeps them off.
@@ -19,6 +21,9 @@ package dpb_tests_pkg;
     '{5'h1F, 5'h1F, 5'h1F, 5'h1F, 5'h1F, 5'h11, 5'h1F, 5'h1F},
     '{5'h1F, 5'h1F, 5'h1F, 5'h1F, 5'h1F, 5'h11, 5'h1F, 5'h1F}
   };
+
+  localparam int CORE_TRIAL_CYCLES = 10;
+  localparam int APB_TRIAL_CYCLES = 22;
 
   class dpb_tests extends dpb_bench;
 
@@ -816,7 +821,7 @@ package dpb_tests_pkg;
       if (response.finish_ns > trial_reset_ns && !response.aborted) begin
         if (apb)
           model.fail($sformatf("trial %0d/%0d: access completed during the APB reset", kind, position));
-        else if (!response.error && response.finish_ns > trial_reset_ns + APB_PERIOD_NS)
+        else if (!response.error && response.finish_ns > trial_reset_ns + CORE_RESET_ANSWER_EDGES * APB_PERIOD_NS)
           model.fail($sformatf("trial %0d/%0d: access completed %0.1f ns after the core reset",
                                kind, position, response.finish_ns - trial_reset_ns));
         else if (!response.error && !write && response.rdata != expected_data)
@@ -825,8 +830,8 @@ package dpb_tests_pkg;
       end
 
       // hold the minimum length, release, and fail the first access
-      if (trial_reset_ns + RESET_MIN_NS > $realtime)
-        #(trial_reset_ns + RESET_MIN_NS - $realtime);
+      if (trial_reset_ns + reset_min_ns(core, apb) > $realtime)
+        #(trial_reset_ns + reset_min_ns(core, apb) - $realtime);
       if (core && op == 0 && !(response.finish_ns < trial_reset_ns && !response.error))
         model.forget_word(lane_before, word_before);
       release_resets(core, apb);
@@ -862,6 +867,205 @@ package dpb_tests_pkg;
         set_slot(1, 0, 0, 4'h0);
     endtask
 
+    function string request_name(request_e request);
+      case (request)
+        REQUEST_LOAD: return "load";
+        REQUEST_BIST: return "BIST start";
+        REQUEST_CLEAR: return "counter clear";
+        default: return "read";
+      endcase
+    endfunction
+
+    // Outcomes of the trials of one kind, for the progress lines
+    int trial_answered;
+    int trial_failed;
+    int trial_abandoned;
+    int trial_taken;
+
+    // Land one reset pin alone in one cycle of a request: rst_n in apb_clk cycle
+    // `position` of the transfer, apb_rst_n in clk cycle `position` after the edge
+    // that samples the setup phase. The request must be carried out once or not at
+    // all, and a normal answer must mean that it was carried out.
+    task request_trial(bit core, request_e request, int position);
+      string name = $sformatf("%s reset in cycle %0d of a %s", core ? "core" : "APB", position,
+                              request_name(request));
+      int lane = position % LANES;
+      bit [21:0] re = random_half(21);
+      bit [21:0] im = random_half(21);
+      bit write = (request != REQUEST_READ);
+      bit [11:0] addr;
+      bit [31:0] data = 32'h1;
+      bit [31:0] expected_data;
+      bit [11:0] state_addr_before;
+      real fraction = $urandom_range(950, 50) / 1000.0;
+      real reset_ns;
+      bit done_before;
+      response_t response, first_response, check;
+
+      // prepare the request
+      case (request)
+        REQUEST_LOAD: begin
+          write_reg(A_STATE_ADDR, {20'b0, lane[3:0], 3'd2, 5'd0});
+          write_reg(A_STATE_RE, {10'b0, re});
+          addr = A_STATE_IM;
+          data = {10'b0, im};
+        end
+        REQUEST_BIST: addr = A_BIST_CTRL;
+        REQUEST_CLEAR: begin
+          // an ignored strobe makes OVERRUN_COUNT nonzero, so that a clear shows
+          strobe_now();
+          wait_cycles(4);
+          addr = A_COUNT_CLEAR;
+        end
+        default: begin
+          write_reg(A_STATE_ADDR, {20'b0, lane[3:0], 3'd2, 5'($urandom_range(OPERANDS - 1))});
+          addr = A_STATE_ADDR;
+          data = 0;
+        end
+      endcase
+      state_addr_before = model.state_addr;
+      expected_data = {20'b0, model.state_addr};
+      if (request == REQUEST_BIST)
+        model.bist_start_sent();
+
+      // run the transfer with the reset landing in its cycle
+      @(negedge io.apb_clk);
+      if (core)
+        reset_ns = $realtime + (position + fraction) * APB_PERIOD_NS;
+      else
+        reset_ns = $realtime + APB_PERIOD_NS / 2.0 + (position + fraction) * period_ns;
+      done_before = 0;
+      fork
+        begin
+          apb_transfer(write, addr, data, 1, response);
+          if (!response.aborted && response.finish_ns < reset_ns) begin
+            done_before = 1;
+            if (response.error)
+              model.fail($sformatf("%s: access failed before the reset", name));
+            else if (request == REQUEST_READ && response.rdata != expected_data)
+              model.fail($sformatf("%s: read %08x, expected %08x", name, response.rdata, expected_data));
+            else if (request == REQUEST_BIST)
+              model.bist_started();
+            else if (write)
+              model.apply_write(addr, data);
+          end
+        end
+        begin
+          #(reset_ns - $realtime);
+          assert_resets(core, !core);
+        end
+      join
+
+      // judge a transfer that the reset reached
+      if (done_before)
+        trial_answered++;
+      else if (response.aborted)
+        trial_abandoned++;
+      else if (!core)
+        model.fail($sformatf("%s: access completed during the APB reset", name));
+      else if (response.error) begin
+        trial_failed++;
+        if (response.rdata != 0)
+          model.fail($sformatf("%s: failed access read %08x", name, response.rdata));
+        if (request == REQUEST_LOAD)
+          model.forget_word(lane, SLOT_WORDS * 2);
+        if (request == REQUEST_BIST)
+          model.forget_memories();
+      end
+      else begin
+        // a normal answer after rst_n fell: the core carried the request out first
+        trial_answered++;
+        if (request == REQUEST_LOAD)
+          model.store_word(lane, 2, 0, make_word(re, im));
+        if (request == REQUEST_BIST)
+          model.forget_memories();
+        if (request == REQUEST_READ && response.rdata != expected_data)
+          model.fail($sformatf("%s: read %08x, expected %08x", name, response.rdata, expected_data));
+      end
+
+      // hold the minimum length, release, and expect the first access to fail
+      if (reset_ns + reset_min_ns(core, !core) > $realtime)
+        #(reset_ns + reset_min_ns(core, !core) - $realtime);
+      release_resets(core, !core);
+      apb_transfer(0, A_ID, 0, 1, first_response);
+      if (!first_response.error || first_response.rdata != 0)
+        model.fail($sformatf("%s: first access after the release, slverr %0d data %08x", name,
+                             first_response.error, first_response.rdata));
+      wait_ready();
+
+      // after apb_rst_n alone, find whether the abandoned request was carried out
+      if (!core && !done_before) begin
+        case (request)
+          REQUEST_LOAD: begin
+            apb_transfer(0, A_STATE_ADDR, 0, 0, check);
+            if (check.rdata[11:0] != state_addr_before) begin
+              trial_taken++;
+              model.apply_write(addr, data);
+            end
+          end
+          REQUEST_BIST: begin
+            apb_transfer(0, A_STATUS, 0, 0, check);
+            if (check.rdata[1]) begin
+              trial_taken++;
+              model.bist_started();
+            end
+            else
+              model.bist_phase = BIST_IDLE;
+          end
+          REQUEST_CLEAR: begin
+            apb_transfer(0, A_OVERRUN_COUNT, 0, 0, check);
+            if (check.rdata == 0) begin
+              trial_taken++;
+              model.apply_write(A_COUNT_CLEAR, 1);
+            end
+          end
+          default: ;
+        endcase
+      end
+
+      // A BIST cut in its SRAM accesses trips the SRAM wrappers' rule on A_BIST_EN
+      // at the next step, so a started BIST runs to its end.
+      if (model.bist_phase == BIST_RUNNING) begin
+        wait_cycles(BIST_CYCLES - 1000);
+        wait_bist();
+      end
+      if (core)
+        set_ctrl(0);
+
+      // a repeated load moves STATE_ADDR, a repeated BIST start shows busy
+      check_reg(A_STATE_ADDR);
+      check_reg(A_STATUS);
+      check_counters();
+
+      // read the loaded word back as the current of a step
+      if (request == REQUEST_LOAD) begin
+        set_slot(2, 1, 1, 4'h1);
+        send_slots(8'b0000_0100, 21);
+        wait_voltages();
+        set_ctrl(1);
+        run_step();
+        set_ctrl(0);
+      end
+    endtask
+
+    // A request in every cycle of its flight, or in every second one from first,
+    // with one reset pin alone.
+    task request_trials(bit core, request_e request, int first = 0, int stride = 1);
+      int cycles = core ? CORE_TRIAL_CYCLES : APB_TRIAL_CYCLES;
+      int trials = 0;
+      trial_answered = 0;
+      trial_failed = 0;
+      trial_abandoned = 0;
+      trial_taken = 0;
+      for (int position = first; position < cycles; position += stride) begin
+        request_trial(core, request, position);
+        trials++;
+      end
+      $display("dpb_tb: %s reset in %0d cycles of a %s: %0d answered, %0d failed, %0d abandoned (%0d carried out)",
+               core ? "core" : "APB", trials, request_name(request), trial_answered, trial_failed,
+               trial_abandoned, trial_taken);
+    endtask
+
     // Rewrite two coefficients after a core reset that cut a step, so that the
     // coefficient store's clock ticks without reads. Its read-spacing assertion keeps
     // its history while the store's clock gate is shut, and would otherwise compare
@@ -879,6 +1083,7 @@ package dpb_tests_pkg;
 
     task test_resets();
       bit [31:0] data;
+      watchdog_cycles = 250_000;
       start_bench();
 
       // state columns of type 0 are zero, so a step cut by a reset heals in the next step
@@ -904,6 +1109,20 @@ package dpb_tests_pkg;
       wait_voltages();
       check_counters();
 
+      $display("dpb_tb: one reset alone in every cycle of a load, a counter clear and a read");
+      // row 0 of type 1 passes state 0 through, so each load shows as a current of slot 2
+      set_slot(0, 0, 0, 4'h0);
+      write_reg(A_COEF_ADDR, {20'b0, 3'd1, 4'd0, 5'd0});
+      for (int n = 0; n < 4 * OPERANDS; n++)
+        write_reg(A_COEF_DATA, n == 0 ? COEF_ONE : 0);
+      load_states(2, 4'h1, 20);
+      for (int core = 1; core >= 0; core--) begin
+        request_trials(core, REQUEST_LOAD);
+        request_trials(core, REQUEST_CLEAR);
+        request_trials(core, REQUEST_READ);
+      end
+      set_slot(2, 0, 0, 4'h0);
+
       $display("dpb_tb: core reset alone in mid-step");
       setup_reset_slot();
       send_slots(8'b0000_0001, 21);
@@ -919,7 +1138,7 @@ package dpb_tests_pkg;
       wait_cycles(2);
       expect_access(0, A_STATUS, 0, 1);
       expect_access(1, A_CTRL, 1, 1);
-      #(RESET_MIN_NS + $urandom_range(200));
+      #(CORE_RESET_MIN_NS + $urandom_range(200));
       release_resets(1, 0);
       expect_access(0, A_ID, 0, 1, 1);
       wait_voltages();
@@ -951,7 +1170,7 @@ package dpb_tests_pkg;
           assert_resets(0, 1);
         end
       join
-      #(RESET_MIN_NS);
+      #(APB_RESET_MIN_NS);
       release_resets(0, 1);
       expect_access(0, A_ID, 0, 1, 1);
       wait_ready();
@@ -1004,6 +1223,13 @@ package dpb_tests_pkg;
       stop_bank();
       release_drops();
       ready_latency();
+
+      // BIST clears every SRAM, so these trials come last. The core reset lands
+      // before BIST's first SRAM access. Each started BIST runs for 10,296 cycles,
+      // so seed 10 takes the odd and seed 12 the even cycles of the APB reset.
+      $display("dpb_tb: one reset alone in every cycle of a BIST start");
+      request_trials(1, REQUEST_BIST);
+      request_trials(0, REQUEST_BIST, (seed / 2) % 2, 2);
     endtask
 
     // Release rst_n half a clk cycle before a sampling edge, with a voltage for
@@ -1012,7 +1238,7 @@ package dpb_tests_pkg;
       bit [31:0] drops;
       @(negedge io.clk);
       assert_resets(1, 0);
-      #(RESET_MIN_NS);
+      #(CORE_RESET_MIN_NS);
       @(negedge io.clk);
       release_resets(1, 0);
       link_hold = 1;
@@ -1040,7 +1266,7 @@ package dpb_tests_pkg;
       for (int p = 0; p < 6; p++) begin
         @(negedge io.apb_clk);
         assert_resets(0, 1);
-        #(RESET_MIN_NS);
+        #(APB_RESET_MIN_NS);
         @(negedge io.apb_clk);
         release_resets(0, 1);
         repeat (p)
