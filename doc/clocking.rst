@@ -45,10 +45,17 @@ Resets
 Each domain has its own reset synchronizer and a peer reset synchronizer. The
 own synchronizer is cleared by the domain's own pin and clears the domain's
 logic at once. The peer synchronizer samples the other domain's pin on the
-domain's own clock, and is cleared at once by its own pin, so its output
-(``peer_up``) is high only while both pins are high. A third register after it
-(``crossing_live``) is the reset of every crossing flop of the domain.
-``scan_mode`` bypasses all four, so the tester holds the pins directly.
+domain's own clock, and is cleared at once by its own pin. Its output
+(``peer_up``) therefore falls at once with the domain's own pin, and two or
+three edges after the other pin falls. A third register after it
+(``crossing_live``) is the reset of every crossing flop of the domain. With
+``scan_mode`` at 1 each domain's own reset is its own pin and its
+``crossing_live`` is the AND of both pins, so the tester holds them directly.
+
+Both clocks must run while either reset is low, at least for the minimum
+lengths below, because the running domain's block and clear and the resetting
+domain's release are clocked. The own and peer synchronizers and
+``crossing_live`` are on the free clock of their domain, never behind a gate.
 
 =======================  ===========  ===================================  ==========================================
 Synchronizer             Clock        Cleared at once by                   Resets
@@ -65,20 +72,31 @@ When one pin falls, its own domain clears its crossing flops at once, because
 nothing in that domain runs. The domain that keeps running sees the pin through
 its peer synchronizer and acts in two steps on its own clock:
 
-1. While ``peer_up`` is low, it takes no request or response. The core stops
-   taking requests and sending answers. The APB side launches nothing, takes
-   no answer, and ends a pending access with ``apb_slverr``.
+1. While ``peer_up`` is low, it takes no request or response. On the core
+   side ``peer_up`` gates ``take``, so ``accept``, the register from which
+   ``req_valid`` is loaded, stays 0, and no answer is sent. On the APB side it
+   gates ``launch`` and ``response_match``, so ``arrived``, the register from
+   which ``ok`` is loaded, stays 0. A pending access ends with ``apb_slverr``,
+   and a setup phase sampled while ``peer_up`` is low fails in its first
+   access cycle, as it does while the core-ready flag is low.
 2. One edge later ``crossing_live`` falls and clears its own crossing flops,
    its own toggles among them.
 
-A toggle that the resetting domain cleared passes a synchronizer and one more
-register before the running domain acts on it. It therefore reaches the
-decision no earlier than the third edge after the pin fell, by which time
-``peer_up`` is low even if the peer synchronizer's first stage went
-metastable. No half-cleared pair can then make a request or an answer.
+A toggle that the resetting domain cleared passes its two-flop synchronizer
+and two more registers (``request_seen`` to ``request_stable`` on the core
+side, ``response_seen`` to ``response_stable`` on the APB side) before the
+decision register samples it. Let the cleared toggle reach the receiver's first
+flop at time T_t and the pin reach the peer synchronizer at T_p. The toggle can
+load the decision register no earlier than the fifth edge after T_t. The peer
+synchronizer's output falls by the third edge after T_p, even if its first
+stage goes metastable. The block is therefore in place first whenever
+T_p - T_t is less than one period of the running clock, which the functional
+constraints hold by bounding each pin's path to the peer synchronizers to
+2 ns. No half-cleared pair can then make a request or an answer.
 
 When both pins are high again, each domain's ``crossing_live`` rises at the
-third edge of its own clock, and the handshakes start from both ends at 0.
+third edge of its own clock, or the fourth if its first stage goes metastable,
+and the handshakes start from both ends at 0.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -87,7 +105,7 @@ Let the pin of domain D fall at time 0 and stay low for L, with P_D the period
 of D and P_R that of the domain R that keeps running.
 
 * R's peer synchronizer output falls by 3 P_R, and R's ``crossing_live`` by
-  4 P_R. R's toggles are then 0.
+  4 P_R (3 P_R plus settling in practice). R's toggles are then 0.
 * D's crossing flops stay cleared until the third edge of D after the pin
   rises, no earlier than L + 2 P_D, and sample R's toggles from the next edge.
   So R must have cleared them first, which needs L >= 4 P_R - 2 P_D.
@@ -106,14 +124,19 @@ synchronizers clear at once.
 
 What the sequence leaves at the ports:
 
-* After ``rst_n`` alone, an access that the core answered before the APB side
-  saw the reset completes normally. Any other access in flight ends with
+* After ``rst_n`` alone, an access whose answer reached ``arrived`` before
+  ``peer_up`` fell completes normally. Any other access in flight ends with
   ``apb_slverr``, and its request is never taken after the reset, because the
   APB side cleared its request toggle before the core's receiver left reset.
-* After ``apb_rst_n`` alone, a request that has already reached the registers
-  still completes there, its answer is dropped (``owed`` is clear), and the
-  next request waits until it is done (``outstanding``). A request that the
-  core had not yet taken is never taken.
+  The core may have carried out such a request before its reset, so a load
+  that ends with ``apb_slverr`` this way may still have been stored.
+* After ``apb_rst_n`` alone, a request that has already reached ``accept``
+  still completes in the registers, its answer is dropped (``owed`` is clear),
+  and the next request waits until it is done (``outstanding``). A request
+  that the core had not yet accepted is never taken. With the two extra
+  receiving registers a request reaches ``accept`` within 5 ``clk`` edges
+  (38.5 ns) of the edge that launched it, so a setup phase sampled 2 or more
+  ``apb_clk`` edges before ``apb_rst_n`` falls is carried out exactly once.
 
 The race that this structure removes, a clear of two flops of one pair on
 either side of an edge, is a matter of wire delays of about 0.2 ns. The bench

@@ -159,3 +159,88 @@ the RTL freeze.
        who loads the states alone still meets the case.
      - open: loading the inputs avoids it, but a parity error on an input
        whose received flag is clear still poisons the row
+
+Review of the fixes for S1, S2 and S4
+-------------------------------------
+
+The specification's changes for S1, S2 and S4 were read against the
+requirements, before the RTL was changed, with concrete cases for the reset
+lengths against both clocks, the copy frames against the write-back bound and
+the step's 2,600 cycles, and BIST and the loader around a copy. The
+specification was then fixed for each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix in the specification
+   * - F1
+     - With the block acting on ``take`` and only one register after the
+       toggle synchronizer, a cleared toggle resolved early and a peer
+       synchronizer resolved late let ``accept`` load at the same edge as the
+       block, so a held request ran again.
+     - serious
+     - Two registers after each toggle synchronizer, ``peer_up`` gating
+       ``take`` and ``response_match``, and the decision registers named.
+   * - F2
+     - The margin depended on the reset pin reaching the peer synchronizer no
+       later than the cleared toggle reached its receiver.
+     - moderate
+     - The extra register gives a full period, and the functional
+       constraints bound each pin's path to the peer synchronizers to 2 ns.
+   * - F3
+     - With ``apb_clk`` stopped during ``rst_n``, the APB side never blocks or
+       clears, and a held request runs after the reset.
+     - moderate
+     - Both clocks must run during either reset, and the synchronizers sit on
+       the free clock.
+   * - F4
+     - The core-ready figures of the APB section were one edge short for the
+       new release sequence.
+     - moderate
+     - Figures taken from the RTL's release sequence.
+   * - F5
+     - The received flags after ``rst_n`` were not specified, and S4's rule
+       depends on them.
+     - moderate
+     - ``rst_n`` clears every received flag, and loaded inputs then read as
+       missing.
+   * - F6
+     - A load cut by ``rst_n`` may be stored while the access ends with
+       ``apb_slverr``, against "an access that fails has no effect".
+     - moderate
+     - The exception is stated, with the latest edge of a normal completion.
+   * - F7
+     - Under ``apb_rst_n`` "had already reached the core" could not be
+       checked at the ports.
+     - moderate
+     - The window is given in ``apb_clk`` edges before the fall.
+   * - F8
+     - ``rst_n`` clears the SRAM controls asynchronously, so the word in
+       access, or BIST's contents, are not kept.
+     - moderate
+     - The claim that SRAM contents are kept is limited to those cases.
+   * - F9
+     - "Writes it unchanged" contradicted the parity rule for a copied word
+       with one bad parity bit.
+     - minor
+     - The copied word's parity is given.
+   * - F10
+     - "The last one computed, in both buffers" did not hold across ``rst_n``.
+     - minor
+     - Stated from the first step after ``rst_n`` or a load.
+
+Found to hold, by working the cases: the reset-length bounds (64.6 ns for
+``rst_n``, 15.4 ns for ``apb_rst_n``) and overlapping resets in either order;
+an access launched in the cycles before the APB side sees ``rst_n`` ends with
+``apb_slverr`` and is never taken after the reset; the copy arithmetic
+((16384 x + 8192) >> 14 = x for every 22-bit x); the write-back of a copied
+row 6 cycles after position 19, within the 8-cycle bound; write-backs at
+least 17 cycles apart with copied rows, so the queue depth of 16 stands; a
+step of at most 128 frames; masks changing every step, a slot disabled and
+enabled again, ``CTRL.ENABLE`` cleared between steps, a strobe overrun, and
+BIST or a load before a copy. The tests that cover each case are given in the
+second review's table.

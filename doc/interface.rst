@@ -161,13 +161,15 @@ n = 16 to 19.
 
 A row is inactive when its harmonic is masked or its slot is disabled. A row
 that was active in the previous step and is inactive in this one is copied: the
-step reads its state from the current buffer and writes it, unchanged, to the
+step reads its state from the current buffer and writes the same data to the
 same word of the next buffer. A copied row reads no input and no coefficient,
-is checked for parity like any row, and returns no current. Other inactive rows
-are neither read nor written. The state of an inactive row is therefore the last
-one computed, in both buffers, however many steps the row stays inactive. The
-previous step is the last step started since ``rst_n``, so the first step after
-a reset copies nothing.
+is checked for parity like any row, and returns no current. Its word is written
+with correct parity, or with both parity bits inverted if the read had a
+parity error. Other inactive rows are neither read nor written. The previous
+step is the last step started since ``rst_n``, so the first step after a reset
+copies nothing. From the first step after ``rst_n`` or after a load, the state
+of an inactive row is therefore the last one computed, in both buffers, however
+many steps the row stays inactive.
 
 Buffers
 -------
@@ -271,7 +273,8 @@ The port is an APB3 slave. Every access has at least one wait state, except an
 access that ends in an error because the core is in reset. Requests cross into
 the core domain and responses come back, so an access takes about 6 to 10
 ``apb_clk`` cycles. An access that fails returns ``apb_slverr`` at 1 with the
-access phase, has no effect and reads 0.
+access phase, has no effect and reads 0. The one exception is an access cut
+by ``rst_n``, which may have taken effect (see Resets).
 
 An access fails when
 
@@ -454,20 +457,28 @@ Reset          Must be held low for at least               Reason
 
 * ``rst_n`` clears the core: the registers, the counters, the slot table, the
   queue, the sequencer (to idle, A current) and BIST (to idle, results
-  cleared). SRAM contents are kept. While it is low, link inputs are dropped
+  cleared), and every received flag of both buffers. SRAM contents are kept,
+  except the word accessed in the cycle in which ``rst_n`` falls, and every
+  word if ``rst_n`` falls while BIST runs. Input words loaded before a reset
+  are therefore read as missing until a voltage or a load writes them again.
+  While it is low, link inputs are dropped
   uncounted, ``link_out_valid`` is 0 and every APB access fails. The core
   leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises: a
   link input sampled at that edge or earlier is dropped uncounted, and one
   sampled at a later edge is handled normally.
 * ``apb_rst_n`` clears the APB side. An access in flight is abandoned without
-  a response. Its request takes effect once if it had already reached the core,
-  and never otherwise. The core registers are kept.
+  a response. Its request is carried out exactly once if its setup phase was
+  sampled 2 or more ``apb_clk`` edges before ``apb_rst_n`` fell, once or not
+  at all if it was sampled at the last edge before the fall, and never
+  otherwise. The core registers are kept.
 
 An APB access that is in flight when ``rst_n`` falls either completes normally,
-if the core answered it before the APB side saw the reset, or ends with
-``apb_slverr`` at 1. It never ends with ``apb_ready`` at 1 and ``apb_slverr``
-at 0 unless the core has carried it out. No request is ever carried out twice,
-whichever reset falls and in whichever cycle.
+with ``apb_ready`` sampled at 1 no later than the fourth rising edge of
+``apb_clk`` after the fall, or ends with ``apb_slverr`` at 1. It never ends with ``apb_ready`` at 1
+and ``apb_slverr`` at 0 unless the core has carried it out. A load or BIST
+start that ends with ``apb_slverr`` this way may still have been carried out
+before the core's reset. No request is ever carried out twice, whichever reset
+falls and in whichever cycle. Both clocks must run while either reset is low.
 
 Test mode
 ---------

@@ -83,8 +83,8 @@ sequencer keeps the enables and masks of the previous step beside the shadow
 table, and walks a copied row like an active one, in row order, in a frame of
 20 cycles. The frame's only read is the row's own state, at operand position
 19, and the lane multiplies it by 1.0 (16384 + 0j in Q2.14) in place of the
-broadcast coefficient, so the value written back is the value read, with the
-parity flag of that read. A copied row reads no coefficient SRAM and returns
+broadcast coefficient, so the data written back is the data read, with parity
+added as for any row and the parity flag of that read. A copied row reads no coefficient SRAM and returns
 no current. Its write-back follows 6 cycles after position 19, like that of a
 row whose last operand is an input, so the write-back bounds below hold for
 copied rows too. A step walks at most the union of the rows active in it and in
@@ -199,8 +199,9 @@ BIST. Their enables are registered on a short ungated branch beside the gates,
 because a root gate sees its clock ahead of the tree. Unit gates inside each
 lane cut the MAC pipeline, the write-back stage, the output register and the
 collars, and synthesis infers leaf gates on enabled registers. Only the link
-and strobe edge registers, the sequencer's state, the crossing receivers and
-the root enable registers run on the free clock. Every gate is
+and strobe edge registers, the sequencer's state, the crossing receivers, the
+reset and peer reset synchronizers and the root enable registers run on the
+free clock. Every gate is
 ``sg13g2_slgcp_1`` behind ``dpb_clock_gate``, with its test enable on
 ``scan_en``.
 
