@@ -74,6 +74,9 @@ finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 pictures: $(PICTURE_DIR)/layout.png
 views: $(VIEW_DIR)/$(DESIGN_TOP).lef
+	VIEW_TIMING_CMD="$(PNR_CMD)" python3 tests/view_check.py --views $(VIEW_DIR) --build $(BUILD_DIR) --top $(DESIGN_TOP) \
+	  --spef $(VIEW_SPEF_slow) $(VIEW_SPEF_typ) $(VIEW_SPEF_fast) --capacitance $(VIEW_CAP_slow) $(VIEW_CAP_fast) \
+	  --logs $(LOG_DIR) --self-test
 
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth.key
 	$(call run_stage,1_synth,SYNTH_REPORT_DIR=$(REPORT_DIR) SYNTH_SDC=$(FUNC_SDC) $(SYNTH_CMD))
@@ -100,11 +103,27 @@ $(PICTURE_DIR)/layout.png: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/picture.tcl
 	@mkdir -p $(PICTURE_DIR)
 	$(call run_stage,pictures,PICTURE_DEF=$(BUILD_DIR)/6_final.def $(PICTURE_CMD) $(FLOW_DIR)/picture.tcl)
 
-$(VIEW_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/views.tcl
+# Hand-off views. The slow and fast parasitics are the extraction's with 12% more and 12% less
+# capacitance, the spread between sign-off's parasitic corners.
+VIEW_CAP_slow := 1.12
+VIEW_CAP_fast := 0.88
+VIEW_SPEF_slow := $(VIEW_DIR)/$(DESIGN_TOP)_slow.spef
+VIEW_SPEF_typ := $(BUILD_DIR)/6_final.spef
+VIEW_SPEF_fast := $(VIEW_DIR)/$(DESIGN_TOP)_fast.spef
+VIEW_SCRIPTS := $(addprefix $(FLOW_DIR)/,views.tcl view_sdc.tcl view_lef.py)
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.spef: $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/corner_spef.py
 	@mkdir -p $(VIEW_DIR)
-	$(call run_stage,views_slow,VIEW_CORNER=slow $(PNR_CMD) $(FLOW_DIR)/views.tcl)
-	$(call run_stage,views_typ,VIEW_CORNER=typ $(PNR_CMD) $(FLOW_DIR)/views.tcl)
-	$(call run_stage,views_fast,VIEW_CORNER=fast $(PNR_CMD) $(FLOW_DIR)/views.tcl)
+	$(call run_stage,views_$*_spef,python3 $(FLOW_DIR)/corner_spef.py $(VIEW_SPEF_typ) $(VIEW_CAP_$*) $@)
+
+$(VIEW_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/6_final.gds $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEW_DIR)
+	$(call run_stage,views_slow,VIEW_CORNER=slow VIEW_SPEF=$(VIEW_SPEF_slow) $(PNR_CMD) $(FLOW_DIR)/views.tcl)
+	$(call run_stage,views_typ,VIEW_CORNER=typ VIEW_SPEF=$(VIEW_SPEF_typ) $(PNR_CMD) $(FLOW_DIR)/views.tcl)
+	$(call run_stage,views_fast,VIEW_CORNER=fast VIEW_SPEF=$(VIEW_SPEF_fast) $(PNR_CMD) $(FLOW_DIR)/views.tcl)
+	$(call run_stage,views_func_sdc,VIEW_MODE=func $(PNR_CMD) $(FLOW_DIR)/view_sdc.tcl)
+	$(call run_stage,views_shift_sdc,VIEW_MODE=shift $(PNR_CMD) $(FLOW_DIR)/view_sdc.tcl)
+	$(call run_stage,views_lef,python3 $(FLOW_DIR)/view_lef.py $(BUILD_DIR)/6_abstract.lef $(BUILD_DIR)/6_final.def $(TECH_LEF) $@)
 
 # Engineering change on the final database, as make eco ECO_EDITS=eco/fix.tcl; with no edits it
 # runs a round of timing repair on the extracted wires

@@ -5,6 +5,7 @@
 set corner $::env(VIEW_CORNER)
 set build $::env(BUILD_DIR)
 set views $::env(VIEW_DIR)
+set top $::env(DESIGN_TOP)
 set_thread_count $::env(THREADS)
 
 read_lef $::env(TECH_LEF)
@@ -29,17 +30,19 @@ read_sdc $::env(FUNC_SDC)
 rename set_driving_cell {}
 rename chip_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
 
-write_timing_model -library_name $::env(DESIGN_TOP)_$corner $views/$::env(DESIGN_TOP)_$corner.lib
-puts "views: $views/$::env(DESIGN_TOP)_$corner.lib"
+# time the model on the corner's own parasitics
+read_spef $::env(VIEW_SPEF)
+puts "views: $corner corner, parasitics $::env(VIEW_SPEF)"
+
+write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
+puts "views: $views/${top}_$corner.lib"
 
 # write the layout views once, with the slow corner
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_TOP).lef
-  write_verilog $views/$::env(DESIGN_TOP).v
-  write_sdc $views/$::env(DESIGN_TOP).sdc
-  file copy -force $build/6_final.spef $views/$::env(DESIGN_TOP).spef
-  file copy -force $build/6_final.gds $views/$::env(DESIGN_TOP).gds
-  puts "views: LEF, netlist, SDC, SPEF and GDS in $views"
+  write_abstract_lef -bloat_occupied_layers $build/6_abstract.lef
+  write_verilog $views/$top.v
+  write_verilog -include_pwr_gnd $views/${top}_pg.v
+  file copy -force $build/6_final.gds $views/$top.gds
+  puts "views: abstract, netlists and GDS in $views"
 }
