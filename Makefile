@@ -61,7 +61,7 @@ define run_stage
 endef
 
 # Implementation flow
-.PHONY: all synth floorplan place cts route finish gds pictures views eco pnr-script
+.PHONY: all synth floorplan place cts route finish gds pictures views clock-report eco pnr-script
 
 all: gds pictures
 
@@ -124,6 +124,15 @@ $(VIEW_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/6_final.gds $(VIEW_SPEF_slow) $(VIEW
 	$(call run_stage,views_func_sdc,VIEW_MODE=func $(PNR_CMD) $(FLOW_DIR)/view_sdc.tcl)
 	$(call run_stage,views_shift_sdc,VIEW_MODE=shift $(PNR_CMD) $(FLOW_DIR)/view_sdc.tcl)
 	$(call run_stage,views_lef,python3 $(FLOW_DIR)/view_lef.py $(BUILD_DIR)/6_abstract.lef $(BUILD_DIR)/6_final.def $(TECH_LEF) $@)
+
+# Clock insertion delay and skew at the slow and fast corners, with the link and strobe edge registers
+clock-report: $(BUILD_DIR)/6_final.gds $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(FLOW_DIR)/clock_report.tcl
+	$(call run_stage,clock_slow,REPORT_CORNER=slow REPORT_SPEF=$(VIEW_SPEF_slow) $(PNR_CMD) $(FLOW_DIR)/clock_report.tcl)
+	$(call run_stage,clock_fast,REPORT_CORNER=fast REPORT_SPEF=$(VIEW_SPEF_fast) $(PNR_CMD) $(FLOW_DIR)/clock_report.tcl)
+	@{ echo "# Clock arrivals in ns, nominal (no derates), on $(BUILD_DIR)/6_final.odb (finish key $$(cat $(BUILD_DIR)/finish.key)), flow commit $$(git rev-parse --short HEAD)"; \
+	  echo "# corner clock    sinks                    count     min    mean     max    skew"; \
+	  cat $(REPORT_DIR)/clock_slow.rpt $(REPORT_DIR)/clock_fast.rpt; } > $(REPORT_DIR)/clocks.rpt
+	@cat $(REPORT_DIR)/clocks.rpt
 
 # Engineering change on the final database, as make eco ECO_EDITS=eco/fix.tcl; with no edits it
 # runs a round of timing repair on the extracted wires
