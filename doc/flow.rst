@@ -33,8 +33,7 @@ its own, and builds the stages before it where needed:
    * - ``make pictures``
      - ``pictures/6_final*.png``; ``make picture-3_place`` draws any stage
    * - ``make views``
-     - ``views/``: ``dpb.lef``, ``dpb_slow.lib``, ``dpb_typ.lib``, ``dpb_fast.lib``, ``dpb.v``,
-       ``dpb.spef``, ``dpb.sdc`` and ``dpb.gds``
+     - ``views/``: the hand-off views for the chip (see below), checked against the final database
    * - ``make eco``
      - ``7_eco.odb`` and ``.def``: an ECO round on the final database (see below)
 
@@ -154,3 +153,95 @@ ECO
 own extraction), takes the fill out, sources the edits inside an incremental routing session,
 legalizes, routes what changed, fills again and writes ``7_eco.*``. Without ``ECO_EDITS`` it runs
 one round of setup and hold repair.
+
+Hand-off views
+--------------
+
+``make views`` writes what the chip needs of the block into ``build/dpb/views/``, all of it from
+``6_final.odb`` and its extraction, and then checks it. It takes about a minute on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dpb.gds``
+     - the block with the cells and SRAMs merged, the same file that sign-off's DRC and LVS read
+   * - ``dpb.lef``
+     - outline, signal pins, obstructions on Metal1 to Metal5, and VDD and VSS as the five
+       TopMetal1 taps of each rail
+   * - ``dpb_slow.lib``, ``dpb_typ.lib``, ``dpb_fast.lib``
+     - timing models with the setup, hold and clock-to-output arcs of every port
+   * - ``dpb.v``, ``dpb_pg.v``
+     - routed netlist, without and with supply pins
+   * - ``dpb_slow.spef``, ``dpb_fast.spef``
+     - parasitics of the slow and fast corners
+   * - ``dpb_func.sdc``, ``dpb_shift.sdc``
+     - constraints of each mode that read without the sign-off command's helper
+
+The flow extracts one nominal set of parasitics. The slow corner takes it with 12% more
+capacitance and the fast corner with 12% less, which is the spread between sign-off's parasitic
+corners, and resistance is kept as extracted. The typical model is timed on the nominal set.
+
+Each model is written in a session of its own, from the functional constraints without
+``set_driving_cell``, so that the chip's drivers are counted only at the top. The setup and hold
+arcs include the block's 5% derates. The clock-to-output arcs are nominal, and your own cell
+derates at the top scale them as they would scale the flat path. Clock uncertainty is left to the
+top.
+
+The router's abstract blocks every layer up to TopMetal1 over the whole block.
+``flow/view_lef.py`` takes the supply pins from the DEF and opens the TopMetal1 obstruction
+around each tap by the layer's spacing of 1.64 um. Your TopVia2 cuts land on the taps, and no
+wire of the chip can cross the block's straps on TopMetal1. Every signal pin is on Metal3, on the
+east or the west edge.
+
+The port budgets of the constraints count from the mean clock arrival at the registers, which
+the sign-off command's helper gives as a reference pin. ``flow/view_sdc.tcl`` reads each mode's
+file as sign-off does, records its commands with their patterns and comments, and writes every
+port delay against its clock pin. Each delay then holds the arrival at the reference register at
+the corner where its check binds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay
+     - Arrival added (input) or taken off (output)
+   * - input ``-max``
+     - late arrival at the slow corner
+   * - input ``-min``
+     - early arrival at the fast corner
+   * - output ``-max``
+     - early arrival at the slow corner
+   * - output ``-min``
+     - late arrival at the fast corner
+
+On the routed block, input slacks under the stand-alone file came within 10 ps of those under
+the source constraints, and output slacks were up to 55 ps smaller. The reference register
+shares part of the launching register's clock path, which earns pessimism removal that a clock
+pin does not.
+
+``tests/view_check.py`` then holds the views to the database. It fails on any miss and on
+anything that it cannot read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Held to
+   * - LEF size, signal pins and supply taps
+     - the DEF's die, pin shapes, layers and edges, and five TopMetal1 taps a rail with no
+       obstruction over them
+   * - slow and fast SPEF
+     - the nominal extraction, with the capacitance factor of the corner
+   * - setup, hold and clock-to-output arcs of ``link_*`` and ``apb_*`` ports at each corner
+     - timing of the routed design with the corner's libraries and parasitics, within 2% or 5 ps
+   * - GDS, netlists and SDC
+     - the sign-off GDS byte for byte, supply pins present only in ``dpb_pg.v``, and each SDC
+       read alone in a fresh mode
+
+It also plants three faults (one changed setup arc, one moved pin, one dropped VDD tap) and fails
+if any of them passes.
+
+``make clock-report`` writes ``reports/clocks.rpt``, the insertion delay and skew of ``clk`` and
+``apb_clk`` at the slow and fast corners, for all sinks and for the link and strobe edge
+registers.
