@@ -112,21 +112,21 @@ Pipeline of a row
 
 Cycle t is the one in which a lane's buffer is clocked for the state read.
 
-=======  ==========================================  =======================================
-Cycle    Lane                                        Coefficient path
-=======  ==========================================  =======================================
-t-4                                                  coefficient SRAM read
-t-3                                                  read data settling
-t-2                                                  read data registered beside the SRAM
-t-1      command registered at the lane input        select, broadcast root register
-t        state read from the current buffer          channel register in the strip gap
-t+1      read data registered beside the SRAM        lane input register
+=======  ============================================  =======================================
+Cycle    Lane                                          Coefficient path
+=======  ============================================  =======================================
+t-4                                                    coefficient SRAM read
+t-3                                                    read data settling
+t-2                                                    read data registered beside the SRAM
+t-1      command registered at the lane input          select, broadcast root register
+t        state read from the current buffer            channel register in the strip gap
+t+1      read data registered beside the SRAM          lane input register
 t+2      four real products, parity check registered
 t+3      accumulate (one 44-bit add), flags merged
 t+4      round, saturate, parity
 t+5      write register
 t+6      write into the next buffer
-=======  ==========================================  =======================================
+=======  ============================================  =======================================
 
 The four 16 x 22 real products are registered apart and added into the
 accumulator as four terms with one carry-propagate add. This left about 1 ns
@@ -176,12 +176,12 @@ no clock energy.
 Clocks and resets
 -----------------
 
-=========  =========  ========  ======================================
-Clock      Port       Period    Domain
-=========  =========  ========  ======================================
-core       ``clk``    7.692 ns  everything but the APB slave
-APB        ``apb_clk``  20 ns   APB slave, asynchronous to ``clk``
-=========  =========  ========  ======================================
+=========  ===========  ========  ======================================
+Clock      Port         Period    Domain
+=========  ===========  ========  ======================================
+core       ``clk``      7.692 ns  everything but the APB slave
+APB        ``apb_clk``  20 ns     APB slave, asynchronous to ``clk``
+=========  ===========  ========  ======================================
 
 APB requests cross into the core as a toggle with held address and data,
 taken through a two-flop synchronizer, and responses come back the same way.
