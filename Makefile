@@ -191,5 +191,5 @@ checks: flow-gate floorplan-check scan-shift four-state gating power-windows equ
 signoff: gds views checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 
-# Continuous integration: bench, full flow to routing, layout gates, equivalence, early sign-off
-ci: bench flow-gate floorplan-check early equiv scan-shift four-state
+# Continuous integration: bench, full flow, layout gates, equivalence, early sign-off, hand-off views
+ci: bench flow-gate floorplan-check early equiv scan-shift four-state views
