@@ -355,7 +355,15 @@ module dpb_lane
   logic              result_parity;
   logic              result_missing;
 
-  assign operand_word = operand_buf ? read_data_b[WORD_W-3:0] : read_data_a[WORD_W-3:0];
+  // Read a missing input as zero. Its parity bits are then zero too, so the
+  // MAC finds no parity error in it.
+  logic operand_use_a;
+  logic operand_use_b;
+
+  assign operand_use_a = !operand_buf && !operand_missing;
+  assign operand_use_b = operand_buf && !operand_missing;
+  assign operand_word = ({(WORD_W-2){operand_use_a}} & read_data_a[WORD_W-3:0])
+                      | ({(WORD_W-2){operand_use_b}} & read_data_b[WORD_W-3:0]);
 
   dpb_lane_mac u_mac (
     .clk             (clk_mac),
