@@ -121,6 +121,14 @@ module dpb_tb;
     end
   end
 
+  // scan_out low in functional mode
+  always @(posedge io.clk)
+    if (io.scan_mode === 1'b0 && out.scan_out !== '0) begin
+      if (model != null)
+        model.fail($sformatf("scan_out %02x with scan_mode low", out.scan_out));
+      $error("scan_out not held low in functional mode");
+    end
+
   function automatic void check_outputs();
     if ($isunknown(out.link_out_valid))
       model.fail("link_out_valid unknown");
