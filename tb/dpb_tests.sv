@@ -603,31 +603,91 @@ package dpb_tests_pkg;
 
     // ------------------------------------------------------------------ BIST
 
-    task test_bist();
-      bit [31:0] status;
-      start_bench();
+    function bit [31:0] nonzero_coef(int bits);
+      return {random_coef_half(bits) | 16'h0001, random_coef_half(bits) | 16'h0001};
+    endfunction
 
-      $display("dpb_tb: nonzero words before BIST");
-      // a coefficient row on all SRAMs of type 0, and a state in every slot of every lane
-      write_reg(A_COEF_ADDR, {20'b0, 3'd0, 4'd1, 5'd0});
-      for (int n = 0; n < OPERANDS; n++)
-        write_reg(A_COEF_DATA, {random_coef_half(14) | 16'h0001, random_coef_half(14) | 16'h0001});
-      write_reg(A_STATE_RE, {10'b0, random_half(21) | 22'h1});
+    // Fill types first_type to 7 with nonzero coefficients. The last word of
+    // type 7 is left out, because the address carry after it is not specified.
+    task fill_coefficients(int first_type);
+      write_reg(A_COEF_ADDR, {20'b0, first_type[2:0], 4'd0, 5'd0});
+      for (int t = first_type; t < TYPES; t++)
+        for (int i = 0; i < STATES; i++)
+          for (int n = 0; n < OPERANDS; n++)
+            if (!(t == TYPES - 1 && i == STATES - 1 && n == OPERANDS - 1))
+              write_reg(A_COEF_DATA, nonzero_coef(14));
+    endtask
+
+    task fill_type(int t);
+      write_reg(A_COEF_ADDR, {20'b0, t[2:0], 4'd0, 5'd0});
+      for (int i = 0; i < STATES; i++)
+        for (int n = 0; n < OPERANDS; n++)
+          write_reg(A_COEF_DATA, nonzero_coef(14));
+    endtask
+
+    // Fill operands first to last of every slot in both buffers, without
+    // input 3 of slot 7 for the same reason
+    task fill_words(int first, int last);
       for (int lane = 0; lane < LANES; lane++)
         for (int s = 0; s < SLOTS; s++) begin
-          // slot 7 is read only in the rows of harmonics 1 to 3
-          int j = (s < 7) ? $urandom_range(STATES - 1) : $urandom_range(STATES - 1, 4);
-          write_reg(A_STATE_ADDR, {20'b0, lane[3:0], s[2:0], j[4:0]});
-          write_reg(A_STATE_IM, {10'b0, random_half(21) | 22'h1});
+          write_reg(A_STATE_ADDR, {20'b0, lane[3:0], s[2:0], first[4:0]});
+          write_reg(A_STATE_RE, {10'b0, random_half(21) | 22'h1});
+          for (int n = first; n <= last; n++)
+            if (!(s == SLOTS - 1 && n == OPERANDS - 1))
+              write_reg(A_STATE_IM, {10'b0, random_half(21) | 22'h1});
         end
+    endtask
+
+    // Check that every buffer word is nonzero before BIST
+    function void expect_filled();
+      int empty = 0;
+      int word;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int b = 0; b < 2; b++)
+          for (int s = 0; s < SLOTS; s++)
+            for (int n = 0; n < OPERANDS; n++) begin
+              word = SLOT_WORDS * s + n;
+              if (!(s == SLOTS - 1 && n == OPERANDS - 1) &&
+                  (!model.mem_known[lane][b][word] || model.mem[lane][b][word] == '0))
+                empty++;
+            end
+      if (empty > 0)
+        model.fail($sformatf("%0d buffer words are zero or unknown before BIST", empty));
+    endfunction
+
+    task expect_bist_status(bit busy, bit done);
+      bit [31:0] status;
+      read_reg(A_STATUS, status);
+      if (status[3:1] != {1'b0, done, busy})
+        model.fail($sformatf("STATUS %02x, expected BIST_BUSY %0d, BIST_DONE %0d and BIST_FAIL 0",
+                             status[4:0], busy, done));
+    endtask
+
+    task set_slots(int t, bit [3:0] mask);
+      for (int s = 0; s < SLOTS; s++)
+        set_slot(s, 1, t, mask);
+    endtask
+
+    task test_bist();
+      longint started;
+      watchdog_cycles = 260_000;
+      start_bench();
+
+      $display("dpb_tb: nonzero coefficients of types 1 to 7 and nonzero words in both buffers");
+      fill_coefficients(1);
+      fill_words(0, OPERANDS - 1);
+      expect_filled();
 
       $display("dpb_tb: BIST start with link traffic");
       // back-to-back voltages, so that some are in flight when BIST starts
       send_slots(8'h7F, 22);
       wait_cycles($urandom_range(120, 60));
       write_reg(A_BIST_CTRL, 1);
+      started = cycle();
 
       $display("dpb_tb: accesses, strobes and voltages during BIST");
+      expect_bist_status(1, 0);
+      check_reg(A_BIST_RESULT);
       set_ctrl(1);
       strobe_now();
       expect_access(1, A_STATE_IM, $urandom, 1);
@@ -639,7 +699,8 @@ package dpb_tests_pkg;
         send_voltage(!bank, v, 3, 1, random_phasor(22));
       wait_voltages();
       check_counters();
-      wait_cycles(7_000);
+      wait_until(started + BIST_CYCLES - 2_000);
+      expect_bist_status(1, 0);
 
       $display("dpb_tb: BIST end with link traffic");
       for (int round = 0; round < 6; round++)
@@ -647,40 +708,79 @@ package dpb_tests_pkg;
       wait_bist();
       wait_voltages();
       check_counters();
-      check_reg(A_STATUS);
+      expect_bist_status(0, 1);
 
-      $display("dpb_tb: memory is zero and flags are clear");
-      for (int i = 0; i < STATES; i += 4) begin
-        write_reg(A_COEF_ADDR, {20'b0, 3'd0, i[3:0], 5'd0});
-        for (int n = 0; n < OPERANDS; n++)
-          write_reg(A_COEF_DATA, random_coef(14));
-      end
-      // step 1 reads every word of slots 0 to 6 in buffer B, step 2 the stale rows of slot 7 in A
-      for (int s = 0; s < SLOTS; s++)
-        set_slot(s, 1, 0, s < 7 ? 4'hF : 4'h1);
+      // A step writes the rows it reads into the other buffer, so each BIST
+      // is checked on half of the states of each buffer: states 0 to 7 of B
+      // and 8 to 15 of A here, the others after the second BIST. No step
+      // writes an input word, so steps 3 and 4 still read inputs left by BIST.
+      $display("dpb_tb: buffer words are zero with their flags clear");
+      fill_type(0);
+      // resend the slot 6 voltages sent across the end
       send_slots(8'b0100_0000, 22);
+      wait_voltages();
+      set_slots(0, 4'b0011);
+      set_ctrl(1);
+      run_step();
+      set_slots(0, 4'b1100);
+      run_step();
+      run_step();
+      set_slots(0, 4'b0011);
+      run_step();
+      check_counters();
+
+      // run type s in slot s, then type 0 over the rows they wrote back
+      $display("dpb_tb: coefficients of types 1 to 7 are zero");
+      stop_bank();
+      fill_words(0, STATES - 1);
+      for (int s = 0; s < SLOTS; s++)
+        set_slot(s, 1, s, 4'hF);
+      send_slots('1, 22);
       wait_voltages();
       set_ctrl(1);
       strobe_now();
-      for (int s = 0; s < SLOTS; s++)
-        set_slot(s, 1, 0, s < 7 ? 4'h1 : 4'hF);
+      set_slots(0, 4'hF);
       send_slots('1, 22);
       wait_step_end();
       wait_voltages();
+      // leave nonzero words in both buffers
+      for (int step = 0; step < 2; step++) begin
+        strobe_now();
+        send_slots('1, 22);
+        wait_step_end();
+        wait_voltages();
+      end
+      check_counters();
+      expect_no_unknown_currents();
+      expect_filled();
+
+      $display("dpb_tb: a second BIST, checked on the other buffer words");
+      stop_bank();
+      write_reg(A_BIST_CTRL, 1);
+      expect_bist_status(1, 0);
+      wait_cycles(BIST_CYCLES - 400);
+      wait_bist();
+      expect_bist_status(0, 1);
+      // B is current, so step 8 reads A
+      fill_type(0);
+      set_slots(0, 4'b0011);
+      set_ctrl(1);
+      run_step();
+      set_slots(0, 4'b1100);
       run_step();
       check_counters();
       expect_no_unknown_currents();
 
-      $display("dpb_tb: a second START clears BIST_DONE, a core reset ends BIST");
+      $display("dpb_tb: a core reset ends BIST");
       stop_bank();
       write_reg(A_BIST_CTRL, 1);
-      check_reg(A_STATUS);
+      expect_bist_status(1, 0);
       wait_cycles(500);
       assert_resets(1, 0);
       #(RESET_MIN_NS);
       release_resets(1, 0);
       wait_ready();
-      check_reg(A_STATUS);
+      expect_bist_status(0, 0);
       check_reg(A_BIST_RESULT);
       check_counters();
     endtask
