@@ -713,11 +713,17 @@ package dpb_tests_pkg;
       // A step writes the rows it reads into the other buffer, so each BIST
       // is checked on half of the states of each buffer: states 0 to 7 of B
       // and 8 to 15 of A here, the others after the second BIST. No step
-      // writes an input word, so steps 3 and 4 still read inputs left by BIST.
+      // writes an input word, so later steps still read inputs left by BIST.
       $display("dpb_tb: buffer words are zero with their flags clear");
       fill_type(0);
       // resend the slot 6 voltages sent across the end
       send_slots(8'b0100_0000, 22);
+      // Send input 1 of the other slots without input 0, whose flag must
+      // stay clear when another input of its slot is written.
+      for (int lane = 0; lane < LANES; lane++)
+        for (int s = 0; s < SLOTS; s++)
+          if (s != 6)
+            send_voltage(bank, lane, s, 1, random_phasor(22));
       wait_voltages();
       set_slots(0, 4'b0011);
       set_ctrl(1);
@@ -766,7 +772,7 @@ package dpb_tests_pkg;
       set_slots(0, 4'b0011);
       set_ctrl(1);
       run_step();
-      set_slots(0, 4'b1100);
+      set_slots(0, 4'hF);
       run_step();
       check_counters();
       expect_no_unknown_currents();
