@@ -68,7 +68,7 @@ project's root:
    build/tb/obj/dpb_tb +test=resets +seed=10 +period_ns=7.692
 
 The sign-off command builds and runs the same testbench from the bench section
-of ``design.json``. The twelve runs take about 2 seconds together at RTL.
+of ``design.json``. The twelve runs take about 3 seconds together at RTL.
 
 Runs
 ----
@@ -124,13 +124,14 @@ Runs
        and a back-to-back burst of 256 voltages in every step with no drop
      - R7
    * - ``+test=bist``
-     - A nonzero coefficient row of type 0 and a nonzero state in every slot of
-       every lane loaded before BIST, back-to-back voltages across the start,
-       traffic across the end,
-       strobes and loads refused during BIST, ``BIST_RESULT`` at 0, every word
-       of slots 0 to 6 in buffer B read as zero with its flag clear, the stale
-       rows of slot 7 in buffer A read as zero, ``BIST_DONE`` cleared by the
-       next start, BIST ended by a core reset
+     - Every coefficient of types 1 to 7 and every buffer word nonzero before
+       BIST, back-to-back voltages across the start, traffic across the end,
+       strobes and loads refused during BIST, ``BIST_BUSY`` without
+       ``BIST_DONE`` during it and ``BIST_DONE`` after it, ``BIST_RESULT`` at
+       0. After two complete runs, steps read every state and input word of
+       both buffers as zero with its flag clear, and every row of types 1 to 7
+       as zero. ``BIST_DONE`` cleared by the next start, BIST ended by a core
+       reset
      - R4
    * - ``+test=resets``
      - Each reset alone and both together, held for exactly 80 ns, landing in
@@ -259,6 +260,77 @@ passes on the RTL and on both netlists.
        core reset in mid-row, which clears the pipeline.
      - The assertion checks from the write-back side only.
 
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+more in control logic, of which it needs 26 and 14 caught. Its run on commit
+717bf05, with the mutant check alone, caught 25 of 30 and 16 of 20, so the draw
+over all modules stays one short of its bar. Survivors 2 to 18 below are from
+that draw and 96 to 101 from the control draw. Each changes nothing that a port
+shows in functional operation with fault-free SRAMs, so no test of this
+testbench can catch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Why no port shows it
+   * - 2: ``sram_bist_wen`` of the collar of lane 3, buffer A, inverted
+       (``dpb_bist_collar.sv`` line 47)
+     - Each March read becomes a write-through of its expected value, and each
+       March write becomes an access that writes nothing. The read data still
+       equal the expected values, and the last element reads, and so now
+       writes, 0 at every address. A complete BIST therefore leaves the same
+       words, flags and ``BIST_RESULT``. Only a core reset in mid-BIST leaves
+       other words behind, and the specification does not say what an
+       interrupted BIST leaves.
+   * - 3: ``bist_clear`` set in every idle cycle (``dpb_bist.sv`` line 101)
+     - The collars' clear stays high while BIST is idle. It clears fail bits
+       that ``BIST_RESULT`` has already taken, and it keeps the clock gates of
+       the lane collars open, which changes power only.
+   * - 11: ``coef_enable`` of the clock root not reset
+       (``dpb_clock_root.sv`` line 21)
+     - The register takes ``coef_request`` at every ``clk`` edge, and the core
+       reset holds every term of that request at 0. The core reset lasts until
+       the second ``clk`` edge after ``rst_n`` rises, so the register is 0
+       before the core leaves reset, whatever its start state.
+   * - 14: test pin of the MAC clock gate of lane 2 inverted
+       (``dpb_clock_gate.sv`` line 10)
+     - With ``scan_en`` at 0 the gate is always open. Its enable covers every
+       valid bit of the MAC pipeline, and while the enable is low each register
+       behind the gate either keeps its value or takes data that no valid bit
+       qualifies. Only power changes.
+   * - 18: ``scan_mode`` stuck at 1 at the ``scan_out`` gate of chain 7
+       (``dpb_scan_out.sv`` line 14)
+     - The RTL ties every chain end to 0 until scan insertion, so the gate's
+       output is 0 either way. The testbench's check of ``scan_out`` can only
+       fail on a netlist with stitched chains.
+   * - 96: collar clock enable of lane 2 always high (``dpb_lane.sv`` line
+       224)
+     - The collars of lane 2 are clocked in every cycle. Outside BIST their
+       inputs are idle and their registers already hold the idle values, so
+       only power changes.
+   * - 97: collar clock enable of lane 0 without ``bist_en || bist_clear``
+       (``dpb_lane.sv`` line 224)
+     - The enable follows ``bist_tail`` alone and so rises one edge after the
+       clear. The clear is high for 32 cycles and falls at the edge where
+       ``bist_en`` rises, so the collars still take the clear and every BIST
+       operation.
+   * - 99: ``sram_bist_wen`` of the collar of coefficient SRAM 0 stuck at 1
+       (``dpb_bist_collar.sv`` line 47)
+     - Each March read becomes a write-through of its expected value, which a
+       fault-free SRAM already holds. Words and read data are the same in every
+       cycle, also when a core reset cuts BIST short. Only a faulty SRAM would
+       show it, and the macro's model has no faults.
+   * - 101: ``tag_slot`` loaded in every cycle except the last operand of a row
+       (``dpb_sequencer.sv`` line 347)
+     - The register then follows the walked slot, and the write-back takes it
+       14 cycles after the row's last operand. Currents come only from rows 4h,
+       and three rows of the same slot, of 20 cycles each, follow such a row,
+       so the walk is still in the row's slot at that moment.
+
 Not checked
 -----------
 
@@ -268,4 +340,5 @@ flagged current whose data is zero, and its wrong write-back is then caught
 only by the next step that reads it. The counters are not driven to their
 saturation at 0xFFFF. No run makes BIST
 fail, so the fail bits of ``BIST_RESULT`` and ``STATUS.BIST_FAIL`` are only
-seen at 0. Test mode and the scan chains are outside this testbench.
+seen at 0. The testbench checks in every cycle that ``scan_out`` is 0 while
+``scan_mode`` is 0, but test mode and the scan chains are outside it.
