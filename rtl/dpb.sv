@@ -275,6 +275,7 @@ module dpb
   logic [LANES-1:0]            lane_cmd_first;
   logic [LANES-1:0]            lane_cmd_last;
   logic [LANES*4-1:0]          lane_cmd_row;
+  logic [LANES-1:0]            lane_cmd_copy;
   logic                        lane_cur_buf;
   logic                        lane_swap;
   logic                        out_shift;
@@ -306,6 +307,7 @@ module dpb
     .lane_cmd_first  (lane_cmd_first),
     .lane_cmd_last   (lane_cmd_last),
     .lane_cmd_row    (lane_cmd_row),
+    .lane_cmd_copy   (lane_cmd_copy),
     .lane_cur_buf    (lane_cur_buf),
     .lane_swap       (lane_swap),
     .out_shift       (out_shift),
@@ -394,6 +396,7 @@ module dpb
       .cmd_first     (lane_cmd_first[lane]),
       .cmd_last      (lane_cmd_last[lane]),
       .cmd_row       (lane_cmd_row[lane*4 +: 4]),
+      .cmd_copy      (lane_cmd_copy[lane]),
       .cur_buf       (lane_cur_buf),
       .swap          (lane_swap),
       .coef          (lane_coef[lane*COEF_W +: COEF_W]),

@@ -15,6 +15,7 @@ module dpb_lane
   input  logic                  cmd_first,
   input  logic                  cmd_last,
   input  logic [3:0]            cmd_row,
+  input  logic                  cmd_copy,
   input  logic                  cur_buf,
   input  logic                  swap,
   input  logic [COEF_W-1:0]     coef,
@@ -83,6 +84,7 @@ module dpb_lane
   logic [BUF_ADDR_W-1:0] command_addr;
   logic                  command_first;
   logic                  command_last;
+  logic                  command_copy;
   logic                  command_buf;
   logic [COEF_W-1:0]     command_coef;
 
@@ -100,6 +102,7 @@ module dpb_lane
     command_addr <= cmd_addr;
     command_first <= cmd_first;
     command_last <= cmd_last;
+    command_copy <= cmd_copy;
     command_buf <= cur_buf;
     command_coef <= coef;
   end
@@ -142,12 +145,16 @@ module dpb_lane
     end
   end
 
+  // Multiply a copied row's state by 1.0 (16384 + 0j in Q2.14) in place of
+  // the broadcast coefficient, which is not read for it.
+  localparam logic [COEF_W-1:0] UNIT_COEF = {16'd0, 16'd16384};
+
   always_ff @(posedge clk_mac) begin
     fetch_first <= command_first;
     fetch_last <= command_last;
     fetch_buf <= command_buf;
     fetch_missing <= command_input && !command_received;
-    fetch_coef <= command_coef;
+    fetch_coef <= command_copy ? UNIT_COEF : command_coef;
   end
 
   // operand stage, beside the read registers

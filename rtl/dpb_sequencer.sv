@@ -34,6 +34,7 @@ module dpb_sequencer
   output logic [LANES-1:0]            lane_cmd_first,
   output logic [LANES-1:0]            lane_cmd_last,
   output logic [LANES*4-1:0]          lane_cmd_row,
+  output logic [LANES-1:0]            lane_cmd_copy,
   output logic                        lane_cur_buf,
   output logic                        lane_swap,
 
@@ -88,31 +89,46 @@ module dpb_sequencer
   assign strobe_rise = strobe_sample && !strobe_prev;
   assign start = strobe_rise && (state == IDLE) && cfg_enable && !bist_busy;
 
-  // shadow slot table
+  // shadow slot table, with the enables and masks of the previous step
   logic [SLOTS-1:0]   shadow_enable;
   logic [2:0]         shadow_type [SLOTS];
   logic [3:0]         shadow_mask [SLOTS];
-  logic [SLOTS-1:0]   slot_active;
+  logic [SLOTS-1:0]   previous_enable;
+  logic [3:0]         previous_mask [SLOTS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_enable <= '0;
+      previous_enable <= '0;
       for (int s = 0; s < SLOTS; s++) begin
         shadow_type[s] <= '0;
         shadow_mask[s] <= '0;
+        previous_mask[s] <= '0;
       end
     end else if (start) begin
+      previous_enable <= shadow_enable;
       for (int s = 0; s < SLOTS; s++) begin
         shadow_enable[s] <= slot_table[8*s];
         shadow_type[s] <= slot_table[8*s+1 +: 3];
         shadow_mask[s] <= slot_table[8*s+4 +: 4];
+        previous_mask[s] <= shadow_mask[s];
       end
     end
   end
 
+  // Walk the active harmonics of each slot, and copy those that were active
+  // in the previous step and are not now.
+  logic [3:0]       active_mask [SLOTS];
+  logic [3:0]       copy_mask [SLOTS];
+  logic [3:0]       row_mask [SLOTS];
+  logic [SLOTS-1:0] slot_walked;
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_active[s] = shadow_enable[s] && (shadow_mask[s] != 4'd0);
+      active_mask[s] = {4{shadow_enable[s]}} & shadow_mask[s];
+      copy_mask[s] = {4{previous_enable[s]}} & previous_mask[s] & ~active_mask[s];
+      row_mask[s] = active_mask[s] | copy_mask[s];
+      slot_walked[s] = row_mask[s] != 4'd0;
     end
   end
 
@@ -123,6 +139,8 @@ module dpb_sequencer
   logic [2:0] walk_sram;
   logic [1:0] walk_group;
   logic [3:0] walk_mask;
+  logic [3:0] walk_active;
+  logic [3:0] walk_copy;
   logic [2:0] walk_type;
   logic       walking;
 
@@ -138,11 +156,11 @@ module dpb_sequencer
     next_slot_found = 1'b0;
     next_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_active[s]) begin
+      if (slot_walked[s]) begin
         first_slot_found = 1'b1;
         first_slot = 3'(s);
       end
-      if (slot_active[s] && (s > int'(walk_slot))) begin
+      if (slot_walked[s] && (s > int'(walk_slot))) begin
         next_slot_found = 1'b1;
         next_slot = 3'(s);
       end
@@ -193,8 +211,8 @@ module dpb_sequencer
   logic [3:0] next_slot_mask;
 
   assign frame_end = walk_position == 5'(OPERANDS - 1);
-  assign first_slot_mask = shadow_mask[first_slot];
-  assign next_slot_mask = shadow_mask[next_slot];
+  assign first_slot_mask = row_mask[first_slot];
+  assign next_slot_mask = row_mask[next_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -205,6 +223,8 @@ module dpb_sequencer
       walk_sram <= '0;
       walk_group <= '0;
       walk_mask <= '0;
+      walk_active <= '0;
+      walk_copy <= '0;
       walk_type <= '0;
     end else if ((state == DRAIN) && !current_pending) begin
       walking <= first_slot_found;
@@ -214,6 +234,8 @@ module dpb_sequencer
       walk_sram <= '0;
       walk_group <= '0;
       walk_mask <= first_slot_mask;
+      walk_active <= active_mask[first_slot];
+      walk_copy <= copy_mask[first_slot];
       walk_type <= shadow_type[first_slot];
     end else if (walking) begin
       if (walk_sram == 3'(COEF_SRAMS - 1)) begin
@@ -233,6 +255,8 @@ module dpb_sequencer
           walk_slot <= next_slot;
           walk_row <= {lowest_harmonic(next_slot_mask), 2'd0};
           walk_mask <= next_slot_mask;
+          walk_active <= active_mask[next_slot];
+          walk_copy <= copy_mask[next_slot];
           walk_type <= shadow_type[next_slot];
         end else begin
           walking <= 1'b0;
@@ -242,18 +266,31 @@ module dpb_sequencer
   end
 
   // decode the walked operand position
+  logic row_copy;
+  logic column_active;
   logic operand_active;
   logic operand_first;
   logic operand_last;
 
+  assign row_copy = walk_copy[walk_row[3:2]];
+
+  // A copied row reads only its own state, at the position of the last input,
+  // so that its write-back keeps the timing of a full row.
   always_comb begin
     if (walk_position[4]) begin
-      operand_active = walk_mask[walk_position[1:0]];
+      column_active = walk_active[walk_position[1:0]];
     end else begin
-      operand_active = walk_mask[walk_position[3:2]];
+      column_active = walk_active[walk_position[3:2]];
     end
-    operand_first = operand_active && (walk_position == {1'b0, lowest_harmonic(walk_mask), 2'd0});
-    operand_last = operand_active && (walk_position == {3'b100, highest_harmonic(walk_mask)});
+    if (row_copy) begin
+      operand_active = frame_end;
+      operand_first = frame_end;
+      operand_last = frame_end;
+    end else begin
+      operand_active = column_active;
+      operand_first = column_active && (walk_position == {1'b0, lowest_harmonic(walk_active), 2'd0});
+      operand_last = column_active && (walk_position == {3'b100, highest_harmonic(walk_active)});
+    end
   end
 
   // command pipeline, stage 1 also drives the coefficient read
@@ -262,6 +299,7 @@ module dpb_sequencer
   logic                  stage_first [CMD_STAGES-1];
   logic                  stage_last [CMD_STAGES-1];
   logic [3:0]            stage_row [CMD_STAGES-1];
+  logic                  stage_copy [CMD_STAGES-1];
 
   always_ff @(posedge clk_ctrl or negedge rst_n) begin
     if (!rst_n) begin
@@ -274,22 +312,25 @@ module dpb_sequencer
         stage_first[k] <= 1'b0;
         stage_last[k] <= 1'b0;
         stage_row[k] <= '0;
+        stage_copy[k] <= 1'b0;
       end
     end else begin
-      coef_read <= walking && operand_active;
+      coef_read <= walking && operand_active && !row_copy;
       coef_sram <= walk_sram;
       coef_addr <= {walk_type, walk_row, walk_group};
       stage_read[0] <= walking && operand_active;
-      stage_addr[0] <= {walk_slot, walk_position};
+      stage_addr[0] <= row_copy ? {walk_slot, 1'b0, walk_row} : {walk_slot, walk_position};
       stage_first[0] <= walking && operand_first;
       stage_last[0] <= walking && operand_last;
       stage_row[0] <= walk_row;
+      stage_copy[0] <= row_copy;
       for (int k = 1; k < CMD_STAGES - 1; k++) begin
         stage_read[k] <= stage_read[k-1];
         stage_addr[k] <= stage_addr[k-1];
         stage_first[k] <= stage_first[k-1];
         stage_last[k] <= stage_last[k-1];
         stage_row[k] <= stage_row[k-1];
+        stage_copy[k] <= stage_copy[k-1];
       end
     end
   end
@@ -300,6 +341,7 @@ module dpb_sequencer
   logic                  channel_first [PAIRS];
   logic                  channel_last [PAIRS];
   logic [3:0]            channel_row [PAIRS];
+  logic                  channel_copy [PAIRS];
 
   always_ff @(posedge clk_ctrl or negedge rst_n) begin
     if (!rst_n) begin
@@ -309,6 +351,7 @@ module dpb_sequencer
         channel_first[p] <= 1'b0;
         channel_last[p] <= 1'b0;
         channel_row[p] <= '0;
+        channel_copy[p] <= 1'b0;
       end
     end else begin
       for (int p = 0; p < PAIRS; p++) begin
@@ -317,6 +360,7 @@ module dpb_sequencer
         channel_first[p] <= stage_first[CMD_STAGES-2];
         channel_last[p] <= stage_last[CMD_STAGES-2];
         channel_row[p] <= stage_row[CMD_STAGES-2];
+        channel_copy[p] <= stage_copy[CMD_STAGES-2];
       end
     end
   end
@@ -327,6 +371,7 @@ module dpb_sequencer
     assign lane_cmd_first[lane] = channel_first[lane/2];
     assign lane_cmd_last[lane] = channel_last[lane/2];
     assign lane_cmd_row[lane*4 +: 4] = channel_row[lane/2];
+    assign lane_cmd_copy[lane] = channel_copy[lane/2];
   end
 
   // Follow every row's last read to its write-back. Bit k is set in the
@@ -345,7 +390,7 @@ module dpb_sequencer
     end else begin
       row_end <= {row_end[END_STAGES-2:0], walking && operand_last};
       if (walking && operand_last) begin
-        tag_current <= walk_row[1:0] == 2'd0;
+        tag_current <= (walk_row[1:0] == 2'd0) && !row_copy;
         tag_slot <= walk_slot;
         tag_harmonic <= walk_row[3:2];
       end
