@@ -38,14 +38,13 @@ module dpb
 );
 
 
-  // reset synchronizers
+  // own and peer reset synchronizers of each domain, on the free clocks
   logic core_rst_n;
-  logic core_cross_rst_n;
+  logic core_peer_up;
+  logic core_crossing_rst_n;
   logic apb_side_rst_n;
-  logic apb_cross_rst_n;
-  logic cross_arst_n;
-
-  assign cross_arst_n = rst_n && apb_rst_n;
+  logic apb_peer_up;
+  logic apb_crossing_rst_n;
 
   dpb_reset_sync u_core_reset (
     .clk       (clk),
@@ -54,11 +53,13 @@ module dpb
     .rst_n     (core_rst_n)
   );
 
-  dpb_reset_sync u_core_cross_reset (
-    .clk       (clk),
-    .arst_n    (cross_arst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (core_cross_rst_n)
+  dpb_peer_reset u_core_peer_reset (
+    .clk            (clk),
+    .own_rst_n      (rst_n),
+    .peer_rst_n     (apb_rst_n),
+    .scan_mode      (scan_mode),
+    .peer_up        (core_peer_up),
+    .crossing_rst_n (core_crossing_rst_n)
   );
 
   dpb_reset_sync u_apb_reset (
@@ -68,11 +69,13 @@ module dpb
     .rst_n     (apb_side_rst_n)
   );
 
-  dpb_reset_sync u_apb_cross_reset (
-    .clk       (apb_clk),
-    .arst_n    (cross_arst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (apb_cross_rst_n)
+  dpb_peer_reset u_apb_peer_reset (
+    .clk            (apb_clk),
+    .own_rst_n      (apb_rst_n),
+    .peer_rst_n     (rst_n),
+    .scan_mode      (scan_mode),
+    .peer_up        (apb_peer_up),
+    .crossing_rst_n (apb_crossing_rst_n)
   );
 
   // clock root
@@ -105,27 +108,29 @@ module dpb
   logic        rsp_error;
 
   dpb_apb u_apb (
-    .apb_clk          (apb_clk),
-    .apb_side_rst_n   (apb_side_rst_n),
-    .apb_cross_rst_n  (apb_cross_rst_n),
-    .clk              (clk),
-    .core_rst_n       (core_rst_n),
-    .core_cross_rst_n (core_cross_rst_n),
-    .apb_addr         (apb_addr),
-    .apb_sel          (apb_sel),
-    .apb_enable       (apb_enable),
-    .apb_write        (apb_write),
-    .apb_wdata        (apb_wdata),
-    .apb_rdata        (apb_rdata),
-    .apb_ready        (apb_ready),
-    .apb_slverr       (apb_slverr),
-    .req_valid        (req_valid),
-    .req_write        (req_write),
-    .req_addr         (req_addr),
-    .req_wdata        (req_wdata),
-    .rsp_valid        (rsp_valid),
-    .rsp_rdata        (rsp_rdata),
-    .rsp_error        (rsp_error)
+    .apb_clk             (apb_clk),
+    .apb_side_rst_n      (apb_side_rst_n),
+    .apb_peer_up         (apb_peer_up),
+    .apb_crossing_rst_n  (apb_crossing_rst_n),
+    .clk                 (clk),
+    .core_rst_n          (core_rst_n),
+    .core_peer_up        (core_peer_up),
+    .core_crossing_rst_n (core_crossing_rst_n),
+    .apb_addr            (apb_addr),
+    .apb_sel             (apb_sel),
+    .apb_enable          (apb_enable),
+    .apb_write           (apb_write),
+    .apb_wdata           (apb_wdata),
+    .apb_rdata           (apb_rdata),
+    .apb_ready           (apb_ready),
+    .apb_slverr          (apb_slverr),
+    .req_valid           (req_valid),
+    .req_write           (req_write),
+    .req_addr            (req_addr),
+    .req_wdata           (req_wdata),
+    .rsp_valid           (rsp_valid),
+    .rsp_rdata           (rsp_rdata),
+    .rsp_error           (rsp_error)
   );
 
   // registers

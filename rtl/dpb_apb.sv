@@ -4,7 +4,8 @@ module dpb_apb (
   // APB side
   input  logic        apb_clk,
   input  logic        apb_side_rst_n,
-  input  logic        apb_cross_rst_n,
+  input  logic        apb_peer_up,
+  input  logic        apb_crossing_rst_n,
   input  logic [11:0] apb_addr,
   input  logic        apb_sel,
   input  logic        apb_enable,
@@ -17,7 +18,8 @@ module dpb_apb (
   // core side
   input  logic        clk,
   input  logic        core_rst_n,
-  input  logic        core_cross_rst_n,
+  input  logic        core_peer_up,
+  input  logic        core_crossing_rst_n,
   output logic        req_valid,
   output logic        req_write,
   output logic [11:2] req_addr,
@@ -29,6 +31,7 @@ module dpb_apb (
 
   // APB side state
   logic        core_ready;
+  logic        core_open;
   logic        pending;
   logic        ok;
   logic        fail;
@@ -41,14 +44,18 @@ module dpb_apb (
   logic [11:2] request_addr;
   logic [31:0] request_wdata;
   logic        waiting;
+  logic        response_synced;
   logic        response_seen;
+  logic        response_stable;
   logic        response_match;
   logic        arrived;
   logic [31:0] read_data;
   logic        read_error;
 
   // core side state
+  logic        request_synced;
   logic        request_seen;
+  logic        request_stable;
   logic        taken_toggle;
   logic        take;
   logic        accept;
@@ -64,12 +71,12 @@ module dpb_apb (
   assign idle = !pending && !ok && !fail;
   assign setup = apb_sel && !apb_enable && idle;
   assign orphan = apb_sel && apb_enable && idle;
-  assign launch = setup && core_ready;
+  assign core_open = core_ready && apb_peer_up;
+  assign launch = setup && core_open;
 
   // Run the access on the APB reset alone, so that a core reset fails the
-  // access instead of abandoning it. Every decision here reads each flop of
-  // the crossing group once, because that group can clear at any moment, and
-  // ok together with fail still makes an error response.
+  // access instead of abandoning it. While the core's reset is seen, nothing
+  // is launched or taken, and an access in progress fails.
   always_ff @(posedge apb_clk or negedge apb_side_rst_n) begin
     if (!apb_side_rst_n) begin
       pending <= 1'b0;
@@ -82,19 +89,25 @@ module dpb_apb (
     end else begin
       pending <= pending || launch;
       ok <= pending && arrived;
-      fail <= orphan || (setup && !core_ready) || (pending && !arrived && !core_ready);
+      fail <= orphan || (setup && !core_open) || (pending && !arrived && !core_open);
     end
   end
 
-  // send the request toggle
-  always_ff @(posedge apb_clk or negedge apb_cross_rst_n) begin
-    if (!apb_cross_rst_n) begin
+  // Send the request toggle and decide on the response. The response passes
+  // two registers after its synchronizer, so that a toggle cleared by a core
+  // reset reaches arrived only after apb_peer_up has blocked it.
+  always_ff @(posedge apb_clk or negedge apb_crossing_rst_n) begin
+    if (!apb_crossing_rst_n) begin
       request_toggle <= 1'b0;
       waiting <= 1'b0;
+      response_seen <= 1'b0;
+      response_stable <= 1'b0;
       arrived <= 1'b0;
     end else begin
       request_toggle <= request_toggle ^ launch;
       waiting <= launch || (waiting && !response_match);
+      response_seen <= response_synced;
+      response_stable <= response_seen;
       arrived <= response_match;
     end
   end
@@ -112,12 +125,12 @@ module dpb_apb (
   // receive the response toggle
   dpb_sync u_response_sync (
     .clk   (apb_clk),
-    .rst_n (apb_cross_rst_n),
+    .rst_n (apb_crossing_rst_n),
     .d     (response_toggle),
-    .q     (response_seen)
+    .q     (response_synced)
   );
 
-  assign response_match = waiting && (response_seen == request_toggle);
+  assign response_match = waiting && (response_stable == request_toggle) && apb_peer_up;
 
   // take the held response
   always_ff @(posedge apb_clk) begin
@@ -130,7 +143,7 @@ module dpb_apb (
   // receive the core-ready flag
   dpb_sync u_ready_sync (
     .clk   (apb_clk),
-    .rst_n (apb_cross_rst_n),
+    .rst_n (apb_crossing_rst_n),
     .d     (core_alive),
     .q     (core_ready)
   );
@@ -143,28 +156,32 @@ module dpb_apb (
   // receive the request toggle
   dpb_sync u_request_sync (
     .clk   (clk),
-    .rst_n (core_cross_rst_n),
+    .rst_n (core_crossing_rst_n),
     .d     (request_toggle),
-    .q     (request_seen)
+    .q     (request_synced)
   );
 
   // Take a new request only when the registers have answered the last one,
   // which after a reset of the APB side alone may still be in progress.
-  assign take = (request_seen != taken_toggle) && !accept && !req_valid && !outstanding;
-  assign deliver = rsp_valid && owed;
+  // While the APB reset is seen, nothing is taken and no answer is sent.
+  assign take = (request_stable != taken_toggle) && !accept && !req_valid && !outstanding && core_peer_up;
+  assign deliver = rsp_valid && owed && core_peer_up;
 
-  // Register the request pulse once more on the core reset, so that a
-  // crossing reset in its cycle gives every register the same view. The
-  // core-ready flag rises one edge after the crossing reset, which is released
-  // with the core reset or later, and takes two more edges of apb_clk.
-  always_ff @(posedge clk or negedge core_cross_rst_n) begin
-    if (!core_cross_rst_n) begin
+  // The request passes two registers after its synchronizer, so that a
+  // toggle cleared by an APB reset reaches accept only after core_peer_up has
+  // blocked it. accept is registered once more on the core reset.
+  always_ff @(posedge clk or negedge core_crossing_rst_n) begin
+    if (!core_crossing_rst_n) begin
+      request_seen <= 1'b0;
+      request_stable <= 1'b0;
       taken_toggle <= 1'b0;
       accept <= 1'b0;
       owed <= 1'b0;
       response_toggle <= 1'b0;
       core_alive <= 1'b0;
     end else begin
+      request_seen <= request_synced;
+      request_stable <= request_seen;
       taken_toggle <= taken_toggle ^ take;
       accept <= take;
       owed <= accept || (owed && !rsp_valid);
@@ -189,7 +206,7 @@ module dpb_apb (
   assign req_wdata = request_wdata;
 
   // Hold the response without a reset. A response that no longer has its
-  // request, after a crossing reset, is dropped here.
+  // request, after an APB reset, is dropped here.
   always_ff @(posedge clk) begin
     if (deliver) begin
       response_rdata <= rsp_rdata;

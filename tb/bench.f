@@ -17,6 +17,7 @@ rtl/dpb_lane_mac.sv
 rtl/dpb_link_in.sv
 rtl/dpb_link_out.sv
 rtl/dpb_loader.sv
+rtl/dpb_peer_reset.sv
 rtl/dpb_regs.sv
 rtl/dpb_reset_sync.sv
 rtl/dpb_scan_out.sv
