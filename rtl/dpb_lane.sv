@@ -125,10 +125,12 @@ module dpb_lane
   logic [SLOTS-1:0][INPUTS-1:0] received_b;
   logic                         command_input;
   logic                         command_received;
+  logic                         command_missing;
 
   assign command_input = command_addr[4] && (command_addr[3:2] == 2'b00);
   assign command_received = command_buf ? received_b[command_addr[7:5]][command_addr[1:0]]
                                         : received_a[command_addr[7:5]][command_addr[1:0]];
+  assign command_missing = command_input && !command_received;
 
   // fetch stage, beside the buffer read
   logic              fetch_first;
@@ -153,7 +155,7 @@ module dpb_lane
     fetch_first <= command_first;
     fetch_last <= command_last;
     fetch_buf <= command_buf;
-    fetch_missing <= command_input && !command_received;
+    fetch_missing <= command_missing;
     fetch_coef <= command_copy ? UNIT_COEF : command_coef;
   end
 
@@ -172,12 +174,14 @@ module dpb_lane
     end
   end
 
+  // Take a missing input as zero by zeroing its coefficient, which keeps the
+  // multiplier's inputs free of extra logic. The MAC skips its parity check.
   always_ff @(posedge clk_mac) begin
     operand_first <= fetch_first;
     operand_last <= fetch_last;
     operand_buf <= fetch_buf;
     operand_missing <= fetch_missing;
-    operand_coef <= fetch_coef;
+    operand_coef <= fetch_missing ? '0 : fetch_coef;
   end
 
   // drive the buffers
@@ -362,15 +366,7 @@ module dpb_lane
   logic              result_parity;
   logic              result_missing;
 
-  // Read a missing input as zero. Its parity bits are then zero too, so the
-  // MAC finds no parity error in it.
-  logic operand_use_a;
-  logic operand_use_b;
-
-  assign operand_use_a = !operand_buf && !operand_missing;
-  assign operand_use_b = operand_buf && !operand_missing;
-  assign operand_word = ({(WORD_W-2){operand_use_a}} & read_data_a[WORD_W-3:0])
-                      | ({(WORD_W-2){operand_use_b}} & read_data_b[WORD_W-3:0]);
+  assign operand_word = operand_buf ? read_data_b[WORD_W-3:0] : read_data_a[WORD_W-3:0];
 
   dpb_lane_mac u_mac (
     .clk             (clk_mac),

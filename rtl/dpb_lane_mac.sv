@@ -38,8 +38,8 @@ module dpb_lane_mac
   assign state_re = operand_word[HALF_W-1:0];
   assign state_im = operand_word[2*HALF_W:HALF_W+1];
 
-  // check each half with its parity bit
-  assign parity_error = (^operand_word[HALF_W:0]) || (^operand_word[2*HALF_W+1:HALF_W+1]);
+  // check each half with its parity bit, except in a missing input
+  assign parity_error = ((^operand_word[HALF_W:0]) || (^operand_word[2*HALF_W+1:HALF_W+1])) && !operand_missing;
 
   // multiply: four real products and the parity check
   logic                        product_valid;
