@@ -58,11 +58,18 @@ set_output_delay {*}$core_clock -min 0.0 $scan_outputs
 
 # resets
 set resets [get_ports {rst_n apb_rst_n}]
-# Bound the raw resets, which are asynchronous and reach only the clears of
-# the reset synchronizers and of the crossing resets' synchronizers.
+# Bound the raw resets, which are asynchronous and reach only the own and peer
+# reset synchronizers.
 set_max_delay $core_period -ignore_clock_latency -from $resets
 # Leave removal to the synchronizers, which release each reset on its own clock.
 set_false_path -hold -from $resets
+# Bound each pin's path to the first stage of the other domain's peer reset
+# synchronizer to 2 ns. A toggle that the pin clears reaches a decision
+# register no earlier than the fifth edge after it reaches its receiver, and
+# the block is in place first only while the pin arrives less than one period
+# of the running clock after the cleared toggle.
+set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_apb_peer_reset.u_sync.stage*}]
+set_max_delay 2.0 -ignore_clock_latency -from [get_ports apb_rst_n] -to [get_cells {u_core_peer_reset.u_sync.stage*}]
 
 # coefficient SRAM read
 set coef_srams [get_cells {u_coef_store.g_sram*.u_sram.u_macro}]

@@ -9,8 +9,9 @@ create_clock -name apb_clk -period 40.0 -waveform {0.0 20.0} [get_ports apb_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks {clk apb_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk apb_clk}]
 
-# Hold scan_mode high, which bypasses the reset synchronizers so that the
-# tester holds the resets, and opens the scan_out gates. scan_en stays free.
+# Hold scan_mode high, which bypasses the own reset synchronizers and the
+# crossing_live registers so that the tester holds the resets, and opens the
+# scan_out gates. scan_en stays free.
 set_case_analysis 1 [get_ports scan_mode]
 
 # chip drivers and loads

@@ -55,8 +55,9 @@ module dpb
 
   dpb_peer_reset u_core_peer_reset (
     .clk            (clk),
-    .own_rst_n      (rst_n),
-    .peer_rst_n     (apb_rst_n),
+    .own_pin_n      (rst_n),
+    .own_rst_n      (core_rst_n),
+    .peer_pin_n     (apb_rst_n),
     .scan_mode      (scan_mode),
     .peer_up        (core_peer_up),
     .crossing_rst_n (core_crossing_rst_n)
@@ -71,8 +72,9 @@ module dpb
 
   dpb_peer_reset u_apb_peer_reset (
     .clk            (apb_clk),
-    .own_rst_n      (apb_rst_n),
-    .peer_rst_n     (rst_n),
+    .own_pin_n      (apb_rst_n),
+    .own_rst_n      (apb_side_rst_n),
+    .peer_pin_n     (rst_n),
     .scan_mode      (scan_mode),
     .peer_up        (apb_peer_up),
     .crossing_rst_n (apb_crossing_rst_n)

@@ -2,8 +2,9 @@
 
 module dpb_peer_reset (
   input  logic clk,
+  input  logic own_pin_n,
   input  logic own_rst_n,
-  input  logic peer_rst_n,
+  input  logic peer_pin_n,
   input  logic scan_mode,
   output logic peer_up,
   output logic crossing_rst_n
@@ -14,13 +15,14 @@ module dpb_peer_reset (
   // sample the other domain's pin, cleared at once by the own pin
   dpb_sync u_sync (
     .clk   (clk),
-    .rst_n (own_rst_n),
-    .d     (peer_rst_n),
+    .rst_n (own_pin_n),
+    .d     (peer_pin_n),
     .q     (peer_up)
   );
 
   // Clear the crossing flops one edge after peer_up falls, so that the
-  // decision registers are already blocked when the toggles clear.
+  // decision registers are already blocked when the toggles clear. The own
+  // reset clears them at once, and it releases before peer_up can rise.
   always_ff @(posedge clk or negedge own_rst_n) begin
     if (!own_rst_n) begin
       crossing_live <= 1'b0;
@@ -30,6 +32,6 @@ module dpb_peer_reset (
   end
 
   // Bypass in test mode so that the tester holds both pins directly.
-  assign crossing_rst_n = scan_mode ? (own_rst_n && peer_rst_n) : crossing_live;
+  assign crossing_rst_n = scan_mode ? (own_pin_n && peer_pin_n) : crossing_live;
 
 endmodule

@@ -33,24 +33,24 @@ output_pct = [0.0, 40.0]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request_toggle", "u_apb.response_toggle", "u_apb.core_alive"]
-reason = "The APB request toggle, the core's response toggle and the core-ready flag each enter the other clock through a two-flop dpb_sync, and both ends of each toggle pair clear together on the crossing resets."
+reason = "The APB request toggle, the core's response toggle and the core-ready flag each enter the other clock through a two-flop dpb_sync. Each toggle passes two more registers before the decision register (accept on the core side, arrived on the APB side), and each end of a pair is cleared on its own clock by its domain's crossing_live, one edge after peer_up has blocked the decision."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_write", "u_apb.request_addr", "u_apb.request_wdata", "u_apb.response_rdata", "u_apb.response_error"]
-reason = "The request word and the response word are held without a reset from the edge that flips their toggle, and the other clock takes them only once the synchronized toggle has changed."
+reason = "The request word and the response word are held without a reset from the edge that flips their toggle, and the other clock takes them only once the synchronized toggle has passed two more registers and changed."
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "Each reset pin clears its own domain's reset synchronizer, and both pins together clear the crossing reset synchronizers of both domains, which release on their own clock."
+reason = "Each reset pin clears its own domain's reset synchronizer and peer reset synchronizer, and the other domain's peer reset synchronizer samples it as data on its own clock. The crossing_live registers after the peer synchronizers are cleared by the synchronized own resets, so no raw pin clears a crossing flop."
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "apb_rst_n"]
 modes = ["shift"]
-reason = "In scan test scan_mode bypasses every reset synchronizer, so the tester holds the resets directly and keeps them inactive while the chains shift."
+reason = "In scan test scan_mode bypasses the own reset synchronizers and the crossing_live registers, so the tester holds the resets directly and keeps them inactive while the chains shift. The peer reset synchronizers then sample a pin that stays high."
 
 [[inserted]]
 hold = { scan_en = 0 }
