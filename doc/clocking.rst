@@ -15,7 +15,7 @@ at the edge that flips their toggle, so the receiving clock takes them only
 after the synchronized toggle has changed. The functional constraints bound
 every path out of the toggles and ``core_alive`` to one core period, and every
 path out of the held words to two. The receiving side reads a held word no
-earlier than the second edge after its synchronizer has taken the toggle, so
+earlier than the fourth edge after its synchronizer has taken the toggle, so
 the word is settled before it is used.
 
 ==========================================================  ===========  ================================
@@ -30,14 +30,16 @@ Source in ``u_apb``                                         Direction    Scheme
 ==========================================================  ===========  ================================
 
 The APB side flips the request toggle at the edge that samples the setup
-phase. The core takes the toggle two ``clk`` edges later, registers the pulse
-twice more and hands it to the registers as ``req_valid``. The registers
-answer in that cycle (a load answers once the loader has taken its word), and
-the response toggle flips at the next edge. The APB side sees it two
-``apb_clk`` edges later, registers it twice and raises ``apb_ready`` for one
-cycle. A register access therefore takes 7 ``apb_clk`` cycles including its
-setup phase, and one more for each toggle that arrives too close to an edge
-of the receiving clock to be taken at once.
+phase. The core takes the toggle two ``clk`` edges later, passes it through
+``request_seen`` and ``request_stable``, loads ``accept`` at the next edge and
+hands the request to the registers as ``req_valid``. The registers answer in
+that cycle (a load answers once the loader has taken its word), and the
+response toggle flips at the next edge, 46 to 54 ns after the request toggle.
+The APB side sees it two ``apb_clk`` edges later, passes it through
+``response_seen`` and ``response_stable``, loads ``arrived`` and raises
+``apb_ready`` for one cycle. A register access therefore takes 10 ``apb_clk``
+cycles including its setup phase, and one more for each toggle that arrives
+too close to an edge of the receiving clock to be taken at once.
 
 Resets
 ------
@@ -48,7 +50,9 @@ logic at once. The peer synchronizer samples the other domain's pin on the
 domain's own clock, and is cleared at once by its own pin. Its output
 (``peer_up``) therefore falls at once with the domain's own pin, and two or
 three edges after the other pin falls. A third register after it
-(``crossing_live``) is the reset of every crossing flop of the domain. With
+(``crossing_live``) is the reset of every crossing flop of the domain. It is
+cleared by the domain's own reset synchronizer, which falls at once with the
+pin, so no raw pin clears a crossing flop. With
 ``scan_mode`` at 1 each domain's own reset is its own pin and its
 ``crossing_live`` is the AND of both pins, so the tester holds them directly.
 
@@ -96,7 +100,11 @@ constraints hold by bounding each pin's path to the peer synchronizers to
 
 When both pins are high again, each domain's ``crossing_live`` rises at the
 third edge of its own clock, or the fourth if its first stage goes metastable,
-and the handshakes start from both ends at 0.
+and the handshakes start from both ends at 0. The core-ready flag's
+synchronizer leaves reset with the APB side's ``crossing_live`` and takes
+``core_alive``, which is high by then, so the flag rises at the fifth
+``apb_clk`` edge after both pins are high, or the sixth if the peer
+synchronizer's first stage goes metastable.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -125,7 +133,11 @@ synchronizers clear at once.
 What the sequence leaves at the ports:
 
 * After ``rst_n`` alone, an access whose answer reached ``arrived`` before
-  ``peer_up`` fell completes normally. Any other access in flight ends with
+  ``peer_up`` fell completes normally. The APB side's ``peer_up`` falls at the
+  second ``apb_clk`` edge after the fall, or the third if the pin reaches the
+  first stage too close to the first edge, so ``arrived`` can load up to the
+  third edge, ``ok`` at the fourth, and ``apb_ready`` is sampled at 1 no later
+  than the fifth. At zero delay, as in the bench, the latest is the fourth. Any other access in flight ends with
   ``apb_slverr``, and its request is never taken after the reset, because the
   APB side cleared its request toggle before the core's receiver left reset.
   The core may have carried out such a request before its reset, so a load
@@ -134,9 +146,15 @@ What the sequence leaves at the ports:
   still completes in the registers, its answer is dropped (``owed`` is clear),
   and the next request waits until it is done (``outstanding``). A request
   that the core had not yet accepted is never taken. With the two extra
-  receiving registers a request reaches ``accept`` within 5 ``clk`` edges
-  (38.5 ns) of the edge that launched it, so a setup phase sampled 2 or more
-  ``apb_clk`` edges before ``apb_rst_n`` falls is carried out exactly once.
+  receiving registers a request loads ``accept`` at the fifth ``clk`` edge
+  after its toggle flips, or the sixth if the synchronizer's first stage goes
+  metastable, so within 46.2 ns. The core's ``peer_up`` falls at the second
+  ``clk`` edge after ``apb_rst_n`` falls, more than 7.7 ns after the fall,
+  and ``accept`` can still load at that edge. A setup phase sampled 3 or more
+  ``apb_clk`` edges before the fall, 40 ns or more before it, is therefore
+  carried out exactly once. A fall between 20 and 40 ns after the setup edge
+  can come before ``accept`` loads, so a setup phase sampled at one of the
+  last two edges is carried out once or not at all.
 
 The race that this structure removes, a clear of two flops of one pair on
 either side of an edge, is a matter of wire delays of about 0.2 ns. The bench

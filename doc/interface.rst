@@ -271,7 +271,7 @@ APB
 
 The port is an APB3 slave. Every access has at least one wait state, except an
 access that ends in an error because the core is in reset. Requests cross into
-the core domain and responses come back, so an access takes about 6 to 10
+the core domain and responses come back, so an access takes about 10 to 14
 ``apb_clk`` cycles. An access that fails returns ``apb_slverr`` at 1 with the
 access phase, has no effect and reads 0. The one exception is an access cut
 by ``rst_n``, which may have taken effect (see Resets).
@@ -286,11 +286,11 @@ An access fails when
   no step is running and BIST is idle.
 
 An access that starts in the first ``apb_clk`` cycle after ``apb_rst_n`` or
-``rst_n`` rises always fails, because the core-ready flag takes at least two
-``apb_clk`` cycles to rise. It rises at most 12 ``apb_clk`` cycles after both
+``rst_n`` rises always fails, because the core-ready flag takes at least four
+``apb_clk`` cycles to rise. It rises at most 6 ``apb_clk`` cycles after both
 resets are high. When ``apb_rst_n`` rises while ``rst_n`` stays high, an access
-whose setup phase is sampled at one of the first four rising edges of
-``apb_clk`` after the release fails, and from the fifth edge on the flag is set.
+whose setup phase is sampled at one of the first five rising edges of
+``apb_clk`` after the release fails, and from the sixth edge on the flag is set.
 
 Registers
 ---------
@@ -468,12 +468,12 @@ Reset          Must be held low for at least               Reason
   sampled at a later edge is handled normally.
 * ``apb_rst_n`` clears the APB side. An access in flight is abandoned without
   a response. Its request is carried out exactly once if its setup phase was
-  sampled 2 or more ``apb_clk`` edges before ``apb_rst_n`` fell, once or not
-  at all if it was sampled at the last edge before the fall, and never
-  otherwise. The core registers are kept.
+  sampled 3 or more ``apb_clk`` edges before ``apb_rst_n`` fell, once or not
+  at all if it was sampled at one of the last two edges before the fall, and
+  never otherwise. The core registers are kept.
 
 An APB access that is in flight when ``rst_n`` falls either completes normally,
-with ``apb_ready`` sampled at 1 no later than the fourth rising edge of
+with ``apb_ready`` sampled at 1 no later than the fifth rising edge of
 ``apb_clk`` after the fall, or ends with ``apb_slverr`` at 1. It never ends with ``apb_ready`` at 1
 and ``apb_slverr`` at 0 unless the core has carried it out. A load or BIST
 start that ends with ``apb_slverr`` this way may still have been carried out
