@@ -218,7 +218,8 @@ module dpb_coef_store
   end
 
   // channel registers in the strip gaps, one per lane pair
-  logic [COEF_W-1:0] channel [PAIRS];
+  // Packed for the reason given at the sequencer's channel registers.
+  logic [PAIRS-1:0][COEF_W-1:0] channel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -295,11 +295,14 @@ module dpb_sequencer
   end
 
   // channel registers, one per lane pair
-  logic                  channel_read [PAIRS];
-  logic [BUF_ADDR_W-1:0] channel_addr [PAIRS];
-  logic                  channel_first [PAIRS];
-  logic                  channel_last [PAIRS];
-  logic [3:0]            channel_row [PAIRS];
+  // The copies are packed, because readers of the text name an unpacked
+  // array's elements in opposite orders, and copies equal in function can
+  // only be paired by name when the netlist is compared with the RTL.
+  logic [PAIRS-1:0]                 channel_read;
+  logic [PAIRS-1:0][BUF_ADDR_W-1:0] channel_addr;
+  logic [PAIRS-1:0]                 channel_first;
+  logic [PAIRS-1:0]                 channel_last;
+  logic [PAIRS-1:0][3:0]            channel_row;
 
   always_ff @(posedge clk_ctrl or negedge rst_n) begin
     if (!rst_n) begin
