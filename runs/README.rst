@@ -81,3 +81,11 @@ cells and SRAMs.
      - 0
      - 0
      - 2.87
+   * - `009 <009-rtl-check.rst>`_
+     - final, rtl check
+     - 0.59
+     - 0
+     - 0.090
+     - 0
+     - 0
+     - 2.87
