@@ -55,7 +55,8 @@ Solver link            ``dpb_link_in``, ``dpb_link_out``            edge registe
                                                                     bus, current collector
 Wrappers               ``dpb_clock_gate``, ``dpb_clock_root``,      kit cells and macros
                        ``dpb_sync``, ``dpb_reset_sync``,
-                       ``dpb_scan_out``, ``dpb_sram_256x48``,
+                       ``dpb_peer_reset``, ``dpb_scan_out``,
+                       ``dpb_sram_256x48``,
                        ``dpb_sram_512x32``
 =====================  ===========================================  ==========================================
 
