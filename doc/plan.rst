@@ -55,7 +55,8 @@ Solver link            ``dpb_link_in``, ``dpb_link_out``            edge registe
                                                                     bus, current collector
 Wrappers               ``dpb_clock_gate``, ``dpb_clock_root``,      kit cells and macros
                        ``dpb_sync``, ``dpb_reset_sync``,
-                       ``dpb_scan_out``, ``dpb_sram_256x48``,
+                       ``dpb_peer_reset``, ``dpb_scan_out``,
+                       ``dpb_sram_256x48``,
                        ``dpb_sram_512x32``
 =====================  ===========================================  ==========================================
 
@@ -83,8 +84,8 @@ sequencer keeps the enables and masks of the previous step beside the shadow
 table, and walks a copied row like an active one, in row order, in a frame of
 20 cycles. The frame's only read is the row's own state, at operand position
 19, and the lane multiplies it by 1.0 (16384 + 0j in Q2.14) in place of the
-broadcast coefficient, so the value written back is the value read, with the
-parity flag of that read. A copied row reads no coefficient SRAM and returns
+broadcast coefficient, so the data written back is the data read, with parity
+added as for any row and the parity flag of that read. A copied row reads no coefficient SRAM and returns
 no current. Its write-back follows 6 cycles after position 19, like that of a
 row whose last operand is an input, so the write-back bounds below hold for
 copied rows too. A step walks at most the union of the rows active in it and in
@@ -112,21 +113,21 @@ Pipeline of a row
 
 Cycle t is the one in which a lane's buffer is clocked for the state read.
 
-=======  ==========================================  =======================================
-Cycle    Lane                                        Coefficient path
-=======  ==========================================  =======================================
-t-4                                                  coefficient SRAM read
-t-3                                                  read data settling
-t-2                                                  read data registered beside the SRAM
-t-1      command registered at the lane input        select, broadcast root register
-t        state read from the current buffer          channel register in the strip gap
-t+1      read data registered beside the SRAM        lane input register
+=======  ============================================  =======================================
+Cycle    Lane                                          Coefficient path
+=======  ============================================  =======================================
+t-4                                                    coefficient SRAM read
+t-3                                                    read data settling
+t-2                                                    read data registered beside the SRAM
+t-1      command registered at the lane input          select, broadcast root register
+t        state read from the current buffer            channel register in the strip gap
+t+1      read data registered beside the SRAM          lane input register
 t+2      four real products, parity check registered
 t+3      accumulate (one 44-bit add), flags merged
 t+4      round, saturate, parity
 t+5      write register
 t+6      write into the next buffer
-=======  ==========================================  =======================================
+=======  ============================================  =======================================
 
 The four 16 x 22 real products are registered apart and added into the
 accumulator as four terms with one carry-propagate add. This left about 1 ns
@@ -176,12 +177,12 @@ no clock energy.
 Clocks and resets
 -----------------
 
-=========  =========  ========  ======================================
-Clock      Port       Period    Domain
-=========  =========  ========  ======================================
-core       ``clk``    7.692 ns  everything but the APB slave
-APB        ``apb_clk``  20 ns   APB slave, asynchronous to ``clk``
-=========  =========  ========  ======================================
+=========  ===========  ========  ======================================
+Clock      Port         Period    Domain
+=========  ===========  ========  ======================================
+core       ``clk``      7.692 ns  everything but the APB slave
+APB        ``apb_clk``  20 ns     APB slave, asynchronous to ``clk``
+=========  ===========  ========  ======================================
 
 APB requests cross into the core as a toggle with held address and data,
 taken through a two-flop synchronizer, and responses come back the same way.
@@ -199,10 +200,36 @@ BIST. Their enables are registered on a short ungated branch beside the gates,
 because a root gate sees its clock ahead of the tree. Unit gates inside each
 lane cut the MAC pipeline, the write-back stage, the output register and the
 collars, and synthesis infers leaf gates on enabled registers. Only the link
-and strobe edge registers, the sequencer's state, the crossing receivers and
-the root enable registers run on the free clock. Every gate is
+and strobe edge registers, the sequencer's state, the crossing receivers, the
+reset and peer reset synchronizers and the root enable registers run on the
+free clock. Every gate is
 ``sg13g2_slgcp_1`` behind ``dpb_clock_gate``, with its test enable on
 ``scan_en``.
+
+The trees of the routed layout at commit ``6de56d3`` give the insertion
+delays below (``make clock-report``, nominal arrivals in ns, without the 5%
+derates). Skew is the spread between the earliest and the latest sink. The
+link and strobe edge registers arrive within 20 ps of the mean of all
+registers, from which the port budgets count.
+
+=======  ===========  =============================  =====  =====  =====  =====  =====
+Corner   Clock        Sinks                          Count  Min    Mean   Max    Skew
+=======  ===========  =============================  =====  =====  =====  =====  =====
+slow     ``clk``      registers                      8,196  2.190  2.266  2.318  0.128
+slow     ``clk``      SRAM clock pins                21     2.100  2.203  2.282  0.182
+slow     ``clk``      registers and SRAMs            8,217  2.100  2.266  2.318  0.219
+slow     ``clk``      link input edge registers      55     2.236  2.257  2.274  0.038
+slow     ``clk``      link output edge registers     55     2.238  2.249  2.270  0.031
+slow     ``clk``      strobe edge register           1      2.268  2.268  2.268
+slow     ``apb_clk``  registers                      90     0.499  0.501  0.503  0.005
+fast     ``clk``      registers                      8,196  0.920  0.962  0.987  0.067
+fast     ``clk``      SRAM clock pins                21     0.895  0.931  0.984  0.090
+fast     ``clk``      registers and SRAMs            8,217  0.895  0.962  0.987  0.092
+fast     ``clk``      link input edge registers      55     0.951  0.957  0.964  0.013
+fast     ``clk``      link output edge registers     55     0.951  0.955  0.965  0.013
+fast     ``clk``      strobe edge register           1      0.965  0.965  0.965
+fast     ``apb_clk``  registers                      90     0.202  0.204  0.205  0.004
+=======  ===========  =============================  =====  =====  =====  =====  =====
 
 Modes
 -----

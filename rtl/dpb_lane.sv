@@ -15,6 +15,7 @@ module dpb_lane
   input  logic                  cmd_first,
   input  logic                  cmd_last,
   input  logic [3:0]            cmd_row,
+  input  logic                  cmd_copy,
   input  logic                  cur_buf,
   input  logic                  swap,
   input  logic [COEF_W-1:0]     coef,
@@ -83,6 +84,7 @@ module dpb_lane
   logic [BUF_ADDR_W-1:0] command_addr;
   logic                  command_first;
   logic                  command_last;
+  logic                  command_copy;
   logic                  command_buf;
   logic [COEF_W-1:0]     command_coef;
 
@@ -100,6 +102,7 @@ module dpb_lane
     command_addr <= cmd_addr;
     command_first <= cmd_first;
     command_last <= cmd_last;
+    command_copy <= cmd_copy;
     command_buf <= cur_buf;
     command_coef <= coef;
   end
@@ -122,10 +125,12 @@ module dpb_lane
   logic [SLOTS-1:0][INPUTS-1:0] received_b;
   logic                         command_input;
   logic                         command_received;
+  logic                         command_missing;
 
   assign command_input = command_addr[4] && (command_addr[3:2] == 2'b00);
   assign command_received = command_buf ? received_b[command_addr[7:5]][command_addr[1:0]]
                                         : received_a[command_addr[7:5]][command_addr[1:0]];
+  assign command_missing = command_input && !command_received;
 
   // fetch stage, beside the buffer read
   logic              fetch_first;
@@ -142,12 +147,16 @@ module dpb_lane
     end
   end
 
+  // Multiply a copied row's state by 1.0 (16384 + 0j in Q2.14) in place of
+  // the broadcast coefficient, which is not read for it.
+  localparam logic [COEF_W-1:0] UNIT_COEF = {16'd0, 16'd16384};
+
   always_ff @(posedge clk_mac) begin
     fetch_first <= command_first;
     fetch_last <= command_last;
     fetch_buf <= command_buf;
-    fetch_missing <= command_input && !command_received;
-    fetch_coef <= command_coef;
+    fetch_missing <= command_missing;
+    fetch_coef <= command_copy ? UNIT_COEF : command_coef;
   end
 
   // operand stage, beside the read registers
@@ -165,12 +174,14 @@ module dpb_lane
     end
   end
 
+  // Take a missing input as zero by zeroing its coefficient, which keeps the
+  // multiplier's inputs free of extra logic. The MAC skips its parity check.
   always_ff @(posedge clk_mac) begin
     operand_first <= fetch_first;
     operand_last <= fetch_last;
     operand_buf <= fetch_buf;
     operand_missing <= fetch_missing;
-    operand_coef <= fetch_coef;
+    operand_coef <= fetch_missing ? '0 : fetch_coef;
   end
 
   // drive the buffers
