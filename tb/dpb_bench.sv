@@ -11,14 +11,14 @@ package dpb_bench_pkg;
   localparam real CORE_RESET_MIN_NS = 80.0;
   localparam real APB_RESET_MIN_NS = 40.0;
   localparam real RESET_MIN_NS = CORE_RESET_MIN_NS;
-  localparam int READY_APB_CYCLES = 12;
+  localparam int READY_APB_CYCLES = 6;
   localparam int APB_TIMEOUT = 64;
   localparam int BIST_CYCLES = 10_296;
   localparam int BIST_SLACK = 0;
   localparam int RELEASE_WINDOW = 32;
   localparam int CORE_RELEASE_EDGE = 2;
-  localparam int READY_APB_EDGE = 4;
-  localparam int CORE_RESET_ANSWER_EDGES = 4;
+  localparam int READY_APB_EDGE = 5;
+  localparam int CORE_RESET_ANSWER_EDGES = 5;
 
   typedef struct {
     bit [TAG_W-1:0]    tag;

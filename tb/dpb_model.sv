@@ -718,7 +718,10 @@ package dpb_model_pkg;
       recent_inputs.delete();
       if (bist_phase != BIST_IDLE)
         forget_memories();
-      forget_flags();
+      foreach (flag[l, b, s, k]) begin
+        flag[l][b][s][k] = 0;
+        flag_known[l][b][s][k] = 1;
+      end
       reset_registers();
       in_reset = 1;
       reset_serial++;

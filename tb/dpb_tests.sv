@@ -22,8 +22,8 @@ package dpb_tests_pkg;
     '{5'h1F, 5'h1F, 5'h1F, 5'h1F, 5'h1F, 5'h11, 5'h1F, 5'h1F}
   };
 
-  localparam int CORE_TRIAL_CYCLES = 10;
-  localparam int APB_TRIAL_CYCLES = 22;
+  localparam int CORE_TRIAL_CYCLES = 14;
+  localparam int APB_TRIAL_CYCLES = 28;
 
   class dpb_tests extends dpb_bench;
 
@@ -1004,8 +1004,10 @@ package dpb_tests_pkg;
       bit [31:0] expected_data;
       bit [11:0] state_addr_before;
       real fraction = $urandom_range(950, 50) / 1000.0;
+      real setup_ns;
       real reset_ns;
       bit done_before;
+      int taken_before = trial_taken;
       response_t response, first_response, check;
 
       // prepare the request
@@ -1036,10 +1038,11 @@ package dpb_tests_pkg;
 
       // run the transfer with the reset landing in its cycle
       @(negedge io.apb_clk);
+      setup_ns = $realtime + APB_PERIOD_NS / 2.0;
       if (core)
         reset_ns = $realtime + (position + fraction) * APB_PERIOD_NS;
       else
-        reset_ns = $realtime + APB_PERIOD_NS / 2.0 + (position + fraction) * period_ns;
+        reset_ns = setup_ns + (position + fraction) * period_ns;
       done_before = 0;
       fork
         begin
@@ -1081,6 +1084,8 @@ package dpb_tests_pkg;
       else begin
         // a normal answer after rst_n fell: the core carried the request out first
         trial_answered++;
+        if (response.finish_ns > reset_ns + CORE_RESET_ANSWER_EDGES * APB_PERIOD_NS)
+          model.fail($sformatf("%s: answered %0.1f ns after the reset", name, response.finish_ns - reset_ns));
         if (request == REQUEST_LOAD)
           model.store_word(lane, 2, 0, make_word(re, im));
         if (request == REQUEST_BIST)
@@ -1127,6 +1132,10 @@ package dpb_tests_pkg;
           end
           default: ;
         endcase
+        // a setup phase sampled three or more apb_clk edges before the fall is carried out
+        if (request != REQUEST_READ && trial_taken == taken_before && reset_ns > setup_ns + 2 * APB_PERIOD_NS)
+          model.fail($sformatf("%s: request sampled %0.1f ns before the reset was not carried out", name,
+                               reset_ns - setup_ns));
       end
 
       // A BIST cut in its SRAM accesses trips the SRAM wrappers' rule on A_BIST_EN
@@ -1330,9 +1339,9 @@ package dpb_tests_pkg;
       release_drops();
       ready_latency();
 
-      // BIST clears every SRAM, so these trials come last. The core reset lands
-      // before BIST's first SRAM access. Each started BIST runs for 10,296 cycles,
-      // so seed 10 takes the odd and seed 12 the even cycles of the APB reset.
+      // BIST clears every SRAM, so these trials come last. Each started BIST runs
+      // for 10,296 cycles, so seed 10 takes the odd and seed 12 the even cycles
+      // of the APB reset.
       $display("dpb_tb: one reset alone in every cycle of a BIST start");
       request_trials(1, REQUEST_BIST);
       request_trials(0, REQUEST_BIST, (seed / 2) % 2, 2);
