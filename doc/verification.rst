@@ -68,7 +68,7 @@ project's root:
    build/tb/obj/dpb_tb +test=resets +seed=10 +period_ns=7.692
 
 The sign-off command builds and runs the same testbench from the bench section
-of ``design.json``. The twelve runs take about 3 seconds together at RTL.
+of ``design.json``. The twelve runs take about 9 seconds together at RTL.
 
 Runs
 ----
@@ -102,13 +102,16 @@ Runs
      -
    * - ``+test=parity``
      - Injected errors in a state and an input, each half, rows written with
-       inverted parity in later steps, a missing voltage, a reload that clears
-       the error, ``PARITY_COUNT`` and ``INVALID_COUNT``
-     -
+       inverted parity in later steps, a missing voltage read as zero, a reload
+       that clears the error, ``PARITY_COUNT`` and ``INVALID_COUNT``. Last,
+       the inputs of slot 2 loaded with injected errors and never received
+       (a step with the slot off clears their flags): one step of invalid
+       currents with no parity count, then valid currents without a reload
+     - S4
    * - ``+test=missing``
      - A harmonic and a slot enabled while running, first with their voltages,
        then without: two steps of invalid currents, one from each buffer,
-       correct parity, recovery
+       computed with the missing inputs as zero, correct parity, recovery
      - R1
    * - ``+test=overrun``
      - Early strobe, double strobe, held strobe, strobe right after the end of
@@ -119,10 +122,12 @@ Runs
        every step and sent after the valid ones, a change of the bank bit
      -
    * - ``+test=masks``
-     - BIST length as in the workload, all 16 masks over the slots,
-       saturation, stale words of inactive rows,
-       and a back-to-back burst of 256 voltages in every step with no drop
-     - R7
+     - BIST length as in the workload, then five fixed slot tables: harmonics
+       and whole slots off for one step and for two and on again, and the rows
+       of one harmonic copied with an injected parity error, which must count
+       in ``PARITY_COUNT``. Then all 16 masks over the slots, saturation, and
+       a back-to-back burst of 256 voltages in every step with no drop
+     - R7, S1
    * - ``+test=bist``
      - Every coefficient of types 1 to 7 and every buffer word nonzero before
        BIST, back-to-back voltages across the start, traffic across the end,
@@ -134,19 +139,30 @@ Runs
        reset
      - R4
    * - ``+test=resets``
-     - Each reset alone and both together, held for exactly 80 ns, landing in
-       each of 14 ``apb_clk`` cycles of a load, a read or a register write,
-       with link traffic. The in-flight access must end with an error or be
-       abandoned, never complete late or twice, and the access in the first
-       ``apb_clk`` cycle after the release must fail. Then a core reset in
+     - Each reset alone and both together, held for its minimum length
+       (``rst_n`` 80 ns, ``apb_rst_n`` 40 ns), landing in each of 14
+       ``apb_clk`` cycles of a load, a read or a register write, with link
+       traffic. The in-flight access must end with an error or be abandoned,
+       never complete late or twice, and the access in the first ``apb_clk``
+       cycle after the release must fail. Then each pin alone in every cycle
+       of a request in flight, ``rst_n`` in each of 14 ``apb_clk`` cycles and
+       ``apb_rst_n`` in each of 28 ``clk`` cycles from the setup edge, for a
+       load, a counter clear and a read of ``STATE_ADDR``. A load answered
+       normally must be stored, which a step reads back as a current, a load
+       or clear must never repeat, a setup phase sampled three or more edges
+       before ``apb_rst_n`` fell must be carried out, and an abandoned read's
+       answer must never reach a later access. Then a core reset in
        mid-step, an APB reset in mid-step, both resets from a random state,
        and normal steps after all of them. Last, the exact release latencies:
        with a voltage for lane 8 or more in every cycle, the inputs sampled at
        the first two ``clk`` edges after ``rst_n`` rises must go uncounted and
        all later ones counted, and after ``apb_rst_n`` alone rises, a read
-       whose setup phase is sampled at ``apb_clk`` edge 1 to 4 must fail and
-       one sampled at edge 5 or 6 must not.
-     - R3
+       whose setup phase is sampled at ``apb_clk`` edge 1 to 5 must fail and
+       one sampled at edge 6 must not. Last, both pins alone in every cycle
+       of a BIST start, which must never repeat after a core reset. Every
+       BIST started across an APB reset runs to its end, so seed 10 takes the
+       odd and seed 12 the even ``clk`` cycles.
+     - R3, S2
    * - ``+test=timing``
      - Voltages in every cycle from 48 cycles before to 8 cycles after the
        strobe's sampling edge, with a burst that fills the input queue at the
@@ -196,10 +212,6 @@ Decisions where the specification is silent
 
    * - Case
      - What the testbench does
-   * - Received flags after ``rst_n``
-     - The flags are not in the list of what the core reset clears, so the
-       model takes them as unknown and every run sends all voltages again
-       before the first step after a core reset.
    * - Read of a write-only register, write of a read-only one
      - Either an error or an accepted access is allowed. A read must return 0,
        and a write must change nothing.
@@ -227,9 +239,6 @@ Decisions where the specification is silent
      - Any step ends within 2,600 cycles. A strobe comes earlier only after a
        status read has shown ``BUSY`` low, or in the overrun run while
        currents of the step are still due.
-   * - An access completing just after a core reset
-     - A normal response is accepted only at the first ``apb_clk`` edge after
-       the reset is asserted.
    * - Cycle of the last current
      - The edge at which the solver would sample it.
 
@@ -342,3 +351,9 @@ saturation at 0xFFFF. No run makes BIST
 fail, so the fail bits of ``BIST_RESULT`` and ``STATUS.BIST_FAIL`` are only
 seen at 0. The testbench checks in every cycle that ``scan_out`` is 0 while
 ``scan_mode`` is 0, but test mode and the scan chains are outside it.
+
+The reset runs are at zero delay, so they cannot show the race of a crossing
+flop cleared just before an edge. Their trials of each reset pin alone pass on
+the RTL of the freeze as well, and stand as a check of the outcomes at the
+ports. The model forgets the words written in a cycle that a core reset cuts,
+but it keeps a word that a step was reading in that cycle.
