@@ -64,11 +64,13 @@ set_max_delay $core_period -ignore_clock_latency -from $resets
 # Leave removal to the synchronizers, which release each reset on its own clock.
 set_false_path -hold -from $resets
 # Bound each pin's path to the first stage of the other domain's peer reset
-# synchronizer to 2 ns. A toggle that the pin clears reaches a decision
-# register no earlier than the fifth edge after it reaches its receiver, and
-# the block is in place first only while the pin arrives less than one period
-# of the running clock after the cleared toggle.
-set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_apb_peer_reset.u_sync.stage*}]
+# synchronizer. A toggle that the pin clears reaches a decision register no
+# earlier than the fifth edge after it reaches its receiver, and the block is
+# in place first only while the pin arrives less than one period of the running
+# clock after the cleared toggle. rst_n enters on the east edge and crosses the
+# die to the APB side, whose period is 20 ns, so it gets 4 ns; apb_rst_n gets
+# 2 ns of the core's 7.692 ns.
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_apb_peer_reset.u_sync.stage*}]
 set_max_delay 2.0 -ignore_clock_latency -from [get_ports apb_rst_n] -to [get_cells {u_core_peer_reset.u_sync.stage*}]
 
 # coefficient SRAM read

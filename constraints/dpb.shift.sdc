@@ -49,6 +49,6 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 # Leave the hold of each reset pin's path to the other domain's peer reset
 # synchronizer to that synchronizer. The tester holds the resets still while
 # the chains shift, and delay cells inserted for this hold check would break
-# the 2 ns bound that the functional constraints put on the same paths.
+# the bounds that the functional constraints put on the same paths.
 set_false_path -hold -from [get_ports rst_n] -to [get_cells {u_apb_peer_reset.u_sync.stage*}]
 set_false_path -hold -from [get_ports apb_rst_n] -to [get_cells {u_core_peer_reset.u_sync.stage*}]

@@ -95,8 +95,9 @@ load the decision register no earlier than the fifth edge after T_t. The peer
 synchronizer's output falls by the third edge after T_p, even if its first
 stage goes metastable. The block is therefore in place first whenever
 T_p - T_t is less than one period of the running clock, which the functional
-constraints hold by bounding each pin's path to the peer synchronizers to
-2 ns. No half-cleared pair can then make a request or an answer.
+constraints hold by bounding the path of ``rst_n`` to the APB side's peer
+synchronizer to 4 ns (of 20 ns) and that of ``apb_rst_n`` to the core's to
+2 ns (of 7.692 ns). No half-cleared pair can then make a request or an answer.
 
 When both pins are high again, each domain's ``crossing_live`` rises at the
 third edge of its own clock, or the fourth if its first stage goes metastable,

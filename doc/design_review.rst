@@ -190,7 +190,8 @@ specification was then fixed for each finding below.
        later than the cleared toggle reached its receiver.
      - moderate
      - The extra register gives a full period, and the functional
-       constraints bound each pin's path to the peer synchronizers to 2 ns.
+       constraints bound each pin's path to the peer synchronizers (4 ns for
+       ``rst_n``, 2 ns for ``apb_rst_n``).
    * - F3
      - With ``apb_clk`` stopped during ``rst_n``, the APB side never blocks or
        clears, and a held request runs after the reset.
