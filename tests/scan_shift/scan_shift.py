@@ -185,7 +185,7 @@ def shorten(netlist, chain, out_path):
     return skipped
 
 
-def simulate(simulator, work, netlist_path, lengths, chains, pattern, seed, label, timeout):
+def simulate(simulator, work, netlist_path, lengths, chains, pattern, seed, label, timeout, activity=None):
     pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
     files = work / f"{label}.f"
     entries = [
@@ -201,6 +201,8 @@ def simulate(simulator, work, netlist_path, lengths, chains, pattern, seed, labe
     files.write_text("\n".join(entries) + "\n")
     plusargs = [f"+length{k}={length}" for k, length in enumerate(lengths)]
     plusargs += [f"+pattern={pattern}", f"+seed={seed}"]
+    if activity:
+        plusargs.append(f"+activity={activity}")
     command = simulator + ["-f", str(files), "--top", "scan_shift_tb"] + plusargs
     print(f"scan shift: running {label}: {' '.join(command[:2])} ...", flush=True)
     log = work / f"{label}.log"
@@ -212,7 +214,7 @@ def simulate(simulator, work, netlist_path, lengths, chains, pattern, seed, labe
         fail(f"the simulator {simulator[0]} is not installed")
     log.write_text(result.stdout)
     for line in result.stdout.splitlines():
-        if line.startswith("chain ") or "SCAN SHIFT" in line:
+        if line.startswith(("chain ", "scan shift: activity")) or "SCAN SHIFT" in line:
             print(f"  {line}", flush=True)
     passed = result.returncode == 0 and "SCAN SHIFT PASS" in result.stdout and "SCAN SHIFT FAIL" not in result.stdout
     return passed, log
@@ -231,6 +233,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--liberty", default=None, help="Liberty that the cell models are made from")
+    parser.add_argument("--activity", type=Path, help="VCD of the netlist's nets while every chain shifts random data")
     args = parser.parse_args()
 
     simulator = shlex.split(os.environ.get("SIMULATOR", ""))
@@ -257,9 +260,18 @@ def main():
     write_dut(netlist, args.top, work / "scan_shift_dut.svh", args.clocks, args.resets)
 
     # shift through the stitched netlist
-    passed, log = simulate(simulator, work, Path(args.netlist).resolve(), lengths, args.chains, args.pattern, args.seed, "stitched", args.timeout)
+    activity = args.activity.resolve() if args.activity else None
+    if activity:
+        activity.parent.mkdir(parents=True, exist_ok=True)
+        activity.unlink(missing_ok=True)
+    passed, log = simulate(simulator, work, Path(args.netlist).resolve(), lengths, args.chains, args.pattern, args.seed,
+                           "stitched", args.timeout, activity)
     if not passed:
         fail(f"the stitched netlist did not shift as traced (see {log})")
+    if activity:
+        if not activity.is_file() or activity.stat().st_size == 0:
+            fail(f"the stitched run wrote no activity to {activity}")
+        print(f"scan shift: activity of {args.pattern} shift cycles in {activity} ({activity.stat().st_size >> 20} MB)", flush=True)
 
     # Bypass one flop of a chain and expect the same lengths to fail.
     victim = args.chains // 2

@@ -24,6 +24,7 @@ module scan_shift_tb;
   bit started_unknown [CHAINS];
   logic [CHAINS-1:0] sent [$];
   string name;
+  string activity;
 
   initial begin
     // read the expected chain lengths
@@ -36,6 +37,7 @@ module scan_shift_tb;
     end
     void'($value$plusargs("pattern=%d", pattern));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("activity=%s", activity));
     void'($urandom(seed));
     #1;
     for (int k = 0; k < CHAINS; k++) started_unknown[k] = $isunknown(scan_out[k]);
@@ -44,6 +46,13 @@ module scan_shift_tb;
     // Drive a new bit on each falling edge and look at scan_out after each
     // rising edge: the bit sent before edge t arrives after edge t + length.
     for (int t = 0; t < longest + pattern; t++) begin
+      // Dump the netlist's nets from the edge that fills the longest chain to
+      // the end, so that the file holds only steady shifting of random data.
+      if (t == longest && activity != "") begin
+        $display("scan shift: activity of %0d shift cycles into %s from %0d ns", pattern, activity, $time);
+        $dumpfile(activity);
+        $dumpvars(2, dut);
+      end
       scan_in = CHAINS'($urandom);
       sent.push_back(scan_in);
       #(HALF_PERIOD) clock = 1'b1;
