@@ -1,15 +1,21 @@
-# Power of the workload windows and clock gating
+# Power and IR drop by mode, and clock gating
 
 POWER_DIR ?= $(BUILD_DIR)/power
 VERILATE_CMD ?= verilator
 POWER_LIBS = $(CELL_LIB_TYP) $(MACRO_LIBS_TYP)
-export POWER_DIR VERILATE_CMD
 
-.PHONY: power-windows gating
+# supply and the specification's static drop limit
+SUPPLY_VOLTS := 1.2
+SUPPLY_TAPS := 5
+IR_LIMIT_PCT := 2.0
+IR_LOAD_FACTOR := 1.25
+export POWER_DIR VERILATE_CMD SIMULATOR SUPPLY_VOLTS SUPPLY_TAPS IR_LIMIT_PCT IR_LOAD_FACTOR
 
-# Simulate the workload on the routed netlist and report power in its full-load,
-# fundamental-only and idle windows.
-power-windows: $(BUILD_DIR)/6_final.odb
+.PHONY: power-windows power-modes gating
+
+# Simulate the workload and the scan shift on the routed netlist, and report power
+# and IR drop in the full-load, fundamental-only, idle and scan shift modes.
+power-windows power-modes: $(BUILD_DIR)/6_final.odb
 	bash power/run_windows.sh
 
 # Count the registers behind clock gates, then check that a netlist with every gate

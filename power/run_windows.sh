@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Power of the workload windows on the routed netlist
+# Power and IR drop of the workload windows and scan shift on the routed netlist
 
 set -euo pipefail
 
@@ -8,12 +8,14 @@ run=${POWER_DIR:-build/power}
 verilate=${VERILATE_CMD:-verilator}
 threads=${THREADS:-4}
 windows="full fund idle"
+modes="$windows shift"
 
 say() { echo "power windows: $*"; }
 fail() { echo "power windows: FAIL: $*"; exit 1; }
 
-for variable in CELL_LIB_TYP MACRO_LIBS_TYP MACRO_LEFS TECH_LEF CELL_LEF RCX_RULES FUNC_SDC; do
-  [ -n "${!variable:-}" ] || fail "$variable is not set; run this through make power-windows"
+for variable in CELL_LIB_TYP MACRO_LIBS_TYP MACRO_LEFS TECH_LEF CELL_LEF RCX_RULES FUNC_SDC SHIFT_SDC SIMULATOR \
+  SUPPLY_VOLTS SUPPLY_TAPS IR_LIMIT_PCT IR_LOAD_FACTOR; do
+  [ -n "${!variable:-}" ] || fail "$variable is not set; run this through make power-modes"
 done
 for file in "$build/6_final.v" "$build/6_final.def" $CELL_LIB_TYP $MACRO_LIBS_TYP; do
   [ -s "$file" ] || fail "$file is missing"
@@ -22,7 +24,8 @@ done
 # Snapshot the routed design, since the flow may rewrite it during the run. The flow
 # writes the netlist after the DEF, so a netlist older than its DEF is still to come.
 mkdir -p "$run/sim" "$run/activity"
-rm -f "$run"/*.rpt "$run"/*.annotation "$run"/activity/*.saif "$run/summary.txt"
+rm -rf "$run"/*.rpt "$run"/*.annotation "$run"/activity/*.saif "$run"/activity/*.vcd "$run/summary.txt" \
+  "$run/ir" "$run/planted_ir" "$run/modes.csv" "$run/modes.txt"
 for attempt in 1 2 3 4 5 6; do
   before=$(sha256sum "$build/6_final.def" "$build/6_final.v" | cut -c1-12 | tr '\n' ' ')
   cp "$build/6_final.def" "$run/6_final.def"
@@ -35,7 +38,7 @@ for attempt in 1 2 3 4 5 6; do
 done
 read -r def_sum netlist_sum <<< "$after"
 commit=$(git rev-parse --short HEAD)
-[ -z "$(git status --porcelain -- rtl tb constraints flow tools power design.json)" ] || commit="$commit+changes"
+[ -z "$(git status --porcelain -- rtl tb constraints flow tools power tests/scan_shift design.json)" ] || commit="$commit+changes"
 {
   echo "commit $commit"
   echo "netlist $build/6_final.v sha256 $netlist_sum"
@@ -122,10 +125,28 @@ for window in $windows; do
     "$run/activity/$window.saif" || fail "no activity for the $window window"
 done
 
-# report the power of each window
-say "reporting power with OpenROAD (log $run/power.log)"
-POWER_RUN_DIR=$run POWER_WINDOWS=$windows openroad -no_init -no_splash -threads "$threads" -exit power/windows.tcl \
-  > "$run/power.log" 2>&1 || { tail -20 "$run/power.log"; fail "the power reports were not made"; }
+# Shift random data through every chain at 25 MHz, with the nets dumped once the chains are full.
+say "shifting the scan chains for their activity (log $run/scan_shift.log)"
+start=$(date +%s)
+python3 tests/scan_shift/scan_shift.py "$run/6_final.v" --work "$run/scan_shift" --activity "$run/activity/shift.vcd" \
+  > "$run/scan_shift.log" 2>&1 || { tail -20 "$run/scan_shift.log"; fail "the scan shift did not pass on the netlist"; }
+grep -E "^scan shift: (activity|PASS)" "$run/scan_shift.log" | sed 's/^/  /'
+say "shifted in $(( $(date +%s) - start )) s"
+
+# Report power and drop of the functional windows, then of scan shift on the same wires.
+export POWER_RUN_DIR=$run SUPPLY_VOLTS
+say "reporting power and IR drop of $windows (log $run/power.log)"
+start=$(date +%s)
+POWER_SESSION=func POWER_SDC=$FUNC_SDC POWER_SCOPE=dpb_tb/dut POWER_WINDOWS=$windows \
+  openroad -no_init -no_splash -threads "$threads" -exit power/windows.tcl > "$run/power.log" 2>&1 \
+  || { tail -20 "$run/power.log"; fail "the power reports were not made"; }
+say "reported in $(( $(date +%s) - start )) s"
+say "reporting power and IR drop of scan shift (log $run/power_shift.log)"
+start=$(date +%s)
+POWER_SESSION=shift POWER_SDC=$SHIFT_SDC POWER_SCOPE=scan_shift_tb/dut POWER_WINDOWS=shift POWER_SPEF=$run/6_final.spef \
+  openroad -no_init -no_splash -threads "$threads" -exit power/windows.tcl > "$run/power_shift.log" 2>&1 \
+  || { tail -20 "$run/power_shift.log"; fail "the scan shift power reports were not made"; }
+say "reported in $(( $(date +%s) - start )) s"
 
 # judge the targets
 verdict=0
@@ -149,4 +170,10 @@ else
   say "FAIL: the targets were not refused with the full window's power in every window (see $planted/check.log)"
   verdict=1
 fi
+
+# summarize every mode and judge the drop, with a grid fed at one tap a rail that must fail
+python3 power/report_modes.py "$run" --modes $modes --limit "$IR_LIMIT_PCT" --load-factor "$IR_LOAD_FACTOR" \
+  --supply "$SUPPLY_VOLTS" --taps "$SUPPLY_TAPS" --csv "$run/modes.csv" --table "$run/modes.txt" \
+  --self-test "$run/planted_ir" || verdict=1
+[ "$verdict" = 0 ] && say "PASS" || say "FAIL"
 exit "$verdict"

@@ -1,6 +1,8 @@
-# Power of the workload windows
+# Power and IR drop of the activity windows
 
 set run $::env(POWER_RUN_DIR)
+set scope $::env(POWER_SCOPE)
+set supply $::env(SUPPLY_VOLTS)
 
 # read the kit at the typical corner
 read_lef $::env(TECH_LEF)
@@ -12,15 +14,19 @@ foreach lib [concat $::env(CELL_LIB_TYP) $::env(MACRO_LIBS_TYP)] {
   read_liberty $lib
 }
 
-# read the routed layout and its functional constraints
+# read the routed layout and the mode's constraints
 read_def $run/6_final.def
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
 
-# extract the wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $run/6_final.spef
-read_spef $run/6_final.spef
+# Extract the wires once. A later session of the same run reads them back.
+if {[info exists ::env(POWER_SPEF)]} {
+  read_spef $::env(POWER_SPEF)
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $run/6_final.spef
+  read_spef $run/6_final.spef
+}
 
 # find the SRAMs
 set srams {}
@@ -33,16 +39,73 @@ if {[llength $srams] == 0} {
   error "power: no SRAM instances found"
 }
 
+# Take each rail's taps from its block pins, and feed the grid at them alone. Each
+# source is a square as wide as the pin is long, which covers the pin on its strap.
+file mkdir $run/ir
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set tap_list [open $run/ir/taps.csv w]
+puts $tap_list "net,layer,x_um,y_um,width_um,length_um"
+foreach name {VDD VSS} {
+  set volts [expr {$name eq "VDD" ? $supply : 0.0}]
+  set sources [open $run/ir/$name.vsrc w]
+  foreach bterm [[$block findNet $name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set width [expr {double(min([$box getDX], [$box getDY])) / $dbu}]
+        set length [expr {double(max([$box getDX], [$box getDY])) / $dbu}]
+        puts $tap_list [format "%s,%s,%.3f,%.3f,%.3f,%.3f" $name $layer $x $y $width $length]
+        puts $sources [format "%.3f,%.3f,%.3f,%.3f" $x $y $length $volts]
+      }
+    }
+  }
+  close $sources
+}
+close $tap_list
+
+# static drop of both rails at the power of the activity read last
+proc report_drop {sources report} {
+  foreach name {VDD VSS} {
+    puts "ir: $report $name"
+    tee -file ${report}_$name.rpt [list analyze_power_grid -net $name -source_type BUMPS -vsrc $sources/$name.vsrc]
+  }
+}
+
 # Read a SAIF file whose scope matches nothing, to show that annotation is checked.
-read_saif -scope dpb_tb/absent $run/activity/full.saif
-report_activity_annotation > $run/planted.annotation
+if {$::env(POWER_SESSION) eq "func"} {
+  read_saif -scope $scope/absent $run/activity/full.saif
+  report_activity_annotation > $run/planted.annotation
+}
 
 # report each window
 foreach window $::env(POWER_WINDOWS) {
   puts "power: $window window"
-  read_saif -scope dpb_tb/dut $run/activity/$window.saif
+  if {[file exists $run/activity/$window.saif]} {
+    read_saif -scope $scope $run/activity/$window.saif
+  } else {
+    read_vcd -scope $scope $run/activity/$window.vcd
+  }
   report_activity_annotation > $run/$window.annotation
   report_power -digits 6 > $run/power_$window.rpt
   report_power -digits 6 -instances $srams > $run/power_${window}_srams.rpt
   report_power -digits 6 -instances [get_cells *] > $run/power_${window}_instances.rpt
+  report_drop $run/ir $run/ir/$window
+}
+
+# Feed the full window's grid at one tap a rail, which must miss the limit.
+if {$::env(POWER_SESSION) eq "func"} {
+  file mkdir $run/planted_ir
+  foreach name {VDD VSS} {
+    set sources [open $run/ir/$name.vsrc]
+    set first [gets $sources]
+    close $sources
+    set planted [open $run/planted_ir/$name.vsrc w]
+    puts $planted $first
+    close $planted
+  }
+  read_saif -scope $scope $run/activity/full.saif
+  report_drop $run/planted_ir $run/planted_ir/full
 }
