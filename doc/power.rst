@@ -21,7 +21,8 @@ enabled only in the cycles that read or write them. Four targets measure how wel
 
 Full-load power itself, and the static IR drop at that power, are measured by the sign-off
 command. This page describes the scripts in ``power/`` that measure the four targets above on
-the routed design, how to run them and what they gave.
+the routed design, how to run them and what they gave. The same scripts give the power of each
+mode, scan shift included, and the static IR drop at that power.
 
 Running the checks
 ------------------
@@ -38,10 +39,11 @@ Both checks work on the final layout of a build folder (``build/dpb`` unless you
    * - ``make gating``
      - seconds
      - ``gating.rpt``, the fan-out of every gate at the top of a clock
-   * - ``make power-windows``
-     - about 7 minutes on four threads
-     - ``power_WINDOW.rpt``, ``power_WINDOW_srams.rpt``, ``power_WINDOW_instances.rpt`` and
-       ``WINDOW.annotation`` for each window, ``summary.txt``, ``run.txt``
+   * - ``make power-modes`` (or ``make power-windows``)
+     - about 12 minutes on four threads
+     - ``power_MODE.rpt``, ``power_MODE_srams.rpt``, ``power_MODE_instances.rpt``,
+       ``MODE.annotation`` and ``ir/MODE_VDD.rpt``, ``ir/MODE_VSS.rpt`` for each mode,
+       ``ir/taps.csv``, ``summary.txt``, ``modes.csv``, ``modes.txt``, ``run.txt``
 
 Each prints a PASS or FAIL line for every target, and exits with an error on a miss or on any
 step that could not run. A missing file, a report that cannot be read, a workload that does not
@@ -142,6 +144,9 @@ Every run of the checks also feeds them a bad input, which must fail:
    * - Power targets
      - the full window's reports given as every window's (``planted/``)
      - FAIL, idle/full standard-cell power 100.0%
+   * - IR drop limit
+     - the full window's grid fed at one tap a rail (``planted_ir/``)
+     - FAIL, 5.49% at 1.25 times full-load power
 
 Results
 -------
@@ -205,6 +210,147 @@ window.
      - 90%
      - 91.8% (7,614 of 8,290)
      - PASS
+
+Power and IR by mode
+--------------------
+
+``make power-modes`` gives, for each mode of the bank, the power from its own activity and the
+static IR drop of VDD and VSS at that power. It runs the same script as ``make power-windows``,
+so one run also judges the targets above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Activity
+     - Clocks
+     - Length
+   * - ``full``
+     - workload, full window (SAIF)
+     - ``clk`` 7.692 ns, ``apb_clk`` 20 ns
+     - 40 us
+   * - ``fund``
+     - workload, fundamental-only window (SAIF)
+     - as ``full``
+     - 40 us
+   * - ``idle``
+     - workload, idle window (SAIF)
+     - as ``full``
+     - 10 us
+   * - ``shift``
+     - scan shift test, all eight chains (VCD)
+     - both 40 ns, one waveform
+     - 256 cycles, 10.24 us
+
+Scan shift activity comes from the scan shift test (``tests/scan_shift``) on the routed netlist,
+with ``scan_mode`` and ``scan_en`` high and both resets inactive. A new random bit enters every
+chain on each cycle. The test starts to dump the nets and cell pins of the block at the edge
+that fills the longest chain (1,036 flip-flops), so the file holds only steady shifting, in
+which every flip-flop takes a random bit each cycle and toggles in about half of them. The test
+enable holds every clock gate open. Nothing holds the SRAMs in scan mode, so their enables,
+addresses and data follow the scan flip-flops that drive them and toggle in about half of the
+cycles. Power of this mode is read with the scan shift constraints.
+
+The standard-cell figure below is the sequential and combinational groups of ``report_power``.
+The clock network (its buffers, inverters and clock gates) is given on its own, and the clock
+pins of the registers count with the registers.
+
+``power/windows.tcl`` takes each rail's five TopMetal1 taps from the block pins of the routed
+database (``ir/taps.csv``), and feeds ``analyze_power_grid`` at those points alone through
+``-vsrc``, with one source a tap: a square as wide as the pin is long, at its centre. Note that
+the grid analysis moves a source to the nearest node of the net without a warning, so a source
+in the wrong place still gives a figure. The taps are therefore read from the database and
+counted, and a rail fed at any number other than five fails. An empty source file crashes
+OpenROAD.
+
+Static drop is proportional to the current drawn, so the drop at 1.25 times full-load power is
+the full-load drop times 1.25, and that is judged against the specification's limit of 2% of
+the supply. Scan shift has no limit and is compared with full load. The power that
+``set_pdnsim_inst_power`` sets for an instance is added to the power from the activity instead
+of replacing it, so it is not used to scale the load.
+
+``power/report_modes.py`` writes ``modes.csv`` and ``modes.txt``. It fails when an activity file
+is missing, when the activity covers fewer than 95% of the pins, when a report lacks a figure,
+when the power that the grid carried differs by more than 1% from the mode's power, or when the
+limit is missed. The scan shift test and the workload must pass on the netlist. Every run also
+feeds the full window's grid at one tap a rail (the westmost), which must fail the limit::
+
+    power modes: self-test: the full window fed at one tap a rail drops 5.490% at 1.25 times its power and fails the 2% limit as it must
+
+Every figure below comes from run P3: the scripts of commit ``7b2f023`` on the layout built from
+commit ``186e5c0`` (netlist checksum ``88db9a2d5eee``, DEF checksum ``388dd944d30c``), at the
+typical corner (1.2 V, 25 C) with extracted wires. The workload and the scan shift passed on the
+netlist, and the activity of every pin was annotated in every mode. The run took 12 minutes on
+four threads: 4.4 minutes of workload simulation, 19 s of scan shift, 4.8 minutes for power and
+drop of the functional windows and 2.2 minutes for those of scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode (run P3)
+     - Standard cells (mW)
+     - Clock network (mW)
+     - SRAMs, estimate (mW)
+     - Total (mW)
+     - VDD drop (mV, %)
+     - VSS drop (mV, %)
+   * - ``full``
+     - 79.6
+     - 23.8
+     - 22.7
+     - 126.1
+     - 6.38, 0.53%
+     - 7.04, 0.59%
+   * - ``full`` at 1.25 times
+     - 99.5
+     - 29.7
+     - 28.4
+     - 157.6
+     - 7.97, 0.66%
+     - 8.80, 0.73%
+   * - ``fund``
+     - 13.9
+     - 7.3
+     - 0.23
+     - 21.3
+     - 1.78, 0.15%
+     - 2.11, 0.18%
+   * - ``idle``
+     - 4.7
+     - 2.8
+     - 0.003
+     - 7.5
+     - 1.32, 0.11%
+     - 1.61, 0.13%
+   * - ``shift``
+     - 29.8
+     - 6.7
+     - 21.1
+     - 57.7
+     - 2.58, 0.21%
+     - 2.63, 0.22%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (run P3)
+     - Limit
+     - Measured
+     - Verdict
+   * - Static drop at 1.25 times full-load power, worst rail
+     - 2% of the supply
+     - 0.73% (VSS)
+     - PASS
+   * - Scan shift against full load
+     - none
+     - 45.7% of the power, 40.4% of the VDD drop, 37.4% of the VSS drop
+     - reported
+
+The full-load drop agrees with that of sign-off run S2 (0.54% on VDD, 0.59% on VSS), which feeds
+the grid at the same pins. The SRAM figures rest on the kit's typical Liberty views, the only
+ones with power, and are estimates. In scan shift the SRAMs draw 21.1 mW, nearly as much as at
+full load, because every SRAM input toggles in about half of the shift cycles, where the
+workload enables them only in the cycles that use them.
 
 Earlier run P1
 --------------
@@ -337,5 +483,7 @@ What was not run
 
 Power was measured at the typical corner only, from a zero-delay simulation, so glitches are
 not counted. The SRAM figures rest on the kit's typical Liberty and are estimates. The
-simulation starts every register at zero. No IR drop was computed for the fundamental-only and
-idle windows, which draw less than the full window that the sign-off command uses.
+simulation starts every register at zero. The scan shift activity covers random data only, and a
+tester's own patterns, which usually fill unspecified bits with constants, toggle fewer
+flip-flops. Only static IR drop was computed. Dynamic drop, current density and the capture
+cycles of scan test were not run.
