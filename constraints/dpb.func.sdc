@@ -79,7 +79,7 @@ set coef_srams [get_cells {u_coef_store.g_sram*.u_sram.u_macro}]
 # interleave enables each coefficient SRAM at most once in any five cycles,
 # and BIST never reads one at consecutive edges, so A_DOUT holds for both
 # cycles. Two assertions in the coefficient store check this in every bench
-# run: "coefficient SRAM read twice within five cycles" and "coefficient SRAM
+# run: "coefficient SRAM read twice within three edges" and "coefficient SRAM
 # read at consecutive edges".
 set_multicycle_path -setup 2 -from $coef_srams
 # Keep the hold check of that read at the launch edge.

@@ -170,7 +170,10 @@ Path                      Access (ns)  Left for wire, skew and setup
 
 The coefficient SRAMs' read data is therefore constrained as a multicycle path
 of two. The interleave makes it true in operation, BIST never reads one SRAM at
-two consecutive edges, and an assertion in the coefficient store checks both.
+two consecutive edges. Assertions in the coefficient store check that no
+functional read of an SRAM comes within two edges of its last read, and no read
+of either port at the edge after one. Their history is the read pipeline, which
+the core reset clears, so a read that a reset cut short is not counted.
 No SRAM clock has a gate of its own, because with ``A_MEN`` low the macros take
 no clock energy.
 

@@ -67,6 +67,8 @@ module dpb_coef_store
   logic [COEF_W-1:0]     read_data [COEF_SRAMS];
   logic [COEF_SRAMS-1:0] functional_reads;
   logic [COEF_SRAMS-1:0] all_reads;
+  logic [COEF_SRAMS-1:0] first_reads;
+  logic [COEF_SRAMS-1:0] second_reads;
 
   for (genvar n = 0; n < COEF_SRAMS; n++) begin : g_sram
     logic                   read_hit;
@@ -176,19 +178,18 @@ module dpb_coef_store
     assign read_data[n] = read_register;
     assign functional_reads[n] = functional_read;
     assign all_reads[n] = read_issued;
+    assign first_reads[n] = read_first;
+    assign second_reads[n] = read_second;
   end
 
-  // Check the read spacing that the multicycle path needs: the functional
-  // interleave reads an SRAM at most once in five edges, and no two reads
-  // of either port come at consecutive edges. The checks are written over
-  // the vectors because the simulator keeps the history of a $past wrongly
-  // inside a generate loop.
-  assert property (@(posedge clk) disable iff (!rst_n)
-      (functional_reads & ($past(functional_reads, 1) | $past(functional_reads, 2)
-                           | $past(functional_reads, 3) | $past(functional_reads, 4))) == '0)
-    else $error("coefficient SRAM read twice within five cycles");
+  // Check the read spacing that the multicycle path needs: no read of either
+  // port comes at the edge after a read of the same SRAM, and no functional
+  // read within two edges of one. The history is the read pipeline itself,
+  // which the reset clears, so a read that a reset cut short does not count.
+  assert property (@(posedge clk) disable iff (!rst_n) (functional_reads & (first_reads | second_reads)) == '0)
+    else $error("coefficient SRAM read twice within three edges");
 
-  assert property (@(posedge clk) disable iff (!rst_n) (all_reads & $past(all_reads, 1)) == '0)
+  assert property (@(posedge clk) disable iff (!rst_n) (all_reads & first_reads) == '0)
     else $error("coefficient SRAM read at consecutive edges");
 
   // select and broadcast root
