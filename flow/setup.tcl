@@ -51,6 +51,15 @@ proc read_constraints {} {
     }
   }
   set_mode [lindex $modes 0]
+
+  # Sign-off read the SRAMs' data-pin hold about 80 ps tighter than this flow,
+  # from its own extraction and less reconvergence credit, so the SRAMs' hold
+  # checks are inflated here and repair leaves that room.
+  foreach mode $modes {
+    set_mode $mode
+    set_timing_derate -cell_check -early $::env(SRAM_CHECK_DERATE) [get_lib_cells -quiet {*/RM_IHPSG13_*}]
+  }
+  set_mode [lindex $modes 0]
 }
 
 # Load the previous stage's database and its constraints.
