@@ -185,7 +185,7 @@ four-state:
 	$(FOUR_STATE_CMD)
 
 # The project's own checks of the targets that sign-off does not measure
-checks: flow-gate floorplan-check scan-shift four-state gating power-windows equiv
+checks: flow-gate floorplan-check scan-shift four-state gating power-modes clock-report equiv
 
 # Whole sign-off of a clean build
 signoff: gds views checks

@@ -107,8 +107,9 @@ in the README's table of open items.
 Second review
 -------------
 
-A second reading of the plan found four more cases. Their state is given as of
-the RTL freeze.
+A second reading of the plan found four more cases. S1, S2 and S4 changed the
+RTL after its freeze, with the specification changed and reviewed first (see
+below).
 
 .. list-table::
    :header-rows: 1
@@ -128,8 +129,13 @@ the RTL freeze.
      - Copy the states of a slot or harmonic that is switched off from the
        current to the next buffer in its first idle step, in the frames that
        it frees.
-     - open: the specification and the model still describe the two-buffer
-       behaviour, and the RTL has no copy
+     - fixed: the specification, the reference model and the RTL copy a row in
+       its first inactive step. The ``masks`` run masks harmonics and slots
+       for one and two steps and compares the currents after they return. On
+       the frozen RTL it failed (``+test=masks +seed=8``: "counter 020 reads 4,
+       expected 8 to 8", "current 044 is re -2097152 im -1329919, expected re
+       -2097152 im -469380"), and it passes on the fixed RTL. A planted fault
+       without the copy is caught by the bench (sign-off ``faults``)
    * - S2
      - A reset of one domain clears the crossing logic in the running domain
        asynchronously, so two flops of a toggle pair can clear on either side
@@ -138,8 +144,17 @@ the RTL freeze.
      - serious
      - Synchronize the assertion of the other domain's reset as well, and
        block requests and responses before the toggles clear.
-     - open: the bench's reset runs at zero delay cannot show it, and no
-       timing check covers the asynchronous clear
+     - fixed in structure: each domain synchronizes the other pin, blocks,
+       then clears its crossing flops one edge later, and each toggle has two
+       more receiving registers (clocking notes, Resets). The race itself is a
+       matter of about 0.2 ns of wire and is shown by the structure, which the
+       sign-off ``crossings`` check reads, not by the bench. The ``resets``
+       runs assert each pin alone, at its minimum length, in every cycle of a
+       load, a BIST start, a counter clear and a read, and check that each
+       access completes once or ends with ``apb_slverr`` and that nothing
+       repeats. They passed on the frozen RTL as well, because zero-delay
+       simulation cannot show the race. A planted fault that lets the other
+       pin clear the crossing flops again is caught by ``crossings``
    * - S3
      - The two-cycle path from the coefficient SRAMs is not valid if BIST
        reads one SRAM at consecutive edges.
@@ -157,8 +172,16 @@ the RTL freeze.
      - The loader also writes input words 16 to 19 (index 16 to 19 of
        ``STATE_ADDR``), with parity, and sets their received flags. A user
        who loads the states alone still meets the case.
-     - open: loading the inputs avoids it, but a parity error on an input
-       whose received flag is clear still poisons the row
+     - fixed: an input whose received flag is clear is read as zero without a
+       parity check, and ``rst_n`` clears every flag. The ``parity`` run
+       plants never-received inputs with bad parity through ``PARITY_INJECT``
+       and a step with the slot disabled, and expects one invalid step and
+       valid currents after it with no reload. On the frozen RTL it failed
+       (``+test=parity +seed=4``: "flagged current 208 never driven with its
+       tag and data", "counter 020 reads 72, expected 40 to 40"), and it
+       passes on the fixed RTL. A port can plant the word, so the bench shows
+       it on the RTL and both netlists. A planted fault that checks the
+       parity of a missing input is caught by the bench
 
 Review of the fixes for S1, S2 and S4
 -------------------------------------
