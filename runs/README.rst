@@ -89,3 +89,11 @@ cells and SRAMs.
      - 0
      - 0
      - 2.87
+   * - `010 <010-review-fixes.rst>`_
+     - final, timing sign-off
+     - 0.80
+     - 0
+     - 0.111
+     - 0
+     - 0
+     - 2.90
