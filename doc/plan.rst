@@ -209,29 +209,29 @@ free clock. Every gate is
 ``sg13g2_slgcp_1`` behind ``dpb_clock_gate``, with its test enable on
 ``scan_en``.
 
-The trees of the routed layout at commit ``6de56d3`` give the insertion
-delays below (``make clock-report``, nominal arrivals in ns, without the 5%
-derates). Skew is the spread between the earliest and the latest sink. The
-link and strobe edge registers arrive within 20 ps of the mean of all
+The trees of the layout judged by sign-off run S3 (commit ``ad6f9e3``) give the
+insertion delays below (``make clock-report``, nominal arrivals in ns, without
+the 5% derates). Skew is the spread between the earliest and the latest sink.
+The link and strobe edge registers arrive within 30 ps of the mean of all
 registers, from which the port budgets count.
 
 =======  ===========  =============================  =====  =====  =====  =====  =====
 Corner   Clock        Sinks                          Count  Min    Mean   Max    Skew
 =======  ===========  =============================  =====  =====  =====  =====  =====
-slow     ``clk``      registers                      8,196  2.190  2.266  2.318  0.128
-slow     ``clk``      SRAM clock pins                21     2.100  2.203  2.282  0.182
-slow     ``clk``      registers and SRAMs            8,217  2.100  2.266  2.318  0.219
-slow     ``clk``      link input edge registers      55     2.236  2.257  2.274  0.038
-slow     ``clk``      link output edge registers     55     2.238  2.249  2.270  0.031
-slow     ``clk``      strobe edge register           1      2.268  2.268  2.268
-slow     ``apb_clk``  registers                      90     0.499  0.501  0.503  0.005
-fast     ``clk``      registers                      8,196  0.920  0.962  0.987  0.067
-fast     ``clk``      SRAM clock pins                21     0.895  0.931  0.984  0.090
-fast     ``clk``      registers and SRAMs            8,217  0.895  0.962  0.987  0.092
-fast     ``clk``      link input edge registers      55     0.951  0.957  0.964  0.013
-fast     ``clk``      link output edge registers     55     0.951  0.955  0.965  0.013
-fast     ``clk``      strobe edge register           1      0.965  0.965  0.965
-fast     ``apb_clk``  registers                      90     0.202  0.204  0.205  0.004
+slow     ``clk``      registers                      8,264  2.305  2.363  2.431  0.126
+slow     ``clk``      SRAM clock pins                21     2.287  2.318  2.362  0.074
+slow     ``clk``      registers and SRAMs            8,285  2.287  2.363  2.431  0.144
+slow     ``apb_clk``  registers                      93     0.487  0.489  0.492  0.005
+slow     ``clk``      link input edge registers      55     2.317  2.335  2.342  0.025
+slow     ``clk``      link output edge registers     55     2.327  2.348  2.393  0.066
+slow     ``clk``      strobe edge register           1      2.356  2.356  2.356
+fast     ``clk``      registers                      8,264  0.968  1.004  1.050  0.082
+fast     ``clk``      SRAM clock pins                21     0.960  0.977  0.995  0.035
+fast     ``clk``      registers and SRAMs            8,285  0.960  1.004  1.050  0.090
+fast     ``apb_clk``  registers                      93     0.198  0.199  0.201  0.003
+fast     ``clk``      link input edge registers      55     0.980  0.987  0.991  0.011
+fast     ``clk``      link output edge registers     55     0.983  0.989  0.999  0.016
+fast     ``clk``      strobe edge register           1      0.997  0.997  0.997
 =======  ===========  =============================  =====  =====  =====  =====  =====
 
 Modes

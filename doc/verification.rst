@@ -245,7 +245,7 @@ Decisions where the specification is silent
 Faults found and fixed
 ----------------------
 
-Three faults that the testbench found in the RTL are fixed, and every run now
+Four faults that the testbench found in the RTL are fixed, and every run now
 passes on the RTL and on both netlists.
 
 .. list-table::
@@ -268,6 +268,13 @@ passes on the RTL and on both netlists.
      - The lane assertion "write-back not at its fixed latency" fired after a
        core reset in mid-row, which clears the pipeline.
      - The assertion checks from the write-back side only.
+   * - ``+test=registers`` in the four-state simulator, and a step after a
+       core reset in mid-step
+     - The coefficient store's read-spacing assertions still kept their
+       history with ``$past`` on the store's gated clock, so unknown history
+       at the start, or a read that a reset cut short, made them fire.
+     - The history is the read pipeline's own registers, which the reset
+       clears.
 
 Mutants
 -------
