@@ -151,13 +151,12 @@ Every run of the checks also feeds them a bad input, which must fail:
 Results
 -------
 
-The current figures come from run P2: the scripts of commit ``186e5c0`` on the
-layout built from that commit (netlist checksum ``88db9a2d5eee``, DEF checksum
-``388dd944d30c``), the same layout that sign-off run S2 judged. Since P1 the
-solver link's input queue has a unit clock gate that stops its clock while the
-queue is empty, in place of the 180 gates that synthesis had inferred there.
-The workload passed on the netlist, and every pin was annotated in every
-window.
+The current figures come from run P4: the scripts of commit ``dd7c96d``, run by
+the clean ``make signoff`` of that commit (run R1), on the layout that
+sign-off run S3 judged (netlist checksum ``df61456bc716``, DEF checksum
+``81d2312bf8c8``). The workload passed on the netlist, and every pin was
+annotated in every window. Run P2, on the layout of commit ``186e5c0``
+before the second review's RTL changes, gave 7.2%, 20.4%, 8.0% and 91.8%.
 
 .. list-table::
    :header-rows: 1
@@ -169,21 +168,21 @@ window.
      - SRAMs (mW)
      - SRAMs enabled
    * - ``full``
-     - 126.1
-     - 103.4
-     - 23.8
+     - 127.5
+     - 104.8
+     - 25.0
      - 22.7
      - 44.5%
    * - ``fund``
-     - 21.3
-     - 21.1
-     - 7.3
+     - 22.5
+     - 22.2
+     - 8.0
      - 0.23
      - 3.6%
    * - ``idle``
-     - 7.5
-     - 7.5
-     - 2.8
+     - 8.3
+     - 8.3
+     - 3.4
      - 0.003
      - 0.0%
 
@@ -192,15 +191,15 @@ window.
 
    * - Target
      - Limit
-     - P2
+     - P4
      - Verdict
    * - Idle standard-cell power
      - 15%
-     - 7.2%
+     - 7.9%
      - PASS
    * - Fundamental-only standard-cell power
      - 25%
-     - 20.4%
+     - 21.2%
      - PASS
    * - Fundamental-only SRAM power
      - 25%
@@ -208,7 +207,7 @@ window.
      - PASS
    * - Registers behind a clock gate
      - 90%
-     - 91.8% (7,614 of 8,290)
+     - 91.3% (7,632 of 8,361)
      - PASS
 
 Power and IR by mode
@@ -275,82 +274,83 @@ when the power that the grid carried differs by more than 1% from the mode's pow
 limit is missed. The scan shift test and the workload must pass on the netlist. Every run also
 feeds the full window's grid at one tap a rail (the westmost), which must fail the limit::
 
-    power modes: self-test: the full window fed at one tap a rail drops 5.490% at 1.25 times its power and fails the 2% limit as it must
+    power modes: self-test: the full window fed at one tap a rail drops 5.406% at 1.25 times its power and fails the 2% limit as it must
 
-Every figure below comes from run P3: the scripts of commit ``7b2f023`` on the layout built from
-commit ``186e5c0`` (netlist checksum ``88db9a2d5eee``, DEF checksum ``388dd944d30c``), at the
-typical corner (1.2 V, 25 C) with extracted wires. The workload and the scan shift passed on the
-netlist, and the activity of every pin was annotated in every mode. The run took 12 minutes on
-four threads: 4.4 minutes of workload simulation, 19 s of scan shift, 4.8 minutes for power and
-drop of the functional windows and 2.2 minutes for those of scan shift.
+Every figure below comes from run P4: ``make power-modes`` within the clean
+``make signoff`` of commit ``dd7c96d`` (run R1, the layout that sign-off run S3
+judged), at the typical corner (1.2 V, 25 C) with extracted wires. The workload
+and the scan shift passed on the netlist, and the activity of every pin was
+annotated in every mode. Run P3, on the layout of commit ``186e5c0``, gave
+figures within 2% of these for every mode.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode (run P3)
+   * - Mode (run P4)
      - Standard cells (mW)
      - Clock network (mW)
      - SRAMs, estimate (mW)
      - Total (mW)
-     - VDD drop (mV, %)
-     - VSS drop (mV, %)
+     - VDD drop (mV, % of 1.2 V)
+     - VSS drop (mV, % of 1.2 V)
    * - ``full``
-     - 79.6
-     - 23.8
+     - 79.8
+     - 25.0
      - 22.7
-     - 126.1
-     - 6.38, 0.53%
-     - 7.04, 0.59%
+     - 127.5
+     - 6.54, 0.55%
+     - 6.55, 0.55%
    * - ``full`` at 1.25 times
-     - 99.5
-     - 29.7
+     - 99.7
+     - 31.3
      - 28.4
-     - 157.6
-     - 7.97, 0.66%
-     - 8.80, 0.73%
+     - 159.3
+     - 8.18, 0.68%
+     - 8.19, 0.68%
    * - ``fund``
-     - 13.9
-     - 7.3
+     - 14.2
+     - 8.0
      - 0.23
-     - 21.3
-     - 1.78, 0.15%
-     - 2.11, 0.18%
+     - 22.5
+     - 1.71, 0.14%
+     - 1.90, 0.16%
    * - ``idle``
-     - 4.7
-     - 2.8
+     - 4.9
+     - 3.4
      - 0.003
-     - 7.5
-     - 1.32, 0.11%
-     - 1.61, 0.13%
+     - 8.3
+     - 1.21, 0.10%
+     - 1.40, 0.12%
    * - ``shift``
-     - 29.8
-     - 6.7
-     - 21.1
-     - 57.7
-     - 2.58, 0.21%
-     - 2.63, 0.22%
+     - 30.0
+     - 6.9
+     - 20.9
+     - 57.9
+     - 2.66, 0.22%
+     - 2.66, 0.22%
 
 .. list-table::
    :header-rows: 1
 
-   * - Check (run P3)
+   * - Check (run P4)
      - Limit
      - Measured
      - Verdict
    * - Static drop at 1.25 times full-load power, worst rail
      - 2% of the supply
-     - 0.73% (VSS)
+     - 0.68% (VSS)
      - PASS
    * - Scan shift against full load
      - none
-     - 45.7% of the power, 40.4% of the VDD drop, 37.4% of the VSS drop
+     - 45.4% of the power, 40.7% of the VDD drop, 40.6% of the VSS drop
      - reported
 
-The full-load drop agrees with that of sign-off run S2 (0.54% on VDD, 0.59% on VSS), which feeds
-the grid at the same pins. The SRAM figures rest on the kit's typical Liberty views, the only
-ones with power, and are estimates. In scan shift the SRAMs draw 21.1 mW, nearly as much as at
-full load, because every SRAM input toggles in about half of the shift cycles, where the
-workload enables them only in the cycles that use them.
+The full-load drop agrees with that of sign-off run S3 (``ir``, which feeds the
+grid at the same pins). The SRAM figures rest on the kit's typical Liberty
+views, the only ones with power, and are estimates. In scan shift the SRAMs
+draw 20.9 mW, nearly as much as at full load, because every SRAM input toggles
+in about half of the shift cycles, where the workload enables them only in the
+cycles that use them.
 
 Earlier run P1
 --------------
