@@ -97,3 +97,11 @@ cells and SRAMs.
      - 0
      - 0
      - 2.90
+   * - `011 <011-signoff-s3-release.rst>`_
+     - final, whole sign-off, clean build, release
+     - 0.80
+     - 0
+     - 0.111
+     - 0
+     - 0
+     - 2.90
