@@ -16,7 +16,7 @@ IR_LINES = {
     "average_v": r"Average IR drop\s*:\s*(\S+)\s*V",
     "worst_v": r"Worstcase IR drop\s*:\s*(\S+)\s*V",
 }
-COLUMNS = ["mode", "load", "window_us", "annotated_pct", "cells_mw", "clock_mw", "srams_mw", "total_mw",
+COLUMNS = ["mode", "corner", "load", "window_us", "annotated_pct", "cells_mw", "clock_mw", "srams_mw", "total_mw",
            "vdd_drop_mv", "vdd_drop_pct", "vss_drop_mv", "vss_drop_pct", "limit_pct", "verdict", "run"]
 
 
@@ -96,10 +96,11 @@ def window_us(run, mode):
     raise Unusable(f"no activity file for {mode} in {run / 'activity'}")
 
 
-def measure(run, ir_folder, mode, coverage, supply):
-    groups = read_groups(run / f"power_{mode}.rpt")
-    srams = read_instances(run / f"power_{mode}_srams.rpt")
-    annotated, pins = read_annotation(run / f"{mode}.annotation")
+def measure(run, ir_folder, mode, coverage, supply, corner="typ"):
+    name = mode if corner == "typ" else f"{mode}_{corner}"
+    groups = read_groups(run / f"power_{name}.rpt")
+    srams = read_instances(run / f"power_{name}_srams.rpt")
+    annotated, pins = read_annotation(run / f"{name}.annotation")
     share = 100.0 * annotated / pins
     if share < coverage:
         raise Unusable(f"{mode}: the activity covers only {annotated} of {pins} pins ({share:.1f}%), "
@@ -107,7 +108,7 @@ def measure(run, ir_folder, mode, coverage, supply):
     sram_total = sum(srams.values())
     if abs(sram_total - groups["Macro"]) > 0.01 * max(groups["Macro"], 1e-9):
         raise Unusable(f"{mode}: the SRAMs sum to {sram_total:.6g} W but the macro group is {groups['Macro']:.6g} W")
-    result = {"mode": mode, "window_us": window_us(run, mode), "annotated_pct": share,
+    result = {"mode": mode, "corner": corner, "window_us": window_us(run, mode), "annotated_pct": share,
               "cells_mw": 1e3 * (groups["Sequential"] + groups["Combinational"]),
               "clock_mw": 1e3 * groups["Clock"], "srams_mw": 1e3 * sram_total, "total_mw": 1e3 * groups["Total"]}
     for net in NETS:
@@ -138,17 +139,17 @@ def judge(row, limit):
 
 
 def table(rows):
-    lines = [f"{'mode':8s} {'load':>5s} {'window':>9s} {'cells':>8s} {'clock':>8s} {'SRAMs*':>8s} {'total':>8s} "
+    lines = [f"{'mode':8s} {'corner':6s} {'load':>5s} {'window':>9s} {'cells':>8s} {'clock':>8s} {'SRAMs*':>8s} {'total':>8s} "
              f"{'VDD drop':>15s} {'VSS drop':>15s} {'limit':>6s} {'verdict':>7s}",
-             f"{'':8s} {'':>5s} {'us':>9s} {'mW':>8s} {'mW':>8s} {'mW':>8s} {'mW':>8s} "
+             f"{'':8s} {'':6s} {'':>5s} {'us':>9s} {'mW':>8s} {'mW':>8s} {'mW':>8s} {'mW':>8s} "
              f"{'mV':>8s} {'%':>6s} {'mV':>8s} {'%':>6s} {'%':>6s}"]
     for row in rows:
         limit = f"{row['limit_pct']:.1f}" if row.get("limit_pct") is not None else "-"
-        lines.append(f"{row['mode']:8s} {row['load']:5.2f} {row['window_us']:9.2f} {row['cells_mw']:8.2f} "
+        lines.append(f"{row['mode']:8s} {row['corner']:6s} {row['load']:5.2f} {row['window_us']:9.2f} {row['cells_mw']:8.2f} "
                      f"{row['clock_mw']:8.2f} {row['srams_mw']:8.2f} {row['total_mw']:8.2f} "
                      f"{row['vdd_drop_mv']:8.2f} {row['vdd_drop_pct']:6.3f} {row['vss_drop_mv']:8.2f} "
                      f"{row['vss_drop_pct']:6.3f} {limit:>6s} {row.get('verdict') or '-':>7s}")
-    lines.append("* SRAM power rests on the typical-only SRAM Liberty and is an estimate.")
+    lines.append("* SRAM power rests on the SRAM Liberty's fixed energy per access and is an estimate.")
     return lines
 
 
@@ -161,6 +162,8 @@ def main():
     parser.add_argument("--load-factor", type=float, required=True, help="multiple of full-load power for the limit")
     parser.add_argument("--supply", type=float, required=True, help="supply in volts")
     parser.add_argument("--taps", type=int, required=True, help="feed points of each rail")
+    parser.add_argument("--corners", nargs="*", default=[], metavar="NAME=VOLTS",
+                        help="other corners at which the full window was reported, with their supply")
     parser.add_argument("--coverage", type=float, default=95.0, help="least share of pins annotated, percent")
     parser.add_argument("--csv", type=Path, required=True)
     parser.add_argument("--table", type=Path, required=True)
@@ -196,6 +199,21 @@ def main():
             say(f"FAIL: {problem}")
             failed = True
 
+    # measure full load at the other corners, each fed at its own supply
+    corner_results = []
+    for entry in args.corners:
+        corner, _, volts = entry.partition("=")
+        try:
+            supply = float(volts)
+            read_taps(args.run / f"ir_{corner}", args.taps)
+            result = measure(args.run, args.run / f"ir_{corner}", args.full, args.coverage, supply, corner)
+            corner_results.append(result)
+            say(f"{args.full} at the {corner} corner ({supply:g} V): {result['total_mw']:.2f} mW, "
+                f"drop VDD {result['vdd_drop_pct']:.3f}%, VSS {result['vss_drop_pct']:.3f}%")
+        except (Unusable, ValueError) as problem:
+            say(f"FAIL: {args.full} at the {corner or entry} corner: {problem}")
+            failed = True
+
     # judge full load against the limit, the others against full load
     rows = []
     for mode in args.modes:
@@ -212,6 +230,10 @@ def main():
             failed |= not passed
             say(f"{'PASS' if passed else 'FAIL'}: {mode} at {args.load_factor:g} times its power drops "
                 f"{worst:.3f}% of the supply, limit {args.limit:g}%")
+    for result in corner_results:
+        row = scaled(result, 1.0)
+        row.update(run=commit, limit_pct=None, verdict=None)
+        rows.append(row)
     if args.full not in results:
         say(f"FAIL: the {args.full} window could not be measured, so the IR limit is unjudged")
         failed = True
@@ -230,7 +252,7 @@ def main():
         for row in rows:
             writer.writerow({key: (f"{value:.4g}" if isinstance(value, float) else ("" if value is None else value))
                              for key, value in row.items()})
-    lines = [f"Power and IR drop by mode, run {commit}, typical corner, {args.taps} taps a rail"] + table(rows)
+    lines = [f"Power and IR drop by mode, run {commit}, {args.taps} taps a rail"] + table(rows)
     args.table.write_text("\n".join(lines) + "\n")
     for line in lines:
         print(line, flush=True)

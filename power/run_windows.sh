@@ -9,12 +9,14 @@ verilate=${VERILATE_CMD:-verilator}
 threads=${THREADS:-4}
 windows="full fund idle"
 modes="$windows shift"
+corners="slow fast"
 
 say() { echo "power windows: $*"; }
 fail() { echo "power windows: FAIL: $*"; exit 1; }
 
-for variable in CELL_LIB_TYP MACRO_LIBS_TYP MACRO_LEFS TECH_LEF CELL_LEF RCX_RULES FUNC_SDC SHIFT_SDC SIMULATOR \
-  SUPPLY_VOLTS SUPPLY_TAPS IR_LIMIT_PCT IR_LOAD_FACTOR; do
+for variable in CELL_LIB_TYP MACRO_LIBS_TYP CELL_LIB_SLOW MACRO_LIBS_SLOW CELL_LIB_FAST MACRO_LIBS_FAST \
+  MACRO_LEFS TECH_LEF CELL_LEF RCX_RULES FUNC_SDC SHIFT_SDC SIMULATOR \
+  SUPPLY_VOLTS SUPPLY_VOLTS_SLOW SUPPLY_VOLTS_FAST SUPPLY_TAPS IR_LIMIT_PCT IR_LOAD_FACTOR; do
   [ -n "${!variable:-}" ] || fail "$variable is not set; run this through make power-modes"
 done
 for file in "$build/6_final.v" "$build/6_final.def" $CELL_LIB_TYP $MACRO_LIBS_TYP; do
@@ -25,7 +27,7 @@ done
 # writes the netlist after the DEF, so a netlist older than its DEF is still to come.
 mkdir -p "$run/sim" "$run/activity"
 rm -rf "$run"/*.rpt "$run"/*.annotation "$run"/activity/*.saif "$run"/activity/*.vcd "$run/summary.txt" \
-  "$run/ir" "$run/planted_ir" "$run/modes.csv" "$run/modes.txt"
+  "$run"/ir* "$run/planted_ir" "$run/modes.csv" "$run/modes.txt"
 for attempt in 1 2 3 4 5 6; do
   before=$(sha256sum "$build/6_final.def" "$build/6_final.v" | cut -c1-12 | tr '\n' ' ')
   cp "$build/6_final.def" "$run/6_final.def"
@@ -148,6 +150,18 @@ POWER_SESSION=shift POWER_SDC=$SHIFT_SDC POWER_SCOPE=scan_shift_tb/dut POWER_WIN
   || { tail -20 "$run/power_shift.log"; fail "the scan shift power reports were not made"; }
 say "reported in $(( $(date +%s) - start )) s"
 
+# report the full window again at the slow and fast corners
+for corner in $corners; do
+  volts_variable=SUPPLY_VOLTS_${corner^^}
+  say "reporting power and IR drop of the full window at the $corner corner (log $run/power_$corner.log)"
+  start=$(date +%s)
+  POWER_SESSION=corner POWER_CORNER=$corner SUPPLY_VOLTS=${!volts_variable} POWER_SDC=$FUNC_SDC \
+    POWER_SCOPE=dpb_tb/dut POWER_WINDOWS=full POWER_SPEF=$run/6_final.spef \
+    openroad -no_init -no_splash -threads "$threads" -exit power/windows.tcl > "$run/power_$corner.log" 2>&1 \
+    || { tail -20 "$run/power_$corner.log"; fail "the $corner corner's power reports were not made"; }
+  say "reported in $(( $(date +%s) - start )) s"
+done
+
 # judge the targets
 verdict=0
 python3 power/check_power.py "$run" --windows $windows --bench "$bench_verdict" --planted "$run/planted.annotation" \
@@ -173,7 +187,8 @@ fi
 
 # summarize every mode and judge the drop, with a grid fed at one tap a rail that must fail
 python3 power/report_modes.py "$run" --modes $modes --limit "$IR_LIMIT_PCT" --load-factor "$IR_LOAD_FACTOR" \
-  --supply "$SUPPLY_VOLTS" --taps "$SUPPLY_TAPS" --csv "$run/modes.csv" --table "$run/modes.txt" \
+  --supply "$SUPPLY_VOLTS" --taps "$SUPPLY_TAPS" --corners slow="$SUPPLY_VOLTS_SLOW" fast="$SUPPLY_VOLTS_FAST" \
+  --csv "$run/modes.csv" --table "$run/modes.txt" \
   --self-test "$run/planted_ir" || verdict=1
 [ "$verdict" = 0 ] && say "PASS" || say "FAIL"
 exit "$verdict"

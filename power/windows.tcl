@@ -4,15 +4,25 @@ set run $::env(POWER_RUN_DIR)
 set scope $::env(POWER_SCOPE)
 set supply $::env(SUPPLY_VOLTS)
 
-# read the kit at the typical corner
+# Name the reports of another corner after it. That corner reads the typical extraction,
+# since the kit gives one set of extraction rules.
+set corner typ
+if {[info exists ::env(POWER_CORNER)]} {
+  set corner $::env(POWER_CORNER)
+}
+set suffix [expr {$corner eq "typ" ? "" : "_$corner"}]
+set corner_libs [string toupper $corner]
+
+# read the kit at the corner
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-foreach lib [concat $::env(CELL_LIB_TYP) $::env(MACRO_LIBS_TYP)] {
+foreach lib [concat $::env(CELL_LIB_$corner_libs) $::env(MACRO_LIBS_$corner_libs)] {
   read_liberty $lib
 }
+puts "power: $corner corner at $supply V"
 
 # read the routed layout and the mode's constraints
 read_def $run/6_final.def
@@ -41,14 +51,15 @@ if {[llength $srams] == 0} {
 
 # Take each rail's taps from its block pins, and feed the grid at them alone. Each
 # source is a square as wide as the pin is long, which covers the pin on its strap.
-file mkdir $run/ir
+set ir $run/ir$suffix
+file mkdir $ir
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
-set tap_list [open $run/ir/taps.csv w]
+set tap_list [open $ir/taps.csv w]
 puts $tap_list "net,layer,x_um,y_um,width_um,length_um"
 foreach name {VDD VSS} {
   set volts [expr {$name eq "VDD" ? $supply : 0.0}]
-  set sources [open $run/ir/$name.vsrc w]
+  set sources [open $ir/$name.vsrc w]
   foreach bterm [[$block findNet $name] getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
@@ -88,18 +99,20 @@ foreach window $::env(POWER_WINDOWS) {
   } else {
     read_vcd -scope $scope $run/activity/$window.vcd
   }
-  report_activity_annotation > $run/$window.annotation
-  report_power -digits 6 > $run/power_$window.rpt
-  report_power -digits 6 -instances $srams > $run/power_${window}_srams.rpt
-  report_power -digits 6 -instances [get_cells *] > $run/power_${window}_instances.rpt
-  report_drop $run/ir $run/ir/$window
+  report_activity_annotation > $run/$window$suffix.annotation
+  report_power -digits 6 > $run/power_$window$suffix.rpt
+  report_power -digits 6 -instances $srams > $run/power_${window}${suffix}_srams.rpt
+  if {$corner eq "typ"} {
+    report_power -digits 6 -instances [get_cells *] > $run/power_${window}_instances.rpt
+  }
+  report_drop $ir $ir/$window
 }
 
 # Feed the full window's grid at one tap a rail, which must miss the limit.
 if {$::env(POWER_SESSION) eq "func"} {
   file mkdir $run/planted_ir
   foreach name {VDD VSS} {
-    set sources [open $run/ir/$name.vsrc]
+    set sources [open $ir/$name.vsrc]
     set first [gets $sources]
     close $sources
     set planted [open $run/planted_ir/$name.vsrc w]
