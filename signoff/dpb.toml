@@ -21,8 +21,9 @@ sdc = ["constraints/dpb.func.sdc"]
 name = "shift"
 sdc = ["constraints/dpb.shift.sdc"]
 
+# The extra rules add about half an hour to drc at this size.
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
