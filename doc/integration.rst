@@ -79,11 +79,17 @@ idle                   4.9         3.4         0.003       8.3         0.12%
 scan shift, 25 MHz     30.0        6.9         20.9        57.9        0.22%
 =====================  ==========  ==========  ==========  ==========  ===========
 
-SRAM figures rest on the kit's typical-only SRAM Liberty and are estimates.
-The drop is the block's own, from its five taps a rail to the worst cell, at
+SRAM figures are estimates, because the SRAM Liberty gives one fixed energy
+for each access. The drop is the block's own, from its five taps a rail to the worst cell, at
 that power. At 1.25 times full load the block takes 0.68% (8.2 mV) of the
 specification's 2%, which leaves about 15.8 mV for the chip's TopMetal2 straps,
 bumps and package above the taps.
+
+At the fast corner (1.32 V, -40 C) full load draws 160.3 mW with a worst drop
+of 0.57% of that supply, and at the slow corner (1.08 V, 125 C) 103.8 mW
+(power run P5, same activity). Size each bank's share of the chip's supply for
+160 mW. The sign-off command's own figure at the typical corner is 129.1 mW,
+1.2% above run P4 (see Converter bank power, Against the sign-off figure).
 
 Scan shift with random data in all eight chains draws about 58 mW, 45% of full
 load, or about 48 mA from 1.2 V. About 21 mW of it is SRAM power, because

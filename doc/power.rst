@@ -346,11 +346,72 @@ figures within 2% of these for every mode.
      - reported
 
 The full-load drop agrees with that of sign-off run S3 (``ir``, which feeds the
-grid at the same pins). The SRAM figures rest on the kit's typical Liberty
-views, the only ones with power, and are estimates. In scan shift the SRAMs
+grid at the same pins). The SRAM figures are estimates, because the SRAM Liberty
+gives one fixed energy for each access, with no dependence on data, load or
+slew, and no leakage. In scan shift the SRAMs
 draw 20.9 mW, nearly as much as at full load, because every SRAM input toggles
 in about half of the shift cycles, where the workload enables them only in the
 cycles that use them.
+
+Full load at the slow and fast corners
+--------------------------------------
+
+``make power-modes`` also reports the full window at the slow corner (1.08 V, 125 C) and the
+fast corner (1.32 V, -40 C, SRAMs at -55 C), with the same activity and the typical extraction,
+because the kit gives one set of extraction rules. Each corner's grid is fed at its own supply,
+and its drop is given as a share of that supply. These rows are reported and not judged, since
+the specification's limit is set at the typical corner. The figures come from run P5: ``make
+power-modes`` of commit ``f8dd2e7`` on the layout of run R1, in a clone of that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (run P5)
+     - Standard cells (mW)
+     - Clock network (mW)
+     - SRAMs, estimate (mW)
+     - Total (mW)
+     - Worst drop (mV, % of the supply)
+   * - slow, 1.08 V
+     - 65.1
+     - 19.5
+     - 19.2
+     - 103.8
+     - 5.93, 0.55%
+   * - typical, 1.2 V
+     - 79.8
+     - 25.0
+     - 22.7
+     - 127.5
+     - 6.55, 0.55%
+   * - fast, 1.32 V
+     - 98.5
+     - 31.8
+     - 29.9
+     - 160.3
+     - 7.47, 0.57%
+
+The fast corner draws 1.26 times the typical power, close to the 1.25 times at which the
+specification judges the drop, and its drop is 0.57% of its supply. Leakage stays below
+0.11 mW at every corner. Size the chip's supply for 160 mW a bank.
+
+Against the sign-off figure
+---------------------------
+
+Sign-off run S3 gave 129.1 mW for the same full window and layout, 1.6 mW (1.2%) more than run
+P4. Comparing the instance reports of the two runs puts 1.06 mW of the difference in the
+flip-flops, mostly in the lane buffers' read registers, whose inputs are the SRAM outputs.
+Their clocks toggle the same in both runs (the clock group is 25.00 mW in each, and the same
+clock net has 5,120 toggles in both traces), the link's input data toggle the same, but one bit
+of the lane 3 buffer A read data toggles 1,377 times in the sign-off's trace and 1,155 times in
+run P4. The sign-off's simulation starts from random register and memory contents, as its build
+command line shows, where this script starts every register and SRAM word at zero, so the words
+that the workload reads before any step writes them differ. A rerun of this script from a random
+start was tried and did not complete: the generated flip-flop models take their asynchronous
+reset only at its edge or at a clock edge, so flip-flops behind clock gates that close during
+the reset kept their random values, and the workload failed from cycle 34 with unexpected
+currents. The cause is therefore likely, not shown. The sign-off figure is the one that the
+README gives.
 
 Earlier run P1
 --------------
@@ -481,9 +542,10 @@ idle power. The fundamental-only figure misses its limit by 1.4 mW, less than th
 What was not run
 ----------------
 
-Power was measured at the typical corner only, from a zero-delay simulation, so glitches are
-not counted. The SRAM figures rest on the kit's typical Liberty and are estimates. The
-simulation starts every register at zero. The scan shift activity covers random data only, and a
+Power was measured at the typical corner for every mode, and at the slow and fast corners for
+full load only, on the typical extraction. The simulation has zero delay, so glitches are not
+counted. The SRAM figures rest on the SRAM Liberty's fixed energy per access and are
+estimates. The simulation starts every register and SRAM word at zero. The scan shift activity covers random data only, and a
 tester's own patterns, which usually fill unspecified bits with constants, toggle fewer
 flip-flops. Only static IR drop was computed. Dynamic drop, current density and the capture
 cycles of scan test were not run.
