@@ -236,3 +236,8 @@ Every file is built from the final routed database by ``make``:
 
 ``make views`` also runs the view check, which holds the LEF and a few arcs of
 each model to the database (see Implementation flow, Hand-off views).
+
+The GDS holds filler cells in every free site but no metal or active fill. It
+passes the kit's main and extra DRC rules, and its density rules were not
+checked. Insert fill over the block at the chip level, as for the rest of the
+die, and check density there.
