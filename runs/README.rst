@@ -105,3 +105,11 @@ cells and SRAMs.
      - 0
      - 0
      - 2.90
+   * - `012 <012-retry-extra-drc-corners.rst>`_
+     - final, mutants, extra DRC rules, power at corners
+     - 0.80
+     - 0
+     - 0.111
+     - 0
+     - 0
+     - 2.90
