@@ -46,6 +46,17 @@ parity is still known to be correct. Each counter is kept as a lower and an
 upper bound. A current computed from an unknown word is checked for its tag
 only, and the runs that must be fully predicted fail when any current was not.
 
+A core reset loses the word that an SRAM accesses in the cycle in which
+``rst_n`` falls. The model cannot tell at the ports which word that is. For a
+step cut by a core reset it therefore takes every state and input word that
+the step reads, and every word that it writes, as lost with unknown parity.
+Only a row 4h whose current has left in a lane is known to have finished
+there, so its write-back in that lane is taken as either old or new. The
+coefficients of a row are kept once every lane of every slot that reads the
+row has sent the row's current, and the other coefficients of the step's
+active rows become unknown. A load cut by a core reset likewise leaves its word
+unknown, with unknown parity.
+
 The testbench places its procedures in classes and reaches the signals through
 two virtual interfaces, one driven and one read. Verilator inlines module
 tasks into their callers, which made a C++ file of 66 MB that had not compiled
@@ -68,7 +79,9 @@ project's root:
    build/tb/obj/dpb_tb +test=resets +seed=10 +period_ns=7.692
 
 The sign-off command builds and runs the same testbench from the bench section
-of ``design.json``. The twelve runs take about 9 seconds together at RTL.
+of ``design.json``. The twelve runs take about 12 seconds together at RTL
+(11.8 s in the sign-off bench check that followed the last change of the
+resets run).
 
 Runs
 ----
@@ -148,17 +161,24 @@ Runs
        of a request in flight, ``rst_n`` in each of 14 ``apb_clk`` cycles and
        ``apb_rst_n`` in each of 28 ``clk`` cycles from the setup edge, for a
        load, a counter clear and a read of ``STATE_ADDR``. A load answered
-       normally must be stored, which a step reads back as a current, a load
-       or clear must never repeat, a setup phase sampled three or more edges
-       before ``apb_rst_n`` fell must be carried out, and an abandoned read's
-       answer must never reach a later access. Then a core reset in
-       mid-step, an APB reset in mid-step, both resets from a random state,
-       and normal steps after all of them. Last, the exact release latencies:
-       with a voltage for lane 8 or more in every cycle, the inputs sampled at
-       the first two ``clk`` edges after ``rst_n`` rises must go uncounted and
-       all later ones counted, and after ``apb_rst_n`` alone rises, a read
-       whose setup phase is sampled at ``apb_clk`` edge 1 to 5 must fail and
-       one sampled at edge 6 must not. Last, both pins alone in every cycle
+       normally must be stored, which a step reads back as a current. A load
+       that failed is loaded again before that step, because the reset may
+       have lost its word. A load or clear must never repeat, a setup phase
+       sampled three or more edges before ``apb_rst_n`` fell must be carried
+       out, and an abandoned read's answer must never reach a later access.
+       Then a core reset in mid-step once the currents of row 0 have left, an
+       APB reset in mid-step, and both resets from a random state while row 0
+       is still in flight. After each core reset the states of slot 0 are
+       loaded again and two steps follow, whose currents must all be fully
+       predicted. After the first reset they run on the coefficients kept in
+       the store. After the second the coefficients of row 0 are loaded
+       again, because the reset may have cut their reads. Then the exact
+       release latencies: with a voltage for lane 8 or more in every cycle,
+       the inputs sampled at the first two ``clk`` edges after ``rst_n``
+       rises must go uncounted and all later ones counted, and after
+       ``apb_rst_n`` alone rises, a read whose setup phase is sampled at
+       ``apb_clk`` edge 1 to 5 must fail and one sampled at edge 6 must not.
+       Last, both pins alone in every cycle
        of a BIST start, which must never repeat after a core reset. Every
        BIST started across an APB reset runs to its end, so seed 10 takes the
        odd and seed 12 the even ``clk`` cycles.
@@ -274,7 +294,8 @@ passes on the RTL and on both netlists.
        history with ``$past`` on the store's gated clock, so unknown history
        at the start, or a read that a reset cut short, made them fire.
      - The history is the read pipeline's own registers, which the reset
-       clears.
+       clears. The resets run's rewrite of two coefficients after each core
+       reset, which had kept the old history from firing, was then removed.
 
 Mutants
 -------
@@ -285,7 +306,9 @@ more in control logic, of which it needs 26 and 14 caught. Its run on commit
 over all modules stays one short of its bar. Survivors 2 to 18 below are from
 that draw and 96 to 101 from the control draw. Each changes nothing that a port
 shows in functional operation with fault-free SRAMs, so no test of this
-testbench can catch it.
+testbench can catch it. The run with the bench, coverage and mutant checks
+that followed the last change of the resets run caught the same 25 of 30 and
+16 of 20, and its survivors are the same mutants under other numbers.
 
 .. list-table::
    :header-rows: 1
@@ -362,5 +385,24 @@ seen at 0. The testbench checks in every cycle that ``scan_out`` is 0 while
 The reset runs are at zero delay, so they cannot show the race of a crossing
 flop cleared just before an edge. Their trials of each reset pin alone pass on
 the RTL of the freeze as well, and stand as a check of the outcomes at the
-ports. The model forgets the words written in a cycle that a core reset cuts,
-but it keeps a word that a step was reading in that cycle.
+ports. A core reset loses at most one word of each SRAM, but the model forgets
+every word of the cut step that it cannot show to be kept, so a step after the
+reset checks only the words that the run loads again or that rows 4h had
+finished with. The simulator's SRAM models never lose a word, so no run sees a
+loss at RTL or on a netlist. The rule was tried once on the RTL with
+``+test=resets`` seed 10 and words of the SRAM models flipped just after the
+core reset in mid-step, in a copy of the testbench that reached into the
+design and was not kept. A flipped coefficient of row 0 made the run fail, in
+the steps after the reset. A flipped coefficient of row 2, or a state of slot 0
+flipped to a parity error, passed, as the specification allows. Before this
+rule the state with a parity error made the run fail, and a flipped coefficient
+0 of row 0 passed, because the run then wrote coefficients 0 and 1 of row 0
+after each core reset.
+
+The landing points of the two resets in mid-step are set from the model's
+view of the currents. On the RTL in ``+test=resets`` seeds 10 and 12, the
+currents of row 0 leave 42 cycles after the strobe's sampling edge and the step
+ends 93 cycles after it. The core reset alone therefore lands after row 0 and
+before the end of the step, and the two resets together land before the
+currents of row 0 leave. A pipeline of another length would move these points,
+and the runs would not show it.

@@ -326,12 +326,14 @@ package dpb_model_pkg;
       end
     endfunction
 
-    // A load whose outcome is not known, such as one cut by a reset.
+    // A load cut by a core reset may be the access that the reset loses, so
+    // its word can be left with either parity.
     function void forget_word(int lane, int word);
       if (lane >= LANES)
         return;
       for (int b = 0; b < 2; b++) begin
         mem_known[lane][b][word] = 0;
+        mem_pgood[lane][b][word] = 0;
         if (word % SLOT_WORDS >= STATES)
           flag_known[lane][b][word / SLOT_WORDS][word % SLOT_WORDS - STATES] = 0;
       end
@@ -696,18 +698,78 @@ package dpb_model_pkg;
 
     // ---------------------------------------------------------------- resets
 
-    function void core_reset_assert();
+    // The current of row 4h has left in this lane, so the row's reads and its
+    // write-back are over.
+    function bit row_done(int lane, int s, int i);
+      bit [TAG_W-1:0] tag = {step_bank, lane[3:0], s[2:0], i[3:2]};
+      if (i % 4 != 0 || !row_active(shadow[s], i) || !current_index.exists(tag))
+        return 0;
+      return currents[current_index[tag]].seen_valid;
+    endfunction
+
+    // Row i of type t has sent its current in every lane of every slot that reads it.
+    function bit coef_done(int t, int i);
+      for (int s = 0; s < SLOTS; s++)
+        if (row_active(shadow[s], i) && shadow[s][3:1] == t)
+          for (int lane = 0; lane < LANES; lane++)
+            if (!row_done(lane, s, i))
+              return 0;
+      return 1;
+    endfunction
+
+    function void lose_word(int lane, int buffer, int word);
+      mem_known[lane][buffer][word] = 0;
+      mem_pgood[lane][buffer][word] = 0;
+    endfunction
+
+    // A core reset loses the word that a running step accesses as rst_n falls.
+    // The model cannot tell which word that is, so it takes every word of the
+    // step as lost, except the coefficients and the write-back of a row 4h
+    // whose current has left. States are read by every row of their slot, so
+    // none of them is ever safe.
+    function void forget_cut_step();
       write_t entry;
-      if (in_reset)
-        return;
-      // a cut step leaves each of its words either old or new
-      if (step_phase != IDLE)
-        foreach (write_backs[index]) begin
-          entry = write_backs[index];
+      int cur = current;
+      int t;
+      bit [3:0] mask;
+
+      // write-backs and the states that the rows read
+      foreach (write_backs[index]) begin
+        entry = write_backs[index];
+        if (row_done(entry.lane, entry.word / SLOT_WORDS, entry.word % SLOT_WORDS)) begin
           mem_pgood[entry.lane][entry.buffer][entry.word] =
             entry.old_pgood && mem_pgood[entry.lane][entry.buffer][entry.word];
           mem_known[entry.lane][entry.buffer][entry.word] = 0;
         end
+        else
+          lose_word(entry.lane, entry.buffer, entry.word);
+        lose_word(entry.lane, cur, entry.word);
+      end
+
+      // inputs and coefficients of the active rows
+      for (int s = 0; s < SLOTS; s++) begin
+        if (!shadow[s][0])
+          continue;
+        t = shadow[s][3:1];
+        mask = shadow[s][7:4];
+        for (int k = 0; k < INPUTS; k++)
+          if (mask[k])
+            for (int lane = 0; lane < LANES; lane++)
+              lose_word(lane, cur, SLOT_WORDS * s + STATES + k);
+        for (int i = 0; i < STATES; i++)
+          if (row_active(shadow[s], i) && !coef_done(t, i))
+            for (int n = 0; n < OPERANDS; n++)
+              if (harmonic_active(mask, n))
+                coef_known[t][i][n] = 0;
+      end
+    endfunction
+
+    function void core_reset_assert();
+      write_t entry;
+      if (in_reset)
+        return;
+      if (step_phase != IDLE)
+        forget_cut_step();
       // voltages still queued may be lost
       foreach (recent_inputs[index]) begin
         entry = recent_inputs[index];

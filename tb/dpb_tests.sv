@@ -1152,8 +1152,13 @@ package dpb_tests_pkg;
       check_reg(A_STATUS);
       check_counters();
 
-      // read the loaded word back as the current of a step
+      // read the loaded word back as the current of a step, after loading it again
+      // where the core reset may have lost it
       if (request == REQUEST_LOAD) begin
+        if (!model.mem_known[lane][0][SLOT_WORDS * 2]) begin
+          write_reg(A_STATE_ADDR, {20'b0, lane[3:0], 3'd2, 5'd0});
+          load_word(re, im);
+        end
         set_slot(2, 1, 1, 4'h1);
         send_slots(8'b0000_0100, 21);
         wait_voltages();
@@ -1181,19 +1186,47 @@ package dpb_tests_pkg;
                trial_abandoned, trial_taken);
     endtask
 
-    // Rewrite two coefficients after a core reset that cut a step, so that the
-    // coefficient store's clock ticks without reads. Its read-spacing assertion keeps
-    // its history while the store's clock gate is shut, and would otherwise compare
-    // the next step's first reads with the reads that the reset cut.
-    task refresh_coefficients();
-      write_reg(A_COEF_ADDR, 0);
-      for (int n = 0; n < 2; n++)
-        write_reg(A_COEF_DATA, model.coef[0][0][n]);
-    endtask
-
     task setup_reset_slot();
       set_slot(0, 1, 0, 4'h1);
       set_ctrl(1);
+    endtask
+
+    // Run two steps of slot 0 after a core reset that cut a step, each current
+    // fully predicted. The states of the cut step may be lost, so they are
+    // loaded again. The coefficients of row 0 are loaded again only where the
+    // reset may have cut their reads.
+    task steps_after_reset();
+      int unknown_before;
+      bit kept = 1;
+
+      // reload what the reset may have lost
+      for (int n = 0; n < OPERANDS; n++)
+        if (harmonic_active(4'h1, n) && !model.coef_known[0][0][n])
+          kept = 0;
+      if (kept)
+        $display("dpb_tb: the steps after the core reset run on the kept coefficients");
+      else begin
+        $display("dpb_tb: the core reset may have cut the reads of row 0, so its coefficients are loaded again");
+        write_reg(A_COEF_ADDR, 0);
+        for (int n = 0; n < OPERANDS; n++)
+          write_reg(A_COEF_DATA, model.coef[0][0][n]);
+      end
+      load_states(0, 4'h1, 20);
+      unknown_before = model.unknown_currents;
+
+      setup_reset_slot();
+      send_slots(8'b0000_0001, 21);
+      wait_voltages();
+      strobe_now();
+      send_slots(8'b0000_0001, 21);
+      wait_step_end();
+      wait_voltages();
+      run_step();
+      check_counters();
+
+      if (model.unknown_currents != unknown_before)
+        model.fail($sformatf("%0d currents after the core reset not fully predicted",
+                             model.unknown_currents - unknown_before));
     endtask
 
     task test_resets();
@@ -1201,7 +1234,7 @@ package dpb_tests_pkg;
       watchdog_cycles = 250_000;
       start_bench();
 
-      // state columns of type 0 are zero, so a step cut by a reset heals in the next step
+      // state columns of type 0 are zero, so states left unknown by a cut step reach no current
       write_reg(A_COEF_ADDR, 0);
       for (int i = 0; i < 4; i++)
         for (int n = 0; n < OPERANDS; n++)
@@ -1248,7 +1281,10 @@ package dpb_tests_pkg;
       wait_voltages();
       strobe_now();
       send_slots(8'b0000_0011, 21);
-      wait_cycles($urandom_range(120, 30));
+      // land the reset after the currents of row 0, while the later rows still run
+      while (model.step_phase == RUNNING)
+        @(negedge io.clk);
+      wait_cycles($urandom_range(40, 1));
       assert_resets(1, 0);
       wait_cycles(2);
       expect_access(0, A_STATUS, 0, 1);
@@ -1262,15 +1298,7 @@ package dpb_tests_pkg;
       check_reg(A_SLOT);
       check_reg(A_STATUS);
       check_counters();
-      refresh_coefficients();
-      setup_reset_slot();
-      send_slots(8'b0000_0001, 21);
-      wait_voltages();
-      strobe_now();
-      send_slots(8'b0000_0001, 21);
-      wait_step_end();
-      wait_voltages();
-      run_step();
+      steps_after_reset();
 
       $display("dpb_tb: APB reset alone in mid-step");
       send_slots(8'b0000_0001, 21);
@@ -1305,7 +1333,8 @@ package dpb_tests_pkg;
       wait_voltages();
       strobe_now();
       send_slots(8'b1000_0001, 21);
-      wait_cycles($urandom_range(100, 10));
+      // land the resets while row 0 is in flight, before its currents leave
+      wait_cycles($urandom_range(25, 5));
       fork
         check_reg(A_STATUS);
         begin
@@ -1320,19 +1349,10 @@ package dpb_tests_pkg;
       for (bit [11:0] offset = 0; offset <= A_PARITY_INJECT; offset += 4)
         if (model.mapped(offset) && !model.write_only(offset))
           check_reg(offset);
-      refresh_coefficients();
 
       $display("dpb_tb: normal operation after the resets");
       wait_voltages();
-      setup_reset_slot();
-      send_slots(8'b0000_0001, 21);
-      wait_voltages();
-      strobe_now();
-      send_slots(8'b0000_0001, 21);
-      wait_step_end();
-      wait_voltages();
-      run_step();
-      check_counters();
+      steps_after_reset();
 
       $display("dpb_tb: exact release latencies");
       stop_bank();
