@@ -406,3 +406,16 @@ ends 93 cycles after it. The core reset alone therefore lands after row 0 and
 before the end of the step, and the two resets together land before the
 currents of row 0 leave. A pipeline of another length would move these points,
 and the runs would not show it.
+
+A load that a core reset cuts in the early reset trials writes state 0 of
+slot 0 in lane 0, because the reset clears ``STATE_ADDR`` to 0, and the model
+then leaves that word's parity unknown. On some starts (``+test=resets`` seeds
+1, 3, 4, 8, 16, 18, 20 and 21 at RTL, and seed 12 under three of the four
+netlist starts) one current in each of the two steps before the mid-step reset
+is therefore checked for its data and tag but not for its valid bit.
+
+A core reset in mid-BIST is not tried. The SRAM wrappers assert that
+``A_BIST_EN`` changes only between quiet edges, and a reset that cuts BIST in
+its SRAM accesses breaks that rule, so the testbench lets every started BIST
+run to its end. What a core reset leaves after a cut BIST (every SRAM word
+undefined, BIST idle with its results cleared) is therefore not checked.
