@@ -113,3 +113,11 @@ cells and SRAMs.
      - 0
      - 0
      - 2.90
+   * - `013 <013-clean-build-r2.rst>`_
+     - final, whole sign-off, clean build
+     - 0.80
+     - 0
+     - 0.111
+     - 0
+     - 0
+     - 2.90
