@@ -407,10 +407,13 @@ of the lane 3 buffer A read data toggles 1,377 times in the sign-off's trace and
 run P4. The sign-off's simulation starts from random register and memory contents, as its build
 command line shows, where this script starts every register and SRAM word at zero, so the words
 that the workload reads before any step writes them differ. A rerun of this script from a random
-start was tried and did not complete: the generated flip-flop models take their asynchronous
-reset only at its edge or at a clock edge, so flip-flops behind clock gates that close during
-the reset kept their random values, and the workload failed from cycle 34 with unexpected
-currents. The cause is therefore likely, not shown. The sign-off figure is the one that the
+start was tried and did not complete. The generated flip-flop models take their asynchronous
+reset only at its edge or at a clock edge, so a flip-flop whose reset net starts low never sees
+the edge, and one behind a clock gate that closes during the reset keeps its random value. The
+workload then failed from cycle 34 with unexpected currents. A second trial, with a copy of the
+testbench that drove both resets high at time zero and low half a nanosecond later, failed in
+the same way, because the outputs of the reset synchronizers that start low give their reset
+nets no edge either. Neither trial was kept. The cause is therefore likely, not shown. The sign-off figure is the one that the
 README gives.
 
 Earlier run P1

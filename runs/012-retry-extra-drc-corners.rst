@@ -58,8 +58,10 @@ worst drop (mV)        5.93         6.55         7.47
 worst drop (%)         0.55         0.55         0.57
 =====================  ===========  ===========  ===========
 
-A trial of the same script from a random start state, to test the cause of the
-1.2% between the sign-off power and P4, failed in its workload (unexpected
-currents from cycle 34), because the generated flip-flop models take an
-asynchronous reset only at an edge. Converter bank power, Against the sign-off
+Two trials of the same script from a random start state, to test the cause of
+the 1.2% between the sign-off power and P4, failed in their workload
+(unexpected currents from cycle 34), because the generated flip-flop models
+take an asynchronous reset only at an edge, and a reset net that starts low
+has none, also when the testbench drives the resets high at time zero and low
+just after it. Converter bank power, Against the sign-off
 figure, gives the details. The trial was not committed.
