@@ -64,4 +64,4 @@ the 1.2% between the sign-off power and P4, failed in their workload
 take an asynchronous reset only at an edge, and a reset net that starts low
 has none, also when the testbench drives the resets high at time zero and low
 just after it. Converter bank power, Against the sign-off
-figure, gives the details. The trial was not committed.
+figure, gives the details. Neither trial was committed.
