@@ -241,6 +241,23 @@ Every file is built from the final routed database by ``make``:
 each model to the database (see Implementation flow, Hand-off views).
 
 The GDS holds filler cells in every free site but no metal or active fill. It
-passes the kit's main and extra DRC rules, and its density rules were not
-checked. Insert fill over the block at the chip level, as for the rest of the
-die, and check density there.
+passes the kit's main and extra DRC rules. Without fill it misses the density
+minimums of Activ, Metal1 to Metal5 and TopMetal2, and no layer is over its
+maximum:
+
+==========  ==============  ==================
+Layer       Block density   Kit's range
+==========  ==============  ==================
+Activ       33.0%           35% to 55%
+GatPoly     21.9%           at least 15%
+Metal1      28.0%           35% to 60%
+Metal2      16.3%           35% to 60%
+Metal3      19.9%           35% to 60%
+Metal4      20.1%           35% to 60%
+Metal5      20.2%           35% to 60%
+TopMetal1   31.2%           25% to 70%
+TopMetal2   0.0%            25% to 70%
+==========  ==============  ==================
+
+Insert fill over the block at the chip level, as for the rest of the die, and
+check density there (run 014 gives the markers).

@@ -121,3 +121,11 @@ cells and SRAMs.
      - 0
      - 0
      - 2.90
+   * - `014 <014-density-without-fill.rst>`_
+     - final, density rules without fill
+     - 0.80
+     - 0
+     - 0.111
+     - 0
+     - 99 (density only)
+     - 2.90
