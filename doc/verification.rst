@@ -67,6 +67,45 @@ The core clock period comes from ``+period_ns``. ``apb_clk`` runs at 20 ns from
 a random phase, so the two clocks have no fixed relation. A seed is given with
 ``+seed=N``, and a watchdog ends a run that exceeds its cycle limit.
 
+Both resets and ``scan_mode`` are driven high at time zero. The resets are
+asserted together at 1 ns and ``scan_mode`` falls at 2 ns, before the first
+edge of either clock, so every asynchronous reset input in the bank sees a
+falling edge, also those behind the reset synchronizers, which ``scan_mode``
+bypasses. This is needed because flip-flop models that take the reset only at
+its edge (such as models generated from the kit's Liberty) otherwise keep their
+random start values behind clock gates that close during reset. The releases
+stay at their times from time zero, ``rst_n`` between 80 and 200 ns and
+``apb_rst_n`` up to 20 ns later, and the model and the checks ignore everything
+before the resets fall. The testbench stops at once when ``+period_ns`` would
+place a clock edge before 2 ns.
+
+The twelve runs were repeated from random starts (Verilator's ``--x-initial
+unique`` with ``+verilator+rand+reset+2``) on the RTL and, with cell models
+generated from the typical Liberty, on the routed netlist of build R2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power-up reset
+     - RTL, starts 1 to 10, all runs
+     - Routed netlist, workload, starts 1 to 10
+     - Routed netlist, all runs, starts 1 to 3
+   * - Both resets low at time zero
+     - 4 of 10 starts pass
+     - 9 of 10 pass (start 3 fails at cycle 31 with an unexpected current)
+     - start 3 fails in every run
+   * - Pins fall at 1 ns, ``scan_mode`` low from time zero
+     - 9 of 10 starts pass
+     - not run
+     - not run
+   * - Pins fall at 1 ns with ``scan_mode`` high until 2 ns
+     - 10 of 10 starts pass
+     - 10 of 10 pass
+     - 36 of 36 pass
+
+The start that still failed with the pins alone had the core's reset
+synchronizer in reset from time zero, so the synchronized reset never fell.
+
 Running the testbench
 ---------------------
 
@@ -381,6 +420,13 @@ saturation at 0xFFFF. No run makes BIST
 fail, so the fail bits of ``BIST_RESULT`` and ``STATUS.BIST_FAIL`` are only
 seen at 0. The testbench checks in every cycle that ``scan_out`` is 0 while
 ``scan_mode`` is 0, but test mode and the scan chains are outside it.
+
+The power-up reset drives ``scan_mode`` high for its first 2 ns, although the
+interface gives ``scan_mode`` as static. No clock edge falls in that time, so no
+register takes a value from it. Because ``rst_n`` falls at 1 ns and keeps its
+release time, its power-up length is 1 ns less than the release time, and the
+random delay allows as little as 79 ns, under the specification's 80 ns. The
+shortest in the twelve runs is 84.7 ns (``+test=masks`` seed 8).
 
 The reset runs are at zero delay, so they cannot show the race of a crossing
 flop cleared just before an edge. Their trials of each reset pin alone pass on

@@ -11,6 +11,8 @@ package dpb_bench_pkg;
   localparam real CORE_RESET_MIN_NS = 80.0;
   localparam real APB_RESET_MIN_NS = 40.0;
   localparam real RESET_MIN_NS = CORE_RESET_MIN_NS;
+  localparam real RESET_EDGE_NS = 1.0;
+  localparam real SCAN_MODE_LOW_NS = 2.0;
   localparam int READY_APB_CYCLES = 6;
   localparam int APB_TIMEOUT = 64;
   localparam int BIST_CYCLES = 10_296;
@@ -383,8 +385,18 @@ package dpb_bench_pkg;
 
     // Both resets from power-up, then the bank bit once ready.
     task start_bench(bit set_bank = 1);
+      real judge_ns;
       bank = $urandom_range(1);
-      #(RESET_MIN_NS + $urandom_range(100));
+      judge_ns = RESET_MIN_NS + $urandom_range(100);
+
+      // Assert both resets just after time zero, with scan_mode still high so that the
+      // synchronized resets fall with the pins. Models that reset only at an edge then also
+      // reset the flip-flops behind clock gates. The releases keep their times.
+      #(RESET_EDGE_NS);
+      assert_resets(1, 1);
+      #(SCAN_MODE_LOW_NS - RESET_EDGE_NS);
+      io.scan_mode = 0;
+      #(judge_ns - SCAN_MODE_LOW_NS);
       judging = 1;
       #($urandom_range(20_000) / 1000.0);
       release_resets(1, 0);

@@ -51,8 +51,10 @@ module dpb_tb;
   initial begin
     io.clk = 0;
     io.apb_clk = 0;
-    io.rst_n = 0;
-    io.apb_rst_n = 0;
+    // resets inactive and scan_mode high until the power-up reset falls
+    io.rst_n = 1;
+    io.apb_rst_n = 1;
+    io.scan_mode = 1;
     io.step_strobe = 0;
     io.link_in_valid = 0;
     io.link_in_tag = '0;
@@ -62,7 +64,6 @@ module dpb_tb;
     io.apb_enable = 0;
     io.apb_write = 0;
     io.apb_wdata = '0;
-    io.scan_mode = 0;
     io.scan_en = 0;
     io.scan_in = '0;
     model = new();
@@ -73,6 +74,9 @@ module dpb_tb;
       bench.seed = 1;
     if (!$value$plusargs("period_ns=%f", bench.period_ns))
       bench.period_ns = 7.692;
+    // keep every clock edge after the power-up reset
+    if (bench.period_ns / 2.0 <= SCAN_MODE_LOW_NS)
+      $fatal(1, "dpb_tb: clk period %0.3f ns gives an edge before the power-up reset", bench.period_ns);
     void'($urandom(bench.seed));
     apb_phase_ns = $urandom_range(19_999, 1) / 1000.0;
     $display("dpb_tb: test %s, seed %0d, clk %0.3f ns, apb_clk %0.1f ns from %0.3f ns",
@@ -156,8 +160,9 @@ module dpb_tb;
     if (model != null)
       model.core_reset_assert();
 
+  // Ignore the rise at time zero, which only sets the level before the power-up reset.
   always @(posedge io.rst_n)
-    if (model != null)
+    if (model != null && $realtime > 0)
       model.core_reset_release();
 
   // ------------------------------------------------------------------ drivers
