@@ -104,7 +104,9 @@ generated from the typical Liberty, on the routed netlist of build R2.
      - 36 of 36 pass
 
 The start that still failed with the pins alone had the core's reset
-synchronizer in reset from time zero, so the synchronized reset never fell.
+synchronizer in reset from time zero, so the synchronized reset never fell. These random starts ran on commit ``2267df5``. The commit after it moves
+every release 1 ns later, so that ``rst_n`` stays low for at least 80 ns, and
+the random starts were not repeated after that change.
 
 Running the testbench
 ---------------------
@@ -423,10 +425,9 @@ seen at 0. The testbench checks in every cycle that ``scan_out`` is 0 while
 
 The power-up reset drives ``scan_mode`` high for its first 2 ns, although the
 interface gives ``scan_mode`` as static. No clock edge falls in that time, so no
-register takes a value from it. Because ``rst_n`` falls at 1 ns and keeps its
-release time, its power-up length is 1 ns less than the release time, and the
-random delay allows as little as 79 ns, under the specification's 80 ns. The
-shortest in the twelve runs is 84.7 ns (``+test=masks`` seed 8).
+register takes a value from it. The releases come 1 ns later than they did
+while the resets were low from time zero, so ``rst_n`` is still low for at
+least the specification's 80 ns.
 
 The reset runs are at zero delay, so they cannot show the race of a crossing
 flop cleared just before an edge. Their trials of each reset pin alone pass on

@@ -387,7 +387,7 @@ package dpb_bench_pkg;
     task start_bench(bit set_bank = 1);
       real judge_ns;
       bank = $urandom_range(1);
-      judge_ns = RESET_MIN_NS + $urandom_range(100);
+      judge_ns = RESET_EDGE_NS + RESET_MIN_NS + $urandom_range(100);
 
       // Assert both resets just after time zero, with scan_mode still high so that the
       // synchronized resets fall with the pins. Models that reset only at an edge then also
