@@ -7,7 +7,6 @@ build=${BUILD_DIR:-build/dpb}
 run=${POWER_DIR:-build/power}
 verilate=${VERILATE_CMD:-verilator}
 threads=${THREADS:-4}
-start_state=${POWER_START:-zero}
 windows="full fund idle"
 modes="$windows shift"
 corners="slow fast"
@@ -70,18 +69,9 @@ bench_files=$(jq -r '.bench.files[]' design.json)
 bench_dirs=$(jq -r '.bench.inc[] | "+incdir+" + .' design.json)
 [ -n "$bench_files" ] || fail "design.json names no bench files"
 
-# Start every register and SRAM word at zero, or at random values from a fixed seed.
-case "$start_state" in
-  zero) initial_options="--x-initial 0 --x-assign 0"; start_plusargs="" ;;
-  random) initial_options="--x-initial unique --x-assign unique"; start_plusargs="+verilator+seed+1 +verilator+rand+reset+2" ;;
-  *) fail "POWER_START is $start_state, not zero or random" ;;
-esac
-echo "start $start_state" >> "$run/run.txt"
-
-# Build the bench around the netlist. The build is kept while the netlist, sources and start are the same.
+# Build the bench around the netlist. The build is kept while the netlist and sources are the same.
 sources="$run/sim/cells.v power/clock_gate.v $sram_models $run/6_final.v $packages $bench_files power/power_main.cpp"
-build_key=$({ echo "$initial_options"; cat $sources $(jq -r '.bench.inc[]' design.json | sed 's|$|/*|') 2>/dev/null; } \
-  | sha256sum | cut -c1-16)
+build_key=$(cat $sources $(jq -r '.bench.inc[]' design.json | sed 's|$|/*|') 2>/dev/null | sha256sum | cut -c1-16)
 objects="$run/sim/obj"
 if [ "$(cat "$run/sim/build.key" 2>/dev/null)" != "$build_key" ]; then
   say "building the bench on the netlist with $verilate (log $run/sim/build.log)"
@@ -89,7 +79,7 @@ if [ "$(cat "$run/sim/build.key" 2>/dev/null)" != "$build_key" ]; then
   start=$(date +%s)
   $verilate --cc --exe --build -j "$threads" --timing --trace-saif --trace-underscore \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-    --timescale 1ns/1ps -DFUNCTIONAL $initial_options --top-module dpb_tb $bench_dirs \
+    --timescale 1ns/1ps -DFUNCTIONAL --x-initial 0 --x-assign 0 --top-module dpb_tb $bench_dirs \
     -Mdir "$objects" -o dpb_power $sources > "$run/sim/build.log" 2>&1 \
     || { tail -20 "$run/sim/build.log"; fail "the bench did not build on the netlist"; }
   echo "$build_key" > "$run/sim/build.key"
@@ -97,7 +87,7 @@ if [ "$(cat "$run/sim/build.key" 2>/dev/null)" != "$build_key" ]; then
 fi
 bench="$objects/dpb_power"
 period=$(jq -r '.clocks[0].period_ns' design.json)
-plusargs="$start_plusargs +test=workload +period_ns=$period"
+plusargs="+test=workload +period_ns=$period"
 
 # Run the workload once for its window times.
 say "running the workload for its windows (log $run/sim/workload.log)"
