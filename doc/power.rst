@@ -413,7 +413,13 @@ the edge, and one behind a clock gate that closes during the reset keeps its ran
 workload then failed from cycle 34 with unexpected currents. A second trial, with a copy of the
 testbench that drove both resets high at time zero and low half a nanosecond later, failed in
 the same way, because the outputs of the reset synchronizers that start low give their reset
-nets no edge either. Neither trial was kept. The cause is therefore likely, not shown. The sign-off figure is the one that the
+nets no edge either. Neither trial was kept. After the testbench itself began to assert both
+resets at 1 ns with ``scan_mode`` high until 2 ns, which gives every reset net an edge, run P6
+(``make power-modes`` of commit ``1095580``, with a random start option, on the layout of run
+R2) passed its workload from a random start. It gave the figures of run P4 to the last digit,
+and the lane 3 read data bit toggled 1,155 times again, so the option was not shown to change
+the start state in this simulator, and it was taken out again. The cause of the difference is
+therefore not shown. The sign-off figure is the one that the
 README gives.
 
 Earlier run P1

@@ -54,3 +54,27 @@ The release run was not repeated on R2's build. The layout is R1's, and the
 release bars would fail on the same open item, the mutant draw. CI
 (``.ci/run``) passed on commit ``d5bec68`` in a fresh clone with an empty
 HOME, in 8 minutes 41 seconds.
+
+After R2
+--------
+
+Two testbench changes followed R2: every asynchronous reset now gets a falling
+edge at 1 ns, with ``scan_mode`` high until 2 ns so that the reset
+synchronizers pass the edge on, and the releases come 1 ns later, so that
+``rst_n`` stays low for at least 80 ns. Neither touches the RTL, the flow or
+the layout. The checks that read the testbench were run again on commit
+``1095580`` (whose testbench is the final one) with R2's netlists, in 12
+minutes::
+
+    PASS  bench        16 of 16 items passed, 71 s
+    PASS  coverage     3 of 3 items passed, 77 s
+            lines 99.112 % (893 of 901), branches 98.246 % (336 of 342)
+    OPEN  mutants      1 of 2 items passed, 293 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+    PASS  gatesim      24 of 24 items passed, 387 s
+    PASS  faults       3 of 3 items passed, 314 s
+
+Branch coverage rose from 97.661% to 98.246%, because the ``scan_mode`` arms
+of the two reset bypasses are now reached. The workload's windows and step
+length printed by the RTL runs are unchanged. The other checks of R2 do not
+read the testbench and were not run again.
