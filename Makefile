@@ -158,7 +158,7 @@ picture-%: $(BUILD_DIR)/%.odb $(FLOW_DIR)/picture.tcl
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/dpb.toml
 
-.PHONY: bench early flow-gate floorplan-check scan-shift four-state checks signoff ci
+.PHONY: bench early flow-gate floorplan-check scan-shift sram-rule four-state checks signoff ci
 
 # Testbench on the RTL, its coverage and mutants, with the lock and the design description
 bench:
@@ -180,16 +180,20 @@ floorplan-check: $(BUILD_DIR)/6_final.odb
 scan-shift: $(BUILD_DIR)/6_final.odb
 	SIMULATOR="$(SIMULATOR)" python3 tests/scan_shift/scan_shift.py $(BUILD_DIR)/6_final.v --work build/scan_shift
 
+# The SRAM wrappers' A_BIST_EN rule: fires at an edge, skips a cut between edges
+sram-rule:
+	SIMULATOR="$(SIMULATOR)" bash tests/sram_rule/run.sh build/sram_rule
+
 # No control output unknown after reset, in four-state simulation
 four-state:
 	$(FOUR_STATE_CMD)
 
 # The project's own checks of the targets that sign-off does not measure
-checks: flow-gate floorplan-check scan-shift four-state gating power-modes clock-report equiv
+checks: flow-gate floorplan-check scan-shift sram-rule four-state gating power-modes clock-report equiv
 
 # Whole sign-off of a clean build
 signoff: gds views checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 
 # Continuous integration: bench, full flow, layout gates, equivalence, early sign-off, hand-off views
-ci: bench flow-gate floorplan-check early equiv scan-shift four-state views
+ci: bench flow-gate floorplan-check early equiv scan-shift sram-rule four-state views

@@ -37,14 +37,30 @@ module dpb_sram_256x48 (
   );
 
   // Check the datasheet's rule that neither port is enabled at the edge
-  // where A_BIST_EN changes, nor at the edge before or after it.
+  // where A_BIST_EN changes, nor at the edge before or after it. The rule
+  // holds in operation. A core reset clears the BIST collar without waiting
+  // for a clock edge and may cut an access; the interface lets every word be
+  // lost then (Converter bank interface, Resets), so the check skips a change
+  // of bist_en that comes between clock edges, until bist_en changes again at
+  // an edge. A change in the same time step as a rising clk edge counts as
+  // made by that edge.
   logic enabled;
   assign enabled = men || bist_men;
 
-  assert property (@(posedge clk) (bist_en != $past(bist_en)) |-> !enabled && !$past(enabled))
+`ifndef SYNTHESIS
+  realtime last_edge = 0.0;
+  logic cut = 1'b0;
+
+  always @(posedge clk) last_edge = $realtime;
+  always @(bist_en) cut = ($realtime != last_edge);
+
+  assert property (@(posedge clk) disable iff (cut)
+                   (bist_en != $past(bist_en)) |-> !enabled && !$past(enabled))
     else $error("SRAM enabled next to an A_BIST_EN change");
 
-  assert property (@(posedge clk) (bist_en != $past(bist_en)) |=> !enabled)
+  assert property (@(posedge clk) disable iff (cut)
+                   (bist_en != $past(bist_en)) |=> !enabled)
     else $error("SRAM enabled next to an A_BIST_EN change");
+`endif
 
 endmodule
