@@ -124,6 +124,12 @@ of ``design.json``. The twelve runs take about 12 seconds together at RTL
 (11.8 s in the sign-off bench check that followed the last change of the
 resets run).
 
+Test inputs that the project writes are kept in ``tests/cases/``: the planted
+faults that the sign-off ``faults`` check applies as patches
+(``tests/cases/faults``) and the expected output of the four-state check
+(``tests/cases/four_state``). No test input is taken from elsewhere, so there
+is no ``tests/fixtures/`` folder.
+
 Runs
 ----
 
@@ -262,7 +268,7 @@ released, a few accesses, voltages and a strobe follow, and ``link_out_valid``,
 ``apb_ready``, ``apb_slverr`` and ``scan_out`` must never be unknown from
 100 ns after the reset was asserted. The script first runs the same testbench
 without any reset, which must give a result other than
-``tests/four_state/expected.txt``, and then the real run, which must match it
+``tests/cases/four_state/expected.txt``, and then the real run, which must match it
 and end without error.
 
 Decisions where the specification is silent

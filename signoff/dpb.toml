@@ -70,14 +70,14 @@ names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "Every register is a 32-bit word, so the byte offset within a word is ignored."
 
 [[fault]]
-patch = "tests/faults/s1_no_copy.patch"
+patch = "tests/cases/faults/s1_no_copy.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/s4_missing_input_used.patch"
+patch = "tests/cases/faults/s4_missing_input_used.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/s2_peer_pin_clears_crossing.patch"
+patch = "tests/cases/faults/s2_peer_pin_clears_crossing.patch"
 build = "make finish THREADS=4"
 fails = "crossings"
