@@ -3,7 +3,7 @@
 #
 # The check first runs without any reset and must then see a result other than the
 # expected one, so every call shows that it can fail. The real run must exit without
-# error and print exactly tests/four_state/expected.txt.
+# error and print exactly tests/cases/four_state/expected.txt.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -36,12 +36,12 @@ simulate() {
 
 # a run without reset must not match
 simulate no_reset +no_reset
-if cmp -s "$out/no_reset.result" tests/four_state/expected.txt; then
+if cmp -s "$out/no_reset.result" tests/cases/four_state/expected.txt; then
   echo "four_state: FAIL, the run without reset matched the expected result"
   exit 1
 fi
 echo "four_state: the run without reset differs, as it must:"
-diff tests/four_state/expected.txt "$out/no_reset.result" | sed 's/^/  /'
+diff tests/cases/four_state/expected.txt "$out/no_reset.result" | sed 's/^/  /'
 
 # the real run
 simulate reset
@@ -52,9 +52,9 @@ if [ "$status" -ne 0 ] || [ "$errors" -ne 0 ]; then
   grep '^ERROR' "$out/reset.log" | sort | uniq -c | sed 's/^/  /'
   exit 1
 fi
-if ! cmp -s "$out/reset.result" tests/four_state/expected.txt; then
-  echo "four_state: FAIL, result differs from tests/four_state/expected.txt"
-  diff tests/four_state/expected.txt "$out/reset.result" | sed 's/^/  /'
+if ! cmp -s "$out/reset.result" tests/cases/four_state/expected.txt; then
+  echo "four_state: FAIL, result differs from tests/cases/four_state/expected.txt"
+  diff tests/cases/four_state/expected.txt "$out/reset.result" | sed 's/^/  /'
   exit 1
 fi
 echo "four_state: PASS"
