@@ -25,6 +25,13 @@ package dpb_tests_pkg;
   localparam int CORE_TRIAL_CYCLES = 14;
   localparam int APB_TRIAL_CYCLES = 28;
 
+  // BIST makes its first SRAM access 43 cycles after the core takes START and
+  // its last access to a lane buffer 9,769 cycles after. The core takes START
+  // about 13 cycles before the write is answered, so a reset 64 to 9,700
+  // cycles after the answer lands in the accesses of every SRAM.
+  localparam int BIST_CUT_FIRST = 64;
+  localparam int BIST_CUT_LAST = 9_700;
+
   class dpb_tests extends dpb_bench;
 
     function new(virtual dpb_tb_in_if io, virtual dpb_tb_out_if out, dpb_model model);
@@ -1138,8 +1145,7 @@ package dpb_tests_pkg;
                                reset_ns - setup_ns));
       end
 
-      // A BIST cut in its SRAM accesses trips the SRAM wrappers' rule on A_BIST_EN
-      // at the next step, so a started BIST runs to its end.
+      // wait for a BIST that the APB reset left running
       if (model.bist_phase == BIST_RUNNING) begin
         wait_cycles(BIST_CYCLES - 1000);
         wait_bist();
@@ -1196,7 +1202,6 @@ package dpb_tests_pkg;
     // loaded again. The coefficients of row 0 are loaded again only where the
     // reset may have cut their reads.
     task steps_after_reset();
-      int unknown_before;
       bit kept = 1;
 
       // reload what the reset may have lost
@@ -1212,7 +1217,12 @@ package dpb_tests_pkg;
           write_reg(A_COEF_DATA, model.coef[0][0][n]);
       end
       load_states(0, 4'h1, 20);
-      unknown_before = model.unknown_currents;
+      predicted_steps();
+    endtask
+
+    // Run two steps of slot 0 with harmonic 0, every current fully predicted.
+    task predicted_steps();
+      int unknown_before = model.unknown_currents;
 
       setup_reset_slot();
       send_slots(8'b0000_0001, 21);
@@ -1229,9 +1239,100 @@ package dpb_tests_pkg;
                              model.unknown_currents - unknown_before));
     endtask
 
+    // Land rst_n alone in the SRAM accesses of a BIST. The SRAM wrappers take a
+    // change of bist_en in the time step of a rising clk edge as made by that
+    // edge, so the fall is placed a fifth to a third of a cycle after a falling
+    // edge. The rise is placed the same way, so that the edge at which the core
+    // leaves reset is certain.
+    task core_reset_in_bist();
+      int offset = $urandom_range(BIST_CUT_LAST, BIST_CUT_FIRST);
+      real fall_ns = period_ns * $urandom_range(33, 20) / 100.0;
+      real rise_ns = period_ns * $urandom_range(33, 20) / 100.0;
+
+      stop_bank();
+      write_reg(A_BIST_CTRL, 1);
+      if (model.bist_phase != BIST_RUNNING) begin
+        model.fail("BIST did not start");
+        return;
+      end
+      $display("dpb_tb: core reset %0d cycles after the BIST start was answered", offset);
+      wait_cycles(offset);
+      #(fall_ns);
+      assert_resets(1, 0);
+      wait_cycles(2);
+      expect_access(0, A_STATUS, 0, 1);
+      #(CORE_RESET_MIN_NS + $urandom_range(100));
+      @(negedge io.clk);
+      #(rise_ns);
+      release_resets(1, 0);
+
+      // A BIST start in the first cycle after the core leaves reset must fail
+      // and start nothing, which the status reads below would show.
+      repeat (CORE_RELEASE_EDGE)
+        @(posedge io.clk);
+      @(negedge io.clk);
+      expect_access(1, A_BIST_CTRL, 1, 1, 1);
+      wait_ready();
+
+      // BIST idle with its results cleared
+      expect_bist_status(0, 0);
+      check_reg(A_BIST_RESULT);
+      check_reg(A_CTRL);
+      check_counters();
+    endtask
+
+    // Every SRAM word is undefined after the cut BIST, so rows 0 to 3 of type
+    // 0 are loaded again, with nonzero state columns, before the steps.
+    task steps_after_bist_cut();
+      load_rows(0, 0, 4, 12, 13);
+      load_states(0, 4'h1, 20);
+      predicted_steps();
+      stop_bank();
+    endtask
+
+    // Land apb_rst_n alone in the SRAM accesses of a BIST, with a voltage in
+    // every cycle. BIST must run to its end, which the drops show as in
+    // run_bist, and its result must read correctly once the APB side is back.
+    task apb_reset_in_bist();
+      bit [31:0] count_before, count_after;
+      int offset = $urandom_range(BIST_CUT_LAST, BIST_CUT_FIRST);
+      longint started;
+      int drops;
+
+      read_reg(A_DROP_COUNT, count_before);
+      for (int v = 0; v < BIST_CYCLES + 600; v++)
+        send_voltage(bank, v % LANES, SLOTS - 1, (v / LANES) % INPUTS, random_phasor(22));
+      wait_cycles(20);
+      write_reg(A_BIST_CTRL, 1);
+      started = cycle();
+      if (model.bist_phase != BIST_RUNNING) begin
+        model.fail("BIST did not start");
+        return;
+      end
+      $display("dpb_tb: APB reset %0d cycles after the BIST start was answered", offset);
+      wait_cycles(offset);
+      #($urandom_range(19_000, 1_000) / 1000.0);
+      assert_resets(0, 1);
+      #(APB_RESET_MIN_NS);
+      release_resets(0, 1);
+      expect_access(0, A_STATUS, 0, 1, 1);
+      wait_ready();
+
+      // full length and a clean result
+      wait_until(started + BIST_CYCLES - 400);
+      wait_bist();
+      wait_voltages();
+      expect_bist_status(0, 1);
+      read_reg(A_DROP_COUNT, count_after);
+      drops = int'(count_after[15:0]) - int'(count_before[15:0]);
+      $display("dpb_tb: BIST across the APB reset dropped %0d voltages sent in every cycle", drops);
+      if (drops != BIST_CYCLES)
+        model.fail($sformatf("BIST across the APB reset ran %0d cycles, expected %0d", drops, BIST_CYCLES));
+    endtask
+
     task test_resets();
       bit [31:0] data;
-      watchdog_cycles = 250_000;
+      watchdog_cycles = 280_000;
       start_bench();
 
       // state columns of type 0 are zero, so states left unknown by a cut step reach no current
@@ -1365,6 +1466,15 @@ package dpb_tests_pkg;
       $display("dpb_tb: one reset alone in every cycle of a BIST start");
       request_trials(1, REQUEST_BIST);
       request_trials(0, REQUEST_BIST, (seed / 2) % 2, 2);
+
+      $display("dpb_tb: core reset alone in the SRAM accesses of BIST");
+      core_reset_in_bist();
+
+      $display("dpb_tb: loads and steps after the cut BIST");
+      steps_after_bist_cut();
+
+      $display("dpb_tb: APB reset alone in the SRAM accesses of a new BIST");
+      apb_reset_in_bist();
     endtask
 
     // Release rst_n half a clk cycle before a sampling edge, with a voltage for
