@@ -120,9 +120,10 @@ project's root:
    build/tb/obj/dpb_tb +test=resets +seed=10 +period_ns=7.692
 
 The sign-off command builds and runs the same testbench from the bench section
-of ``design.json``. The twelve runs take about 12 seconds together at RTL
-(11.8 s in the sign-off bench check that followed the last change of the
-resets run).
+of ``design.json``. The twelve runs take about 7 to 12 seconds together at
+RTL, depending on the load of the machine (7.1 s in the sign-off bench check
+that followed the last change of the resets run). Each resets run takes about
+1.9 s of that, against 1.7 s before its trials in mid-BIST were added.
 
 Runs
 ----
@@ -219,10 +220,19 @@ Runs
        rises must go uncounted and all later ones counted, and after
        ``apb_rst_n`` alone rises, a read whose setup phase is sampled at
        ``apb_clk`` edge 1 to 5 must fail and one sampled at edge 6 must not.
-       Last, both pins alone in every cycle
+       Then both pins alone in every cycle
        of a BIST start, which must never repeat after a core reset. Every
        BIST started across an APB reset runs to its end, so seed 10 takes the
-       odd and seed 12 the even ``clk`` cycles.
+       odd and seed 12 the even ``clk`` cycles. Last, each pin alone in the
+       SRAM accesses of a BIST, at a cycle taken from the seed. After
+       ``rst_n``, which falls between ``clk`` edges, ``STATUS`` and
+       ``BIST_RESULT`` must read cleared, a BIST start in the first cycle
+       after the core leaves reset must fail and start nothing, and two steps
+       on reloaded coefficients, states and voltages must be fully predicted,
+       with every other SRAM word taken as lost. ``apb_rst_n`` then lands in
+       a new BIST under a voltage in every cycle. That BIST must drop exactly
+       10,296 voltages and, once the APB side is back, read done with
+       ``BIST_FAIL`` and ``BIST_RESULT`` at 0.
      - R3, S2
    * - ``+test=timing``
      - Voltages in every cycle from 48 cycles before to 8 cycles after the
@@ -302,6 +312,15 @@ Decisions where the specification is silent
        currents of the step are still due.
    * - Cycle of the last current
      - The edge at which the solver would sample it.
+   * - Access just after the core leaves reset, with ``apb_rst_n`` high
+     - The exact edge is given for ``apb_rst_n`` alone only. An access
+       started half a ``clk`` cycle after the core leaves reset has its setup
+       phase sampled at the first or second ``apb_clk`` edge after ``rst_n``
+       rises, so it must fail, because the core-ready flag takes at least four
+       ``apb_clk`` cycles to rise.
+   * - ``apb_rst_n`` while BIST runs
+     - BIST must run its full length and show its result once the APB side
+       is back, because the APB reset keeps the core registers.
 
 Faults found and fixed
 ----------------------
@@ -461,8 +480,24 @@ then leaves that word's parity unknown. On some starts (``+test=resets`` seeds
 netlist starts) one current in each of the two steps before the mid-step reset
 is therefore checked for its data and tag but not for its valid bit.
 
-A core reset in mid-BIST is not tried. The SRAM wrappers assert that
-``A_BIST_EN`` changes only between quiet edges, and a reset that cuts BIST in
-its SRAM accesses breaks that rule, so the testbench lets every started BIST
-run to its end. What a core reset leaves after a cut BIST (every SRAM word
-undefined, BIST idle with its results cleared) is therefore not checked.
+The core reset and the APB reset in mid-BIST each land once in a resets run,
+64 to 9,700 cycles after the BIST start is answered. BIST makes its first SRAM
+access about 43 cycles after the core takes the start and its last access to
+a lane buffer about 9,769 cycles after. The core takes the start about 13
+cycles before it answers the write, so both resets land while every SRAM is
+accessed. These landing points follow from the controller's schedule in the
+RTL, and a longer schedule would move them without any run showing it. The
+SRAM wrappers check that ``A_BIST_EN`` changes only between quiet edges, and
+they skip a change that comes between ``clk`` edges only. A core reset that
+falls in the time step of a rising ``clk`` edge is therefore not tried in
+mid-BIST, and neither is one while BIST switches the SRAMs to or from their
+BIST ports. The resets run fails on a controller whose core reset, falling in
+the March, leaves BIST busy, or leaves the SRAMs on their BIST ports with the
+functional accesses held. Before these trials were added, the second of these
+passed both resets runs and the BIST run.
+
+After the cut the model takes every SRAM word as lost, so the steps that
+follow check only the words loaded again, and what an interrupted BIST leaves
+in the others is not checked. ``BIST_RESULT`` holds 0 throughout the March
+whether or not ``rst_n`` clears it, and no resets run makes BIST fail, so a
+reset that does not clear the fail bits would not show.
