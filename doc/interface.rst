@@ -470,7 +470,9 @@ Reset          Must be held low for at least               Reason
   a response. Its request is carried out exactly once if its setup phase was
   sampled 3 or more ``apb_clk`` edges before ``apb_rst_n`` fell, once or not
   at all if it was sampled at one of the last two edges before the fall, and
-  never otherwise. The core registers are kept.
+  never otherwise. The core registers are kept, and a BIST that is running
+  goes on to its end. Its result reads in ``STATUS`` and ``BIST_RESULT`` once
+  the core-ready flag is set again.
 
 An APB access that is in flight when ``rst_n`` falls either completes normally,
 with ``apb_ready`` sampled at 1 no later than the fifth rising edge of
