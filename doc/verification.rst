@@ -324,9 +324,6 @@ Decisions where the specification is silent
        phase sampled at the first or second ``apb_clk`` edge after ``rst_n``
        rises, so it must fail, because the core-ready flag takes at least four
        ``apb_clk`` cycles to rise.
-   * - ``apb_rst_n`` while BIST runs
-     - BIST must run its full length and show its result once the APB side
-       is back, because the APB reset keeps the core registers.
 
 Faults found and fixed
 ----------------------
