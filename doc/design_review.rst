@@ -268,3 +268,56 @@ step of at most 128 frames; masks changing every step, a slot disabled and
 enabled again, ``CTRL.ENABLE`` cleared between steps, a strobe overrun, and
 BIST or a load before a copy. The tests that cover each case are given in the
 second review's table.
+
+Review of memory BIST and resets in mid-BIST
+--------------------------------------------
+
+A reading of the verification notes against the mutant check's survivors
+found that the testbench never saw BIST fail and never cut a BIST with a reset
+while it accessed the SRAMs. Both are gaps in the testbench, not in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - No run makes BIST fail, so ``STATUS.BIST_FAIL``, the fail bits of
+       ``BIST_RESULT`` and the collars' compare path are only seen at 0. A
+       collar that compares nothing, or whose write enable is inverted so
+       that each March read writes the expected value through, passes
+       every run.
+     - serious
+     - The SRAM macros get the project's own simulation model: the kit's
+       behavioural core with defects that the run's plusargs select
+       (``+sram_defects=1`` and the seed). The testbench stays at the ports
+       and computes the expected result from the same plan.
+     - bench run ``+test=bist`` (a flipped bit in every SRAM sets all 21
+       result bits, a stuck bit in one lane buffer and a flip in one
+       coefficient SRAM set exactly their two bits, and a BIST after them
+       passes), on the RTL and both netlists (``gatesim``); the mutant
+       check's draw (``mutants``)
+   * - M2
+     - No run resets the core while BIST accesses the SRAMs, because the
+       SRAM wrappers' assertion on ``A_BIST_EN`` fired when a reset cut an
+       access, although the interface allows the words to be lost then.
+     - moderate
+     - The wrappers' assertion skips a change of ``bist_en`` between clock
+       edges (assertion code only). ``make sram-rule`` shows that it still
+       fires at an edge.
+     - bench run ``+test=resets`` (``rst_n`` alone at a seeded cycle of the
+       March: status and result cleared, a start in the first cycle after
+       the core leaves reset fails, a new BIST passes, and a load and two
+       steps are predicted); ``make sram-rule``
+   * - M3
+     - No run resets the APB side alone while BIST runs.
+     - minor
+     - The interface states that BIST runs to its end and its result reads
+       once the core-ready flag is set again.
+     - bench run ``+test=resets`` (``apb_rst_n`` alone in the March under a
+       voltage in every cycle: 10,296 voltages dropped, result read after
+       the APB side is back)
