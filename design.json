@@ -51,6 +51,7 @@
   "bench": {
     "top": "dpb_tb",
     "files": [
+      "tb/dpb_sram_defect.sv",
       "tb/dpb_model.sv",
       "tb/dpb_tb_if.sv",
       "tb/dpb_bench.sv",

@@ -25,6 +25,7 @@ rtl/dpb_sequencer.sv
 rtl/dpb_sram_256x48.sv
 rtl/dpb_sram_512x32.sv
 rtl/dpb_sync.sv
+tb/dpb_sram_defect.sv
 tb/dpb_model.sv
 tb/dpb_tb_if.sv
 tb/dpb_bench.sv
