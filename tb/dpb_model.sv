@@ -151,6 +151,8 @@ package dpb_model_pkg;
     // BIST, reset and link history
     bist_e    bist_phase;
     bit       bist_done;
+    bit [SRAMS-1:0] bist_plan;
+    bit [SRAMS-1:0] bist_result;
     longint   bist_end_margin;
     input_t   bist_inputs [$];
     bit       in_reset;
@@ -169,6 +171,8 @@ package dpb_model_pkg;
     function new();
       errors = 0;
       cycle = 0;
+      bist_plan = '0;
+      bist_result = '0;
       power_up();
       in_reset = 1;
     endfunction
@@ -403,6 +407,7 @@ package dpb_model_pkg;
     function void bist_started();
       bist_phase = BIST_RUNNING;
       bist_done = 0;
+      bist_result = bist_plan;
       foreach (mem[l, b, w]) begin
         mem[l][b][w] = '0;
         mem_known[l][b][w] = 1;
@@ -825,18 +830,27 @@ package dpb_model_pkg;
             care[0] = 0;
           if (first.bist_phase == BIST_IDLE && last.bist_phase == BIST_IDLE) begin
             expected[2] = last.bist_done;
+            expected[3] = last.bist_done && (bist_result != '0);
           end
           else begin
-            care[2:1] = 2'b00;
+            care[3:1] = 3'b000;
             if (data[2:1] == 2'b11 || (data[2:1] == 2'b00 && first.bist_phase != BIST_STARTING))
               fail($sformatf("STATUS %02x shows BIST neither busy nor done", data[4:0]));
+            // the result may show in the last cycles before BIST_DONE
+            if ((data[2] && data[3] != (bist_result != '0)) || (data[3] && bist_result == '0))
+              fail($sformatf("STATUS %02x, BIST_FAIL wrong for result %06x", data[4:0], bist_result));
           end
           if (first.current == last.current)
             expected[4] = last.current[0];
           else
             care[4] = 0;
         end
-        A_BIST_RESULT: expected = '0;
+        A_BIST_RESULT: begin
+          expected = last.bist_done ? 32'(bist_result) : '0;
+          // while BIST starts or ends, either value may show
+          if (!(first.bist_phase == BIST_IDLE && last.bist_phase == BIST_IDLE) && (data == '0 || data == 32'(bist_result)))
+            expected = data;
+        end
         A_STEP_COUNT, A_OVERRUN_COUNT, A_DROP_COUNT, A_PARITY_COUNT, A_INVALID_COUNT: begin
           which = (offset - A_STEP_COUNT) / 4;
           if (data > last.count_hi[which] || data < first.count_lo[which])

@@ -7,6 +7,7 @@ package dpb_tests_pkg;
   import dpb_pkg::*;
   import dpb_model_pkg::*;
   import dpb_bench_pkg::*;
+  import dpb_defect_pkg::*;
 
   typedef enum int {REQUEST_LOAD, REQUEST_BIST, REQUEST_CLEAR, REQUEST_READ} request_e;
 
@@ -724,10 +725,91 @@ package dpb_tests_pkg;
 
     task expect_bist_status(bit busy, bit done);
       bit [31:0] status;
+      bit failed = done && model.bist_result != '0;
       read_reg(A_STATUS, status);
-      if (status[3:1] != {1'b0, done, busy})
-        model.fail($sformatf("STATUS %02x, expected BIST_BUSY %0d, BIST_DONE %0d and BIST_FAIL 0",
-                             status[4:0], busy, done));
+      if (status[3:1] != {failed, done, busy})
+        model.fail($sformatf("STATUS %02x, expected BIST_BUSY %0d, BIST_DONE %0d and BIST_FAIL %0d",
+                             status[4:0], busy, done, failed));
+    endtask
+
+    // ------------------------------------------------------------------ SRAM defects
+
+    function int sram_depth(int index);
+      return index < 2 * LANES ? WORDS : 2 ** COEF_ADDR_W;
+    endfunction
+
+    function int sram_width(int index);
+      return index < 2 * LANES ? WORD_W : COEF_W;
+    endfunction
+
+    // Check that the defect module is bound to each of the 21 SRAMs exactly once
+    function void expect_defect_modules();
+      foreach (instances[index])
+        if (instances[index] != 1)
+          model.fail($sformatf("SRAM %0d has %0d defect modules, expected 1", index, instances[index]));
+    endfunction
+
+    function void plant(int index, defect_e kind, int word, int bit_index, int after_write, bit value);
+      defect[index] = '{kind, word, bit_index, after_write, value};
+      flips[index] = 0;
+      stuck_edges[index] = 0;
+      model.bist_plan[index] = 1;
+      $display("dpb_tb: SRAM %0d %s word %0d bit %0d %s", index,
+               kind == DEFECT_FLIP ? "flips" : "holds", word, bit_index,
+               kind == DEFECT_FLIP ? $sformatf("after March write %0d", after_write) : $sformatf("stuck at %0d", value));
+    endfunction
+
+    // Flip a bit in one word of SRAM index, after one of the first four March
+    // writes of that word, so that a later March write clears it again.
+    function void plant_passing_flip(int index);
+      plant(index, DEFECT_FLIP, $urandom_range(sram_depth(index) - 1), $urandom_range(sram_width(index) - 1),
+            $urandom_range(MARCH_WRITES - 1, 1), 0);
+    endfunction
+
+    // A state word of states 0 to 7, which the first step after BIST reads
+    function int state_word();
+      return SLOT_WORDS * $urandom_range(SLOTS - 1) + $urandom_range(7);
+    endfunction
+
+    // Check that every planted defect acted in the BIST just run, then remove them
+    function void remove_defects();
+      foreach (defect[index]) begin
+        if (defect[index].kind == DEFECT_FLIP && flips[index] != 1)
+          model.fail($sformatf("SRAM %0d: planted flip made %0d times", index, flips[index]));
+        if (defect[index].kind == DEFECT_STUCK && stuck_edges[index] == 0)
+          model.fail($sformatf("SRAM %0d: stuck bit never held", index));
+        defect[index].kind = DEFECT_NONE;
+      end
+      model.bist_plan = '0;
+    endfunction
+
+    // March C- writes 0 last, so a bit flipped after that write, or held
+    // stuck at 1, stays in its word. Only lane buffers are planted so.
+    function void leave_defects();
+      bit [WORD_W-1:0] word;
+      int lane, buffer;
+      foreach (defect[index])
+        if ((defect[index].kind == DEFECT_FLIP && defect[index].after_write == MARCH_WRITES) ||
+            (defect[index].kind == DEFECT_STUCK && defect[index].value)) begin
+          if (index >= 2 * LANES) begin
+            model.fail($sformatf("coefficient SRAM %0d planted with a defect that BIST leaves", index - 2 * LANES));
+            continue;
+          end
+          lane = index / 2;
+          buffer = index % 2;
+          word = WORD_W'(1) << defect[index].bit_index;
+          model.mem[lane][buffer][defect[index].word] = word;
+          model.mem_known[lane][buffer][defect[index].word] = 1;
+          model.mem_pgood[lane][buffer][defect[index].word] = parity_ok(word);
+        end
+    endfunction
+
+    task expect_bist_result(bit [SRAMS-1:0] failed);
+      bit [31:0] result;
+      read_reg(A_BIST_RESULT, result);
+      $display("dpb_tb: BIST_RESULT %06x", result);
+      if (result != 32'(failed))
+        model.fail($sformatf("BIST_RESULT %06x, expected %06x", result, failed));
     endtask
 
     task set_slots(int t, bit [3:0] mask);
@@ -737,13 +819,25 @@ package dpb_tests_pkg;
 
     task test_bist();
       longint started;
+      int kept;
       watchdog_cycles = 260_000;
       start_bench();
+      expect_defect_modules();
 
       $display("dpb_tb: nonzero coefficients of types 1 to 7 and nonzero words in both buffers");
       fill_coefficients(1);
       fill_words(0, OPERANDS - 1);
       expect_filled();
+
+      // One bit of buffer B in a lane flips after the last March write, so
+      // it is still there when the first step reads B.
+      $display("dpb_tb: a bit flipped in one word of every SRAM");
+      kept = 2 * $urandom_range(LANES - 1) + 1;
+      for (int index = 0; index < DEFECT_SRAMS; index++)
+        if (index == kept)
+          plant(index, DEFECT_FLIP, state_word(), $urandom_range(PHASOR_W + 1), MARCH_WRITES, 0);
+        else
+          plant_passing_flip(index);
 
       $display("dpb_tb: BIST start with link traffic");
       // back-to-back voltages, so that some are in flight when BIST starts
@@ -776,12 +870,15 @@ package dpb_tests_pkg;
       wait_voltages();
       check_counters();
       expect_bist_status(0, 1);
+      expect_bist_result('1);
+      leave_defects();
+      remove_defects();
 
       // A step writes the rows it reads into the other buffer, so each BIST
       // is checked on half of the states of each buffer: states 0 to 7 of B
       // and 8 to 15 of A here, the others after the second BIST. No step
       // writes an input word, so later steps still read inputs left by BIST.
-      $display("dpb_tb: buffer words are zero with their flags clear");
+      $display("dpb_tb: buffer words are zero with their flags clear, but for the flipped bit");
       fill_type(0);
       // resend the slot 6 voltages sent across the end
       send_slots(8'b0100_0000, 22);
@@ -827,13 +924,25 @@ package dpb_tests_pkg;
       expect_no_unknown_currents();
       expect_filled();
 
-      $display("dpb_tb: a second BIST, checked on the other buffer words");
+      // A stuck bit in a state word, which the next step reads if it is in
+      // buffer A and stuck at 1
+      $display("dpb_tb: a second BIST with one lane buffer and one coefficient SRAM defective");
+      plant($urandom_range(2 * LANES - 1), DEFECT_STUCK, state_word(), $urandom_range(PHASOR_W + 1), 0,
+            $urandom_range(1));
+      plant_passing_flip(2 * LANES + $urandom_range(COEF_SRAMS - 1));
       stop_bank();
       write_reg(A_BIST_CTRL, 1);
       expect_bist_status(1, 0);
       wait_cycles(BIST_CYCLES - 400);
       wait_bist();
       expect_bist_status(0, 1);
+      expect_bist_result(model.bist_result);
+      if ($countones(model.bist_result) != 2)
+        model.fail("the second BIST was not planted with two defects");
+      leave_defects();
+      remove_defects();
+
+      $display("dpb_tb: the words of both BISTs are zero, but for the stuck bit");
       // B is current, so step 8 reads A
       fill_type(0);
       set_slots(0, 4'b0011);
@@ -856,6 +965,14 @@ package dpb_tests_pkg;
       expect_bist_status(0, 0);
       check_reg(A_BIST_RESULT);
       check_counters();
+
+      $display("dpb_tb: BIST passes once the defects are gone");
+      write_reg(A_BIST_CTRL, 1);
+      expect_bist_status(1, 0);
+      wait_cycles(BIST_CYCLES - 400);
+      wait_bist();
+      expect_bist_status(0, 1);
+      expect_bist_result('0);
     endtask
 
     // ------------------------------------------------------------------ resets
