@@ -434,6 +434,35 @@ next START. BIST leaves every word of every SRAM at 0, which is a word with
 correct parity, and clears every received flag. Link inputs during BIST are
 dropped and counted.
 
+A March read that returns a value other than the one last written marks its
+SRAM as failed. BIST still runs its full length, and at its end
+``STATUS.BIST_DONE`` is 1, ``STATUS.BIST_FAIL`` is 1 and ``BIST_RESULT`` has
+one bit set for each failed SRAM:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BIST_RESULT`` bit
+     - SRAM
+   * - 2L (L = 0 to 7)
+     - lane L, buffer A
+   * - 2L + 1
+     - lane L, buffer B
+   * - 16 + n (n = 0 to 4)
+     - coefficient SRAM n
+
+A failed BIST does not stop the bank. Steps, loads and link inputs work as
+after a BIST that passed, and every received flag is cleared.
+
+The following rule for the words is proposed, because the rule above cannot
+hold for a defective SRAM. The last March element that writes stores 0 in
+every word, and the element after it only reads. After a failed BIST every
+word whose cells keep what is written is therefore 0, as after a BIST that
+passed. A defective cell keeps what its defect makes of that last 0: a cell
+stuck at 1, or one that flips after the last write, is left at 1. In a lane
+buffer such a word reads with a parity error when its bit is one of bits 0 to
+45, and in a coefficient SRAM it gives a nonzero coefficient.
+
 Resets
 ------
 
