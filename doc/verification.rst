@@ -10,7 +10,7 @@ model, and a run passes only when its last line is ``BENCH PASS``.
 Testbench
 ---------
 
-The testbench has four parts.
+The testbench has five parts.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +27,9 @@ The testbench has four parts.
        BIST procedures
    * - ``tb/dpb_tests.sv``
      - The test sequences, one for each run
+   * - ``tb/dpb_sram_defect.sv``
+     - SRAM defects for BIST: a module bound into the kit's SRAM core that
+       flips or holds one bit of one word of the core's array
    * - ``tb/dpb_tb.sv``, ``tb/dpb_tb_if.sv``
      - Clocks, the design under test, and the monitor that feeds every sampled
        link input, strobe edge and current to the model
@@ -56,6 +59,19 @@ coefficients of a row are kept once every lane of every slot that reads the
 row has sent the row's current, and the other coefficients of the step's
 active rows become unknown. A load cut by a core reset likewise leaves its word
 unknown, with unknown parity.
+
+The bist run makes BIST fail through defects in the SRAM models.
+``tb/dpb_sram_defect.sv`` is bound into the kit's SRAM core, which the RTL and
+both netlists use alike. Each bound instance finds its SRAM number from its
+instance path (``g_lane[3].u_lane.u_buf_a`` at RTL, the same text inside one
+escaped name in a netlist), counts the BIST writes of its chosen word, and
+flips the chosen bit at the falling clock edge after the chosen write. A stuck
+bit is instead forced at every falling edge while ``A_BIST_EN`` is high. The
+test chooses the defects through a package and changes nothing of the design
+but the cores' arrays. The run fails unless every SRAM has exactly one such
+instance and every planted defect acted. The sign-off command's design check
+counts the bind as reaching inside the design (item ``bench/inside``), so that
+check fails while the module is bound.
 
 The testbench places its procedures in classes and reaches the signals through
 two virtual interfaces, one driven and one read. Verilator inlines module
@@ -120,9 +136,11 @@ project's root:
    build/tb/obj/dpb_tb +test=resets +seed=10 +period_ns=7.692
 
 The sign-off command builds and runs the same testbench from the bench section
-of ``design.json``. The twelve runs take about 12 seconds together at RTL
-(11.8 s in the sign-off bench check that followed the last change of the
-resets run).
+of ``design.json``. The twelve runs take about 7 seconds together at RTL
+(7.1 s in the sign-off bench check after the bist run began to plant SRAM
+defects, against 6.8 s before). The SRAM defects add one BIST to the bist run,
+which now simulates 1.65 ms (214,073 ``clk`` cycles) instead of 1.57 ms
+(203,605 cycles) and takes 1.8 s instead of 1.6 s.
 
 Runs
 ----
@@ -186,11 +204,19 @@ Runs
      - Every coefficient of types 1 to 7 and every buffer word nonzero before
        BIST, back-to-back voltages across the start, traffic across the end,
        strobes and loads refused during BIST, ``BIST_BUSY`` without
-       ``BIST_DONE`` during it and ``BIST_DONE`` after it, ``BIST_RESULT`` at
-       0. After two complete runs, steps read every state and input word of
-       both buffers as zero with its flag clear, and every row of types 1 to 7
-       as zero. ``BIST_DONE`` cleared by the next start, BIST ended by a core
-       reset
+       ``BIST_DONE`` during it and ``BIST_DONE`` after it. The first BIST runs
+       with one bit flipped in one word of every SRAM, between a March write
+       of that word and the read that follows, and must end with
+       ``BIST_FAIL`` and all 21 bits of ``BIST_RESULT`` set. In one buffer B
+       the flip follows the last March write, so the first step reads that
+       word with a parity error. The second BIST runs with a bit of one lane
+       buffer stuck at 0 or 1 throughout and a flip in one coefficient SRAM,
+       both chosen from the seed, and must set exactly their two bits. After
+       the two, steps read every other state and input word of both buffers
+       as zero with its flag clear, and every row of types 1 to 7 as zero.
+       ``BIST_DONE`` cleared by the next start, BIST ended by a core reset,
+       and last a BIST with no defect, which must pass with ``BIST_RESULT``
+       at 0
      - R4
    * - ``+test=resets``
      - Each reset alone and both together, held for its minimum length
@@ -302,6 +328,12 @@ Decisions where the specification is silent
        currents of the step are still due.
    * - Cycle of the last current
      - The edge at which the solver would sample it.
+   * - Status while a failed BIST ends
+     - ``BIST_FAIL`` and ``BIST_RESULT`` may show the result while
+       ``BIST_BUSY`` is still 1 (a read returned ``STATUS`` 0x0A). A read
+       that overlaps the end may return 0 or the final result. With
+       ``BIST_DONE`` at 1, ``BIST_FAIL`` must be 1 exactly when some SRAM
+       failed.
 
 Faults found and fixed
 ----------------------
@@ -343,13 +375,32 @@ Mutants
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 more in control logic, of which it needs 26 and 14 caught. Its run on commit
-717bf05, with the mutant check alone, caught 25 of 30 and 16 of 20, so the draw
-over all modules stays one short of its bar. Survivors 2 to 18 below are from
-that draw and 96 to 101 from the control draw. Each changes nothing that a port
-shows in functional operation with fault-free SRAMs, so no test of this
-testbench can catch it. The run with the bench, coverage and mutant checks
-that followed the last change of the resets run caught the same 25 of 30 and
-16 of 20, and its survivors are the same mutants under other numbers.
+717bf05 caught 25 of 30 and 16 of 20. Two of the survivors then were the BIST
+collars' write enables, inverted for lane 3 buffer A and stuck at 1 for
+coefficient SRAM 0. Each turns a March read into a write-through of the
+expected value, which a fault-free SRAM cannot tell apart.
+
+Since the bist run plants SRAM defects, the run with the lock, design, bench,
+coverage and mutant checks on commit a7fb625 catches 26 of 30 and 17 of 20. ``+test=bist``
+catches both write-enable mutants, because the SRAM behind the mutated collar
+no longer fails:
+
+.. code-block:: text
+
+   lane 3 buffer A, write enable inverted:
+   BENCH FAIL: cycle 116674: BIST_RESULT 1fffbf, expected 1fffff
+   coefficient SRAM 0, write enable stuck at 1:
+   BENCH FAIL: cycle 116674: BIST_RESULT 1effff, expected 1fffff
+   BENCH FAIL: cycle 187868: BIST_RESULT 000008, expected 010008
+
+With the write enable of every collar inverted in a copy of the RTL (not
+kept), the bist run failed at its first BIST with ``STATUS`` 0x04 instead of
+0x0C and ``BIST_RESULT`` 0 instead of 0x1FFFFF, and stopped after too many
+errors.
+
+The survivors below are from the mutant run on commit a7fb625. Each changes
+nothing that a port shows in functional operation, so no test of this
+testbench can catch it.
 
 .. list-table::
    :header-rows: 1
@@ -357,55 +408,40 @@ that followed the last change of the resets run caught the same 25 of 30 and
 
    * - Survivor
      - Why no port shows it
-   * - 2: ``sram_bist_wen`` of the collar of lane 3, buffer A, inverted
-       (``dpb_bist_collar.sv`` line 47)
-     - Each March read becomes a write-through of its expected value, and each
-       March write becomes an access that writes nothing. The read data still
-       equal the expected values, and the last element reads, and so now
-       writes, 0 at every address. A complete BIST therefore leaves the same
-       words, flags and ``BIST_RESULT``. Only a core reset in mid-BIST leaves
-       other words behind, and the specification does not say what an
-       interrupted BIST leaves.
    * - 3: ``bist_clear`` set in every idle cycle (``dpb_bist.sv`` line 101)
      - The collars' clear stays high while BIST is idle. It clears fail bits
        that ``BIST_RESULT`` has already taken, and it keeps the clock gates of
        the lane collars open, which changes power only.
-   * - 11: ``coef_enable`` of the clock root not reset
+   * - 12: ``coef_enable`` of the clock root not reset
        (``dpb_clock_root.sv`` line 21)
      - The register takes ``coef_request`` at every ``clk`` edge, and the core
        reset holds every term of that request at 0. The core reset lasts until
        the second ``clk`` edge after ``rst_n`` rises, so the register is 0
        before the core leaves reset, whatever its start state.
-   * - 14: test pin of the MAC clock gate of lane 2 inverted
+   * - 13: test pin of the MAC clock gate of lane 2 inverted
        (``dpb_clock_gate.sv`` line 10)
      - With ``scan_en`` at 0 the gate is always open. Its enable covers every
        valid bit of the MAC pipeline, and while the enable is low each register
        behind the gate either keeps its value or takes data that no valid bit
        qualifies. Only power changes.
-   * - 18: ``scan_mode`` stuck at 1 at the ``scan_out`` gate of chain 7
+   * - 17: ``scan_mode`` stuck at 1 at the ``scan_out`` gate of chain 7
        (``dpb_scan_out.sv`` line 14)
      - The RTL ties every chain end to 0 until scan insertion, so the gate's
        output is 0 either way. The testbench's check of ``scan_out`` can only
        fail on a netlist with stitched chains.
-   * - 96: collar clock enable of lane 2 always high (``dpb_lane.sv`` line
-       224)
+   * - 98: collar clock enable of lane 2 always high (``dpb_lane.sv`` line
+       235)
      - The collars of lane 2 are clocked in every cycle. Outside BIST their
        inputs are idle and their registers already hold the idle values, so
        only power changes.
-   * - 97: collar clock enable of lane 0 without ``bist_en || bist_clear``
-       (``dpb_lane.sv`` line 224)
+   * - 99: collar clock enable of lane 0 without ``bist_en || bist_clear``
+       (``dpb_lane.sv`` line 235)
      - The enable follows ``bist_tail`` alone and so rises one edge after the
        clear. The clear is high for 32 cycles and falls at the edge where
        ``bist_en`` rises, so the collars still take the clear and every BIST
        operation.
-   * - 99: ``sram_bist_wen`` of the collar of coefficient SRAM 0 stuck at 1
-       (``dpb_bist_collar.sv`` line 47)
-     - Each March read becomes a write-through of its expected value, which a
-       fault-free SRAM already holds. Words and read data are the same in every
-       cycle, also when a core reset cuts BIST short. Only a faulty SRAM would
-       show it, and the macro's model has no faults.
-   * - 101: ``tag_slot`` loaded in every cycle except the last operand of a row
-       (``dpb_sequencer.sv`` line 347)
+   * - 103: ``tag_slot`` loaded in every cycle except the last operand of a row
+       (``dpb_sequencer.sv`` line 395)
      - The register then follows the walked slot, and the write-back takes it
        14 cycles after the row's last operand. Currents come only from rows 4h,
        and three rows of the same slot, of 20 cycles each, follow such a row,
@@ -418,10 +454,23 @@ A flagged current is matched by any cycle with ``link_out_valid`` low that
 shows its tag and data. A stale value on the port can therefore stand in for a
 flagged current whose data is zero, and its wrong write-back is then caught
 only by the next step that reads it. The counters are not driven to their
-saturation at 0xFFFF. No run makes BIST
-fail, so the fail bits of ``BIST_RESULT`` and ``STATUS.BIST_FAIL`` are only
-seen at 0. The testbench checks in every cycle that ``scan_out`` is 0 while
-``scan_mode`` is 0, but test mode and the scan chains are outside it.
+saturation at 0xFFFF. The testbench checks in every cycle that ``scan_out`` is
+0 while ``scan_mode`` is 0, but test mode and the scan chains are outside it.
+
+BIST defects are planted only during BIST, as one bit flipped or held stuck in
+one word of an SRAM. Coupling, address and read-path faults, and the pad bits
+46 and 47 of a buffer word, are not tried. Every defect in a coefficient SRAM
+is cleared again by a later March write, because the testbench does not know
+which coefficient a word of a coefficient SRAM holds, so a coefficient left
+nonzero by a failed BIST is not checked. The stuck bit fell in buffer B in
+every run so far: lane 6 stuck at 1 in the sign-off bench check, and lane 1
+stuck at 0 or lane 6 stuck at 1 from the gate-level starts, which reseed the
+random choices. The next step writes such a word before any step reads it, so
+the word that a stuck bit leaves was never seen at the ports. The word left by
+the late flip was, as a parity error.
+
+The bist run passes on the synthesized and the routed netlist from the four
+gate-level starts, with the same module bound into the same SRAM core.
 
 The power-up reset drives ``scan_mode`` high for its first 2 ns, although the
 interface gives ``scan_mode`` as static. No clock edge falls in that time, so no
