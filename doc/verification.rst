@@ -136,11 +136,17 @@ project's root:
    build/tb/obj/dpb_tb +test=resets +seed=10 +period_ns=7.692
 
 The sign-off command builds and runs the same testbench from the bench section
-of ``design.json``. The twelve runs take about 7 seconds together at RTL
-(7.1 s in the sign-off bench check after the bist run began to plant SRAM
-defects, against 6.8 s before). The SRAM defects add one BIST to the bist run,
-which now simulates 1.65 ms (214,073 ``clk`` cycles) instead of 1.57 ms
-(203,605 cycles) and takes 1.8 s instead of 1.6 s.
+of ``design.json``. The twelve runs take about 7 to 12 seconds together at
+RTL, depending on the load of the machine. The bist run simulates 1.65 ms
+(214,073 ``clk`` cycles) since it plants SRAM defects, against 1.57 ms before,
+and each resets run takes about 1.9 s, against 1.7 s before its trials in
+mid-BIST were added.
+
+Test inputs that the project writes are kept in ``tests/cases/``: the planted
+faults that the sign-off ``faults`` check applies as patches
+(``tests/cases/faults``) and the expected output of the four-state check
+(``tests/cases/four_state``). No test input is taken from elsewhere, so there
+is no ``tests/fixtures/`` folder.
 
 Runs
 ----
@@ -245,10 +251,19 @@ Runs
        rises must go uncounted and all later ones counted, and after
        ``apb_rst_n`` alone rises, a read whose setup phase is sampled at
        ``apb_clk`` edge 1 to 5 must fail and one sampled at edge 6 must not.
-       Last, both pins alone in every cycle
+       Then both pins alone in every cycle
        of a BIST start, which must never repeat after a core reset. Every
        BIST started across an APB reset runs to its end, so seed 10 takes the
-       odd and seed 12 the even ``clk`` cycles.
+       odd and seed 12 the even ``clk`` cycles. Last, each pin alone in the
+       SRAM accesses of a BIST, at a cycle taken from the seed. After
+       ``rst_n``, which falls between ``clk`` edges, ``STATUS`` and
+       ``BIST_RESULT`` must read cleared, a BIST start in the first cycle
+       after the core leaves reset must fail and start nothing, and two steps
+       on reloaded coefficients, states and voltages must be fully predicted,
+       with every other SRAM word taken as lost. ``apb_rst_n`` then lands in
+       a new BIST under a voltage in every cycle. That BIST must drop exactly
+       10,296 voltages and, once the APB side is back, read done with
+       ``BIST_FAIL`` and ``BIST_RESULT`` at 0.
      - R3, S2
    * - ``+test=timing``
      - Voltages in every cycle from 48 cycles before to 8 cycles after the
@@ -288,7 +303,7 @@ released, a few accesses, voltages and a strobe follow, and ``link_out_valid``,
 ``apb_ready``, ``apb_slverr`` and ``scan_out`` must never be unknown from
 100 ns after the reset was asserted. The script first runs the same testbench
 without any reset, which must give a result other than
-``tests/four_state/expected.txt``, and then the real run, which must match it
+``tests/cases/four_state/expected.txt``, and then the real run, which must match it
 and end without error.
 
 Decisions where the specification is silent
@@ -334,6 +349,12 @@ Decisions where the specification is silent
        that overlaps the end may return 0 or the final result. With
        ``BIST_DONE`` at 1, ``BIST_FAIL`` must be 1 exactly when some SRAM
        failed.
+   * - Access just after the core leaves reset, with ``apb_rst_n`` high
+     - The exact edge is given for ``apb_rst_n`` alone only. An access
+       started half a ``clk`` cycle after the core leaves reset has its setup
+       phase sampled at the first or second ``apb_clk`` edge after ``rst_n``
+       rises, so it must fail, because the core-ready flag takes at least four
+       ``apb_clk`` cycles to rise.
 
 Faults found and fixed
 ----------------------
@@ -510,8 +531,24 @@ then leaves that word's parity unknown. On some starts (``+test=resets`` seeds
 netlist starts) one current in each of the two steps before the mid-step reset
 is therefore checked for its data and tag but not for its valid bit.
 
-A core reset in mid-BIST is not tried. The SRAM wrappers assert that
-``A_BIST_EN`` changes only between quiet edges, and a reset that cuts BIST in
-its SRAM accesses breaks that rule, so the testbench lets every started BIST
-run to its end. What a core reset leaves after a cut BIST (every SRAM word
-undefined, BIST idle with its results cleared) is therefore not checked.
+The core reset and the APB reset in mid-BIST each land once in a resets run,
+64 to 9,700 cycles after the BIST start is answered. BIST makes its first SRAM
+access about 43 cycles after the core takes the start and its last access to
+a lane buffer about 9,769 cycles after. The core takes the start about 13
+cycles before it answers the write, so both resets land while every SRAM is
+accessed. These landing points follow from the controller's schedule in the
+RTL, and a longer schedule would move them without any run showing it. The
+SRAM wrappers check that ``A_BIST_EN`` changes only between quiet edges, and
+they skip a change that comes between ``clk`` edges only. A core reset that
+falls in the time step of a rising ``clk`` edge is therefore not tried in
+mid-BIST, and neither is one while BIST switches the SRAMs to or from their
+BIST ports. The resets run fails on a controller whose core reset, falling in
+the March, leaves BIST busy, or leaves the SRAMs on their BIST ports with the
+functional accesses held. Before these trials were added, the second of these
+passed both resets runs and the BIST run.
+
+After the cut the model takes every SRAM word as lost, so the steps that
+follow check only the words loaded again, and what an interrupted BIST leaves
+in the others is not checked. ``BIST_RESULT`` holds 0 throughout the March
+whether or not ``rst_n`` clears it, and no resets run makes BIST fail, so a
+reset that does not clear the fail bits would not show.
