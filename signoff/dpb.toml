@@ -7,11 +7,16 @@ synth = "build/dpb/1_synth.v"
 def = "build/dpb/6_final.def"
 gds = "build/dpb/6_final.gds"
 
+# The SRAMs get the project's own model, the kit's core with BIST defects
+# that the bist run turns on by plusargs, so that a failing BIST can be
+# tested without the testbench reaching into the design.
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/dpb_sram_plan_pkg.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/dpb_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/dpb_sram_plan_pkg.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/dpb_sram_models.sv"]
 
 [[mode]]
 name = "func"
