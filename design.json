@@ -51,7 +51,7 @@
   "bench": {
     "top": "dpb_tb",
     "files": [
-      "tb/dpb_sram_defect.sv",
+      "tb/dpb_sram_plan_pkg.sv",
       "tb/dpb_model.sv",
       "tb/dpb_tb_if.sv",
       "tb/dpb_bench.sv",
@@ -71,7 +71,7 @@
       "+test=overrun +seed=6",
       "+test=link +seed=7",
       "+test=masks +seed=8",
-      "+test=bist +seed=9",
+      "+test=bist +seed=9 +sram_defects=1",
       "+test=resets +seed=10",
       "+test=timing +seed=11",
       "+test=resets +seed=12"

@@ -1,7 +1,7 @@
 +define+FUNCTIONAL
+tb/dpb_sram_plan_pkg.sv
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+tb/dpb_sram_models.sv
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 rtl/dpb_pkg.sv
@@ -25,7 +25,6 @@ rtl/dpb_sequencer.sv
 rtl/dpb_sram_256x48.sv
 rtl/dpb_sram_512x32.sv
 rtl/dpb_sync.sv
-tb/dpb_sram_defect.sv
 tb/dpb_model.sv
 tb/dpb_tb_if.sv
 tb/dpb_bench.sv

@@ -7,7 +7,7 @@ package dpb_tests_pkg;
   import dpb_pkg::*;
   import dpb_model_pkg::*;
   import dpb_bench_pkg::*;
-  import dpb_defect_pkg::*;
+  import dpb_sram_plan_pkg::*;
 
   typedef enum int {REQUEST_LOAD, REQUEST_BIST, REQUEST_CLEAR, REQUEST_READ} request_e;
 
@@ -741,74 +741,53 @@ package dpb_tests_pkg;
 
     // ------------------------------------------------------------------ SRAM defects
 
-    function int sram_depth(int index);
-      return index < 2 * LANES ? WORDS : 2 ** COEF_ADDR_W;
+    // BIST sessions that the SRAM models have seen, and the plusargs that
+    // choose their defects
+    int defect_session;
+    int sram_defects;
+
+    // Check that the plan and the design agree on the SRAM sizes.
+    function void expect_plan_sizes();
+      if (PLAN_SRAMS != SRAMS || PLAN_LANES != LANES || BUFFER_DEPTH != WORDS || BUFFER_WIDTH != WORD_W ||
+          COEF_DEPTH != 2 ** COEF_ADDR_W || COEF_WIDTH != COEF_W || PLAN_SLOTS != SLOTS ||
+          PLAN_SLOT_WORDS != SLOT_WORDS || STATE_BITS != PHASOR_W + 2)
+        model.fail("the SRAM defect plan does not match the design's sizes");
     endfunction
 
-    function int sram_width(int index);
-      return index < 2 * LANES ? WORD_W : COEF_W;
-    endfunction
-
-    // Check that the defect module is bound to each of the 21 SRAMs exactly once
-    function void expect_defect_modules();
-      foreach (instances[index])
-        if (instances[index] != 1)
-          model.fail($sformatf("SRAM %0d has %0d defect modules, expected 1", index, instances[index]));
-    endfunction
-
-    function void plant(int index, defect_e kind, int word, int bit_index, int after_write, bit value);
-      defect[index] = '{kind, word, bit_index, after_write, value};
-      flips[index] = 0;
-      stuck_edges[index] = 0;
-      model.bist_plan[index] = 1;
-      $display("dpb_tb: SRAM %0d %s word %0d bit %0d %s", index,
-               kind == DEFECT_FLIP ? "flips" : "holds", word, bit_index,
-               kind == DEFECT_FLIP ? $sformatf("after March write %0d", after_write) : $sformatf("stuck at %0d", value));
-    endfunction
-
-    // Flip a bit in one word of SRAM index, after one of the first four March
-    // writes of that word, so that a later March write clears it again.
-    function void plant_passing_flip(int index);
-      plant(index, DEFECT_FLIP, $urandom_range(sram_depth(index) - 1), $urandom_range(sram_width(index) - 1),
-            $urandom_range(MARCH_WRITES - 1, 1), 0);
-    endfunction
-
-    // A state word of states 0 to 7, which the first step after BIST reads
-    function int state_word();
-      return SLOT_WORDS * $urandom_range(SLOTS - 1) + $urandom_range(7);
-    endfunction
-
-    // Check that every planted defect acted in the BIST just run, then remove them
-    function void remove_defects();
-      foreach (defect[index]) begin
-        if (defect[index].kind == DEFECT_FLIP && flips[index] != 1)
-          model.fail($sformatf("SRAM %0d: planted flip made %0d times", index, flips[index]));
-        if (defect[index].kind == DEFECT_STUCK && stuck_edges[index] == 0)
-          model.fail($sformatf("SRAM %0d: stuck bit never held", index));
-        defect[index].kind = DEFECT_NONE;
+    // Expect the defects of the next BIST session from the same plan as the
+    // SRAM models.
+    function void expect_defects();
+      defect_t defect;
+      defect_session++;
+      model.bist_plan = planned(seed, defect_session);
+      for (int index = 0; index < SRAMS; index++) begin
+        defect = plan(seed, defect_session, index);
+        if (defect.kind != DEFECT_NONE)
+          $display("dpb_tb: BIST %0d, SRAM %0d: %s", defect_session, index, describe(defect));
       end
-      model.bist_plan = '0;
     endfunction
 
-    // March C- writes 0 last, so a bit flipped after that write, or held
-    // stuck at 1, stays in its word. Only lane buffers are planted so.
+    // Put the bits that the last BIST left into the model's words. Only lane
+    // buffers may be planted so.
     function void leave_defects();
+      defect_t defect;
       bit [WORD_W-1:0] word;
       int lane, buffer;
-      foreach (defect[index])
-        if ((defect[index].kind == DEFECT_FLIP && defect[index].after_write == MARCH_WRITES) ||
-            (defect[index].kind == DEFECT_STUCK && defect[index].value)) begin
-          if (index >= 2 * LANES) begin
-            model.fail($sformatf("coefficient SRAM %0d planted with a defect that BIST leaves", index - 2 * LANES));
-            continue;
-          end
-          lane = index / 2;
-          buffer = index % 2;
-          word = WORD_W'(1) << defect[index].bit_index;
-          model.mem[lane][buffer][defect[index].word] = word;
-          model.mem_known[lane][buffer][defect[index].word] = 1;
-          model.mem_pgood[lane][buffer][defect[index].word] = parity_ok(word);
+      for (int index = 0; index < SRAMS; index++) begin
+        defect = plan(seed, defect_session, index);
+        if (!leaves_bit(defect))
+          continue;
+        if (index >= 2 * LANES) begin
+          model.fail($sformatf("coefficient SRAM %0d planted with a defect that BIST leaves", index - 2 * LANES));
+          continue;
         end
+        lane = index / 2;
+        buffer = index % 2;
+        word = WORD_W'(1) << defect.bit_index;
+        model.mem[lane][buffer][defect.word] = word;
+        model.mem_known[lane][buffer][defect.word] = 1;
+        model.mem_pgood[lane][buffer][defect.word] = parity_ok(word);
+      end
     endfunction
 
     task expect_bist_result(bit [SRAMS-1:0] failed);
@@ -826,10 +805,13 @@ package dpb_tests_pkg;
 
     task test_bist();
       longint started;
-      int kept;
       watchdog_cycles = 260_000;
       start_bench();
-      expect_defect_modules();
+      // A bist run without the defects would pass on far weaker checks.
+      if (!$value$plusargs("sram_defects=%d", sram_defects) || sram_defects != 1)
+        model.fail("the bist run needs +sram_defects=1");
+      expect_plan_sizes();
+      defect_session = 0;
 
       $display("dpb_tb: nonzero coefficients of types 1 to 7 and nonzero words in both buffers");
       fill_coefficients(1);
@@ -839,12 +821,9 @@ package dpb_tests_pkg;
       // One bit of buffer B in a lane flips after the last March write, so
       // it is still there when the first step reads B.
       $display("dpb_tb: a bit flipped in one word of every SRAM");
-      kept = 2 * $urandom_range(LANES - 1) + 1;
-      for (int index = 0; index < DEFECT_SRAMS; index++)
-        if (index == kept)
-          plant(index, DEFECT_FLIP, state_word(), $urandom_range(PHASOR_W + 1), MARCH_WRITES, 0);
-        else
-          plant_passing_flip(index);
+      expect_defects();
+      if (model.bist_plan != '1)
+        model.fail("the first BIST is not planted with a defect in every SRAM");
 
       $display("dpb_tb: BIST start with link traffic");
       // back-to-back voltages, so that some are in flight when BIST starts
@@ -879,7 +858,7 @@ package dpb_tests_pkg;
       expect_bist_status(0, 1);
       expect_bist_result('1);
       leave_defects();
-      remove_defects();
+      model.bist_plan = '0;
 
       // A step writes the rows it reads into the other buffer, so each BIST
       // is checked on half of the states of each buffer: states 0 to 7 of B
@@ -934,9 +913,7 @@ package dpb_tests_pkg;
       // A stuck bit in a state word, which the next step reads if it is in
       // buffer A and stuck at 1
       $display("dpb_tb: a second BIST with one lane buffer and one coefficient SRAM defective");
-      plant($urandom_range(2 * LANES - 1), DEFECT_STUCK, state_word(), $urandom_range(PHASOR_W + 1), 0,
-            $urandom_range(1));
-      plant_passing_flip(2 * LANES + $urandom_range(COEF_SRAMS - 1));
+      expect_defects();
       stop_bank();
       write_reg(A_BIST_CTRL, 1);
       expect_bist_status(1, 0);
@@ -944,10 +921,10 @@ package dpb_tests_pkg;
       wait_bist();
       expect_bist_status(0, 1);
       expect_bist_result(model.bist_result);
-      if ($countones(model.bist_result) != 2)
-        model.fail("the second BIST was not planted with two defects");
+      if ($countones(model.bist_result) != 2 || model.bist_result[2 * LANES - 1:0] == '0)
+        model.fail("the second BIST was not planted with a lane buffer and a coefficient SRAM");
       leave_defects();
-      remove_defects();
+      model.bist_plan = '0;
 
       $display("dpb_tb: the words of both BISTs are zero, but for the stuck bit");
       // B is current, so step 8 reads A
@@ -961,6 +938,7 @@ package dpb_tests_pkg;
       expect_no_unknown_currents();
 
       $display("dpb_tb: a core reset ends BIST");
+      expect_defects();
       stop_bank();
       write_reg(A_BIST_CTRL, 1);
       expect_bist_status(1, 0);
@@ -974,6 +952,7 @@ package dpb_tests_pkg;
       check_counters();
 
       $display("dpb_tb: BIST passes once the defects are gone");
+      expect_defects();
       write_reg(A_BIST_CTRL, 1);
       expect_bist_status(1, 0);
       wait_cycles(BIST_CYCLES - 400);
