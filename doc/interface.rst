@@ -463,6 +463,12 @@ stuck at 1, or one that flips after the last write, is left at 1. In a lane
 buffer such a word reads with a parity error when its bit is one of bits 0 to
 45, and in a coefficient SRAM it gives a nonzero coefficient.
 
+The project's own simulation model of the SRAMs (``tb/dpb_sram_models.sv``
+with ``tb/dpb_sram_plan_pkg.sv`` and the kit's behavioural core) behaves as
+the kit's model. Given ``+sram_defects=1`` it plants flipped and stuck bits
+during BIST, chosen from ``+seed``, so that you can see a failed BIST at the
+ports in simulation. Leave the plusarg out in every other simulation.
+
 Resets
 ------
 

@@ -27,9 +27,9 @@ The testbench has five parts.
        BIST procedures
    * - ``tb/dpb_tests.sv``
      - The test sequences, one for each run
-   * - ``tb/dpb_sram_defect.sv``
-     - SRAM defects for BIST: a module bound into the kit's SRAM core that
-       flips or holds one bit of one word of the core's array
+   * - ``tb/dpb_sram_plan_pkg.sv``
+     - The SRAM defect plan, pure functions that give the defect of each SRAM
+       in each BIST session from the seed
    * - ``tb/dpb_tb.sv``, ``tb/dpb_tb_if.sv``
      - Clocks, the design under test, and the monitor that feeds every sampled
        link input, strobe edge and current to the model
@@ -60,18 +60,56 @@ row has sent the row's current, and the other coefficients of the step's
 active rows become unknown. A load cut by a core reset likewise leaves its word
 unknown, with unknown parity.
 
-The bist run makes BIST fail through defects in the SRAM models.
-``tb/dpb_sram_defect.sv`` is bound into the kit's SRAM core, which the RTL and
-both netlists use alike. Each bound instance finds its SRAM number from its
-instance path (``g_lane[3].u_lane.u_buf_a`` at RTL, the same text inside one
-escaped name in a netlist), counts the BIST writes of its chosen word, and
-flips the chosen bit at the falling clock edge after the chosen write. A stuck
-bit is instead forced at every falling edge while ``A_BIST_EN`` is high. The
-test chooses the defects through a package and changes nothing of the design
-but the cores' arrays. The run fails unless every SRAM has exactly one such
-instance and every planted defect acted. The sign-off command's design check
-counts the bind as reaching inside the design (item ``bench/inside``), so that
-check fails while the module is bound.
+SRAM defects for BIST
+~~~~~~~~~~~~~~~~~~~~~
+
+The bist run makes BIST fail through defects that the SRAMs' own simulation
+model plants. ``tb/dpb_sram_models.sv`` holds the models of
+``RM_IHPSG13_1P_256x48_c2_bm_bist`` and ``RM_IHPSG13_1P_512x32_c2_bm_bist``,
+with the kit's pins. Each instantiates the kit's behavioural core with the
+parameters and connections of the kit's functional model, so without defects
+it behaves exactly as the kit's. The sign-off configuration names these files
+as the model of both macros, and ``tb/bench.f`` lists them in place of the
+kit's two macro files. The RTL and both netlists instantiate the macros by
+these names, so all three run the same model.
+
+The defects are selected by plusargs alone. With ``+sram_defects=1`` each
+model reads ``+seed``, finds its SRAM number from its own instance path
+(``g_lane[3].u_lane.u_buf_a`` at RTL, the same text inside one escaped name in
+a netlist) and counts BIST sessions, each a rise of ``A_BIST_EN`` seen at a
+clock edge. ``plan()`` in ``tb/dpb_sram_plan_pkg.sv`` then gives the defect of
+that SRAM in that session. A flip is made at the falling clock edge after the
+chosen BIST write of the chosen word. A stuck bit is forced at every falling
+edge while ``A_BIST_EN`` is high. The choices come from a hash of the seed and
+not from ``$urandom``, because the gate-level runs reseed ``$urandom``, and
+the RTL and both netlists then plant the same defects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session of the bist run
+     - Defects
+   * - 1
+     - One bit flipped in one word of every SRAM, after one of March writes 1
+       to 4 of that word. In the buffer B of one lane the flip follows write
+       5, in a state word of states 0 to 7, so the bit is left behind.
+   * - 2
+     - One bit of a state word of one lane buffer stuck at 0 or 1, and a flip
+       in one coefficient SRAM after one of writes 1 to 4
+   * - 3 (cut by a core reset) and 4
+     - None
+
+The model checks itself. When ``A_BIST_EN`` falls it reports an error if a
+planned flip was not made exactly once, or if a stuck bit never had to be
+forced against a stored value, so such a run fails. The testbench reads
+``+seed`` and ``+sram_defects`` with ``$value$plusargs`` and calls the same
+functions to find the expected ``BIST_RESULT`` and the words that a failed
+BIST leaves. It works at the ports only and neither reads nor writes any SRAM
+state. The bist run fails at once when it is started without
+``+sram_defects=1``, because it would otherwise expect defects that no model
+plants. The other runs leave the plusarg out and so run with fault-free SRAMs.
+The sign-off design check on commit 3e40a1e finds no place where the
+testbench reaches inside the design (14 of 14 items).
 
 The testbench places its procedures in classes and reaches the signals through
 two virtual interfaces, one driven and one read. Verilator inlines module
@@ -127,20 +165,24 @@ the random starts were not repeated after that change.
 Running the testbench
 ---------------------
 
-``tb/bench.f`` lists the kit models, the RTL and the testbench. From the
-project's root:
+``tb/bench.f`` lists the defect plan, the kit's SRAM core and cell models, the
+project's SRAM models, the RTL and the testbench. From the project's root:
 
 .. code-block:: sh
 
    verilator --binary --timing -Wno-fatal -f tb/bench.f --top dpb_tb -Mdir build/tb/obj -o dpb_tb
    build/tb/obj/dpb_tb +test=resets +seed=10 +period_ns=7.692
 
+The bist run needs ``+test=bist +seed=9 +sram_defects=1``, as in
+``design.json``.
+
 The sign-off command builds and runs the same testbench from the bench section
 of ``design.json``. The twelve runs take about 7 to 12 seconds together at
-RTL, depending on the load of the machine. The bist run simulates 1.65 ms
-(214,073 ``clk`` cycles) since it plants SRAM defects, against 1.57 ms before,
-and each resets run takes about 1.9 s, against 1.7 s before its trials in
-mid-BIST were added.
+RTL, depending on the load of the machine (8.2 s in the sign-off bench check on
+commit 3e40a1e). The bist run simulates 1.65 ms (214,073 ``clk`` cycles) since
+it plants SRAM defects, against 1.57 ms before, and took 1.9 s in that check.
+The resets runs took 2.4 s and 2.2 s, against 1.7 s each before their trials
+in mid-BIST were added.
 
 Test inputs that the project writes are kept in ``tests/cases/``: the planted
 faults that the sign-off ``faults`` check applies as patches
@@ -210,14 +252,16 @@ Runs
      - Every coefficient of types 1 to 7 and every buffer word nonzero before
        BIST, back-to-back voltages across the start, traffic across the end,
        strobes and loads refused during BIST, ``BIST_BUSY`` without
-       ``BIST_DONE`` during it and ``BIST_DONE`` after it. The first BIST runs
+       ``BIST_DONE`` during it and ``BIST_DONE`` after it, with
+       ``+sram_defects=1``. The first BIST runs
        with one bit flipped in one word of every SRAM, between a March write
        of that word and the read that follows, and must end with
        ``BIST_FAIL`` and all 21 bits of ``BIST_RESULT`` set. In one buffer B
        the flip follows the last March write, so the first step reads that
        word with a parity error. The second BIST runs with a bit of one lane
        buffer stuck at 0 or 1 throughout and a flip in one coefficient SRAM,
-       both chosen from the seed, and must set exactly their two bits. After
+       both chosen from the seed, and must set exactly their two bits. The
+       model takes the bits that these defects leave into its words. After
        the two, steps read every other state and input word of both buffers
        as zero with its flag clear, and every row of types 1 to 7 as zero.
        ``BIST_DONE`` cleared by the next start, BIST ended by a core reset,
@@ -401,27 +445,34 @@ collars' write enables, inverted for lane 3 buffer A and stuck at 1 for
 coefficient SRAM 0. Each turns a March read into a write-through of the
 expected value, which a fault-free SRAM cannot tell apart.
 
-Since the bist run plants SRAM defects, the run with the lock, design, bench,
-coverage and mutant checks on commit a7fb625 catches 26 of 30 and 17 of 20. ``+test=bist``
-catches both write-enable mutants, because the SRAM behind the mutated collar
-no longer fails:
+Since the bist run plants SRAM defects, both write-enable mutants are caught.
+A run of the bench, coverage and mutant checks on commit 3e40a1e, in which the
+defects come from the SRAMs' own model, caught 26 of 30 (one more set aside)
+and 17 of 20 (two more proved equivalent). ``+test=bist`` catches both
+write-enable mutants, because the SRAM behind the mutated collar no longer
+fails in the first BIST:
 
 .. code-block:: text
 
-   lane 3 buffer A, write enable inverted:
-   BENCH FAIL: cycle 116674: BIST_RESULT 1fffbf, expected 1fffff
-   coefficient SRAM 0, write enable stuck at 1:
-   BENCH FAIL: cycle 116674: BIST_RESULT 1effff, expected 1fffff
-   BENCH FAIL: cycle 187868: BIST_RESULT 000008, expected 010008
+   mutant 2, lane 3 buffer A, sram_bist_wen inverted:
+   BENCH FAIL: cycle 116700: BIST_RESULT 1fffbf, expected 1fffff
+   mutant 101, coefficient SRAM 0, sram_bist_wen stuck at 1:
+   BENCH FAIL: cycle 116700: BIST_RESULT 1effff, expected 1fffff
 
-With the write enable of every collar inverted in a copy of the RTL (not
-kept), the bist run failed at its first BIST with ``STATUS`` 0x04 instead of
-0x0C and ``BIST_RESULT`` 0 instead of 0x1FFFFF, and stopped after too many
-errors.
+With the write enable of lane 3 buffer A inverted at its SRAM in a copy of
+the RTL (not kept), the bist run failed with the same ``BIST_RESULT`` in a
+stand-alone simulation from ``tb/bench.f``:
 
-The survivors below are from the mutant run on commit a7fb625. Each changes
-nothing that a port shows in functional operation, so no test of this
-testbench can catch it.
+.. code-block:: text
+
+   BENCH FAIL: cycle 116502: register 010 reads 001fffbf, expected 001fffff (mask ffffffff)
+   BENCH FAIL: cycle 116684: BIST_RESULT 1fffbf, expected 1fffff
+   BENCH FAIL: 3 errors
+
+The survivors below are from that run, under the same numbers as in the run
+on commit a7fb625 with the bound defect module. Each changes nothing that a
+port shows in functional operation, so no test of this testbench can catch
+it.
 
 .. list-table::
    :header-rows: 1
@@ -479,19 +530,48 @@ saturation at 0xFFFF. The testbench checks in every cycle that ``scan_out`` is
 0 while ``scan_mode`` is 0, but test mode and the scan chains are outside it.
 
 BIST defects are planted only during BIST, as one bit flipped or held stuck in
-one word of an SRAM. Coupling, address and read-path faults, and the pad bits
-46 and 47 of a buffer word, are not tried. Every defect in a coefficient SRAM
+one word of an SRAM. Coupling, address and read-path faults are not tried.
+The flips of the first BIST may fall in the pad bits 46 and 47 of a buffer
+word (seed 9 flips bit 46 in lane 2 buffer A and bit 47 in lane 7 buffer B),
+but the bits that a BIST leaves behind are drawn from bits 0 to 45 only, so no
+run leaves a pad bit at 1 for a step to read. Every defect in a coefficient SRAM
 is cleared again by a later March write, because the testbench does not know
 which coefficient a word of a coefficient SRAM holds, so a coefficient left
-nonzero by a failed BIST is not checked. The stuck bit fell in buffer B in
-every run so far: lane 6 stuck at 1 in the sign-off bench check, and lane 1
-stuck at 0 or lane 6 stuck at 1 from the gate-level starts, which reseed the
-random choices. The next step writes such a word before any step reads it, so
-the word that a stuck bit leaves was never seen at the ports. The word left by
-the late flip was, as a parity error.
+nonzero by a failed BIST is not checked.
+
+The stuck bit of seed 9 is bit 2 of word 6 in lane 1 buffer A, stuck at 1,
+and the step after the second BIST reads that word. A copy of the testbench
+that did not take the bit into the model's word (not kept) failed there:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 199889: flagged current 020 never driven with its tag and data
+   BENCH FAIL: cycle 202805: counter 020 reads 48, expected 24 to 24
+
+A seed that puts the stuck bit in buffer B, or stuck at 0, leaves a word that
+the next step writes before any step reads it, or no bit at all, so the word
+that a stuck bit leaves is seen at the ports for some seeds only. The word left
+by the late flip is read as a parity error with seed 9, and a copy of the
+testbench that did not take it into the model failed at cycle 128787.
+
+Each model finds its SRAM number from its instance path alone, so a netlist
+that renamed the lane or store scopes would leave the models without a number.
+A model without one reports an error. Two models that took the same number
+would leave another SRAM without a defect in the first BIST, which then fails
+its check of all 21 bits, but no check counts the models directly. A planned
+defect that does not act is caught by the model's own error at the end of its
+session, as a plan broken in a copy of the package showed (a flip aimed at
+word 279 of a 256-word buffer, not kept):
+
+.. code-block:: text
+
+   ERROR: tb/dpb_sram_models.sv:137: SRAM model: SRAM 4 session 1: planned flip of word 279 bit 46 made 0 times, expected once
 
 The bist run passes on the synthesized and the routed netlist from the four
-gate-level starts, with the same module bound into the same SRAM core.
+gate-level starts, with the same defects as at RTL (the sign-off gatesim check
+on commit 3e40a1e, 24 of 24 items). The model counts a session only where it
+sees ``A_BIST_EN`` low and then high at two clock edges, so a start state with
+``A_BIST_EN`` high before the reset is not taken for a BIST.
 
 The power-up reset drives ``scan_mode`` high for its first 2 ns, although the
 interface gives ``scan_mode`` as static. No clock edge falls in that time, so no
