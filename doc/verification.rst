@@ -10,7 +10,7 @@ model, and a run passes only when its last line is ``BENCH PASS``.
 Testbench
 ---------
 
-The testbench has four parts.
+The testbench has five parts.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +27,9 @@ The testbench has four parts.
        BIST procedures
    * - ``tb/dpb_tests.sv``
      - The test sequences, one for each run
+   * - ``tb/dpb_sram_plan_pkg.sv``
+     - The SRAM defect plan, pure functions that give the defect of each SRAM
+       in each BIST session from the seed
    * - ``tb/dpb_tb.sv``, ``tb/dpb_tb_if.sv``
      - Clocks, the design under test, and the monitor that feeds every sampled
        link input, strobe edge and current to the model
@@ -56,6 +59,57 @@ coefficients of a row are kept once every lane of every slot that reads the
 row has sent the row's current, and the other coefficients of the step's
 active rows become unknown. A load cut by a core reset likewise leaves its word
 unknown, with unknown parity.
+
+SRAM defects for BIST
+~~~~~~~~~~~~~~~~~~~~~
+
+The bist run makes BIST fail through defects that the SRAMs' own simulation
+model plants. ``tb/dpb_sram_models.sv`` holds the models of
+``RM_IHPSG13_1P_256x48_c2_bm_bist`` and ``RM_IHPSG13_1P_512x32_c2_bm_bist``,
+with the kit's pins. Each instantiates the kit's behavioural core with the
+parameters and connections of the kit's functional model, so without defects
+it behaves exactly as the kit's. The sign-off configuration names these files
+as the model of both macros, and ``tb/bench.f`` lists them in place of the
+kit's two macro files. The RTL and both netlists instantiate the macros by
+these names, so all three run the same model.
+
+The defects are selected by plusargs alone. With ``+sram_defects=1`` each
+model reads ``+seed``, finds its SRAM number from its own instance path
+(``g_lane[3].u_lane.u_buf_a`` at RTL, the same text inside one escaped name in
+a netlist) and counts BIST sessions, each a rise of ``A_BIST_EN`` seen at a
+clock edge. ``plan()`` in ``tb/dpb_sram_plan_pkg.sv`` then gives the defect of
+that SRAM in that session. A flip is made at the falling clock edge after the
+chosen BIST write of the chosen word. A stuck bit is forced at every falling
+edge while ``A_BIST_EN`` is high. The choices come from a hash of the seed and
+not from ``$urandom``, because the gate-level runs reseed ``$urandom``, and
+the RTL and both netlists then plant the same defects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session of the bist run
+     - Defects
+   * - 1
+     - One bit flipped in one word of every SRAM, after one of March writes 1
+       to 4 of that word. In the buffer B of one lane the flip follows write
+       5, in a state word of states 0 to 7, so the bit is left behind.
+   * - 2
+     - One bit of a state word of one lane buffer stuck at 0 or 1, and a flip
+       in one coefficient SRAM after one of writes 1 to 4
+   * - 3 (cut by a core reset) and 4
+     - None
+
+The model checks itself. When ``A_BIST_EN`` falls it reports an error if a
+planned flip was not made exactly once, or if a stuck bit never had to be
+forced against a stored value, so such a run fails. The testbench reads
+``+seed`` and ``+sram_defects`` with ``$value$plusargs`` and calls the same
+functions to find the expected ``BIST_RESULT`` and the words that a failed
+BIST leaves. It works at the ports only and neither reads nor writes any SRAM
+state. The bist run fails at once when it is started without
+``+sram_defects=1``, because it would otherwise expect defects that no model
+plants. The other runs leave the plusarg out and so run with fault-free SRAMs.
+The sign-off design check on commit 3e40a1e finds no place where the
+testbench reaches inside the design (14 of 14 items).
 
 The testbench places its procedures in classes and reaches the signals through
 two virtual interfaces, one driven and one read. Verilator inlines module
@@ -111,19 +165,24 @@ the random starts were not repeated after that change.
 Running the testbench
 ---------------------
 
-``tb/bench.f`` lists the kit models, the RTL and the testbench. From the
-project's root:
+``tb/bench.f`` lists the defect plan, the kit's SRAM core and cell models, the
+project's SRAM models, the RTL and the testbench. From the project's root:
 
 .. code-block:: sh
 
    verilator --binary --timing -Wno-fatal -f tb/bench.f --top dpb_tb -Mdir build/tb/obj -o dpb_tb
    build/tb/obj/dpb_tb +test=resets +seed=10 +period_ns=7.692
 
+The bist run needs ``+test=bist +seed=9 +sram_defects=1``, as in
+``design.json``.
+
 The sign-off command builds and runs the same testbench from the bench section
 of ``design.json``. The twelve runs take about 7 to 12 seconds together at
-RTL, depending on the load of the machine (7.1 s in the sign-off bench check
-that followed the last change of the resets run). Each resets run takes about
-1.9 s of that, against 1.7 s before its trials in mid-BIST were added.
+RTL, depending on the load of the machine (8.2 s in the sign-off bench check on
+commit 3e40a1e). The bist run simulates 1.65 ms (214,073 ``clk`` cycles) since
+it plants SRAM defects, against 1.57 ms before, and took 1.9 s in that check.
+The resets runs took 2.4 s and 2.2 s, against 1.7 s each before their trials
+in mid-BIST were added.
 
 Test inputs that the project writes are kept in ``tests/cases/``: the planted
 faults that the sign-off ``faults`` check applies as patches
@@ -193,11 +252,21 @@ Runs
      - Every coefficient of types 1 to 7 and every buffer word nonzero before
        BIST, back-to-back voltages across the start, traffic across the end,
        strobes and loads refused during BIST, ``BIST_BUSY`` without
-       ``BIST_DONE`` during it and ``BIST_DONE`` after it, ``BIST_RESULT`` at
-       0. After two complete runs, steps read every state and input word of
-       both buffers as zero with its flag clear, and every row of types 1 to 7
-       as zero. ``BIST_DONE`` cleared by the next start, BIST ended by a core
-       reset
+       ``BIST_DONE`` during it and ``BIST_DONE`` after it, with
+       ``+sram_defects=1``. The first BIST runs
+       with one bit flipped in one word of every SRAM, between a March write
+       of that word and the read that follows, and must end with
+       ``BIST_FAIL`` and all 21 bits of ``BIST_RESULT`` set. In one buffer B
+       the flip follows the last March write, so the first step reads that
+       word with a parity error. The second BIST runs with a bit of one lane
+       buffer stuck at 0 or 1 throughout and a flip in one coefficient SRAM,
+       both chosen from the seed, and must set exactly their two bits. The
+       model takes the bits that these defects leave into its words. After
+       the two, steps read every other state and input word of both buffers
+       as zero with its flag clear, and every row of types 1 to 7 as zero.
+       ``BIST_DONE`` cleared by the next start, BIST ended by a core reset,
+       and last a BIST with no defect, which must pass with ``BIST_RESULT``
+       at 0
      - R4
    * - ``+test=resets``
      - Each reset alone and both together, held for its minimum length
@@ -318,6 +387,12 @@ Decisions where the specification is silent
        currents of the step are still due.
    * - Cycle of the last current
      - The edge at which the solver would sample it.
+   * - Status while a failed BIST ends
+     - ``BIST_FAIL`` and ``BIST_RESULT`` may show the result while
+       ``BIST_BUSY`` is still 1 (a read returned ``STATUS`` 0x0A). A read
+       that overlaps the end may return 0 or the final result. With
+       ``BIST_DONE`` at 1, ``BIST_FAIL`` must be 1 exactly when some SRAM
+       failed.
    * - Access just after the core leaves reset, with ``apb_rst_n`` high
      - The exact edge is given for ``apb_rst_n`` alone only. An access
        started half a ``clk`` cycle after the core leaves reset has its setup
@@ -365,13 +440,39 @@ Mutants
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 more in control logic, of which it needs 26 and 14 caught. Its run on commit
-717bf05, with the mutant check alone, caught 25 of 30 and 16 of 20, so the draw
-over all modules stays one short of its bar. Survivors 2 to 18 below are from
-that draw and 96 to 101 from the control draw. Each changes nothing that a port
-shows in functional operation with fault-free SRAMs, so no test of this
-testbench can catch it. The run with the bench, coverage and mutant checks
-that followed the last change of the resets run caught the same 25 of 30 and
-16 of 20, and its survivors are the same mutants under other numbers.
+717bf05 caught 25 of 30 and 16 of 20. Two of the survivors then were the BIST
+collars' write enables, inverted for lane 3 buffer A and stuck at 1 for
+coefficient SRAM 0. Each turns a March read into a write-through of the
+expected value, which a fault-free SRAM cannot tell apart.
+
+Since the bist run plants SRAM defects, both write-enable mutants are caught.
+A run of the bench, coverage and mutant checks on commit 3e40a1e, in which the
+defects come from the SRAMs' own model, caught 26 of 30 (one more set aside)
+and 17 of 20 (two more proved equivalent). ``+test=bist`` catches both
+write-enable mutants, because the SRAM behind the mutated collar no longer
+fails in the first BIST:
+
+.. code-block:: text
+
+   mutant 2, lane 3 buffer A, sram_bist_wen inverted:
+   BENCH FAIL: cycle 116700: BIST_RESULT 1fffbf, expected 1fffff
+   mutant 101, coefficient SRAM 0, sram_bist_wen stuck at 1:
+   BENCH FAIL: cycle 116700: BIST_RESULT 1effff, expected 1fffff
+
+With the write enable of lane 3 buffer A inverted at its SRAM in a copy of
+the RTL (not kept), the bist run failed with the same ``BIST_RESULT`` in a
+stand-alone simulation from ``tb/bench.f``:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 116502: register 010 reads 001fffbf, expected 001fffff (mask ffffffff)
+   BENCH FAIL: cycle 116684: BIST_RESULT 1fffbf, expected 1fffff
+   BENCH FAIL: 3 errors
+
+The survivors below are from that run, under the same numbers as in the run
+on commit a7fb625 with the bound defect module. Each changes nothing that a
+port shows in functional operation, so no test of this testbench can catch
+it.
 
 .. list-table::
    :header-rows: 1
@@ -379,55 +480,40 @@ that followed the last change of the resets run caught the same 25 of 30 and
 
    * - Survivor
      - Why no port shows it
-   * - 2: ``sram_bist_wen`` of the collar of lane 3, buffer A, inverted
-       (``dpb_bist_collar.sv`` line 47)
-     - Each March read becomes a write-through of its expected value, and each
-       March write becomes an access that writes nothing. The read data still
-       equal the expected values, and the last element reads, and so now
-       writes, 0 at every address. A complete BIST therefore leaves the same
-       words, flags and ``BIST_RESULT``. Only a core reset in mid-BIST leaves
-       other words behind, and the specification does not say what an
-       interrupted BIST leaves.
    * - 3: ``bist_clear`` set in every idle cycle (``dpb_bist.sv`` line 101)
      - The collars' clear stays high while BIST is idle. It clears fail bits
        that ``BIST_RESULT`` has already taken, and it keeps the clock gates of
        the lane collars open, which changes power only.
-   * - 11: ``coef_enable`` of the clock root not reset
+   * - 12: ``coef_enable`` of the clock root not reset
        (``dpb_clock_root.sv`` line 21)
      - The register takes ``coef_request`` at every ``clk`` edge, and the core
        reset holds every term of that request at 0. The core reset lasts until
        the second ``clk`` edge after ``rst_n`` rises, so the register is 0
        before the core leaves reset, whatever its start state.
-   * - 14: test pin of the MAC clock gate of lane 2 inverted
+   * - 13: test pin of the MAC clock gate of lane 2 inverted
        (``dpb_clock_gate.sv`` line 10)
      - With ``scan_en`` at 0 the gate is always open. Its enable covers every
        valid bit of the MAC pipeline, and while the enable is low each register
        behind the gate either keeps its value or takes data that no valid bit
        qualifies. Only power changes.
-   * - 18: ``scan_mode`` stuck at 1 at the ``scan_out`` gate of chain 7
+   * - 17: ``scan_mode`` stuck at 1 at the ``scan_out`` gate of chain 7
        (``dpb_scan_out.sv`` line 14)
      - The RTL ties every chain end to 0 until scan insertion, so the gate's
        output is 0 either way. The testbench's check of ``scan_out`` can only
        fail on a netlist with stitched chains.
-   * - 96: collar clock enable of lane 2 always high (``dpb_lane.sv`` line
-       224)
+   * - 98: collar clock enable of lane 2 always high (``dpb_lane.sv`` line
+       235)
      - The collars of lane 2 are clocked in every cycle. Outside BIST their
        inputs are idle and their registers already hold the idle values, so
        only power changes.
-   * - 97: collar clock enable of lane 0 without ``bist_en || bist_clear``
-       (``dpb_lane.sv`` line 224)
+   * - 99: collar clock enable of lane 0 without ``bist_en || bist_clear``
+       (``dpb_lane.sv`` line 235)
      - The enable follows ``bist_tail`` alone and so rises one edge after the
        clear. The clear is high for 32 cycles and falls at the edge where
        ``bist_en`` rises, so the collars still take the clear and every BIST
        operation.
-   * - 99: ``sram_bist_wen`` of the collar of coefficient SRAM 0 stuck at 1
-       (``dpb_bist_collar.sv`` line 47)
-     - Each March read becomes a write-through of its expected value, which a
-       fault-free SRAM already holds. Words and read data are the same in every
-       cycle, also when a core reset cuts BIST short. Only a faulty SRAM would
-       show it, and the macro's model has no faults.
-   * - 101: ``tag_slot`` loaded in every cycle except the last operand of a row
-       (``dpb_sequencer.sv`` line 347)
+   * - 103: ``tag_slot`` loaded in every cycle except the last operand of a row
+       (``dpb_sequencer.sv`` line 395)
      - The register then follows the walked slot, and the write-back takes it
        14 cycles after the row's last operand. Currents come only from rows 4h,
        and three rows of the same slot, of 20 cycles each, follow such a row,
@@ -440,10 +526,52 @@ A flagged current is matched by any cycle with ``link_out_valid`` low that
 shows its tag and data. A stale value on the port can therefore stand in for a
 flagged current whose data is zero, and its wrong write-back is then caught
 only by the next step that reads it. The counters are not driven to their
-saturation at 0xFFFF. No run makes BIST
-fail, so the fail bits of ``BIST_RESULT`` and ``STATUS.BIST_FAIL`` are only
-seen at 0. The testbench checks in every cycle that ``scan_out`` is 0 while
-``scan_mode`` is 0, but test mode and the scan chains are outside it.
+saturation at 0xFFFF. The testbench checks in every cycle that ``scan_out`` is
+0 while ``scan_mode`` is 0, but test mode and the scan chains are outside it.
+
+BIST defects are planted only during BIST, as one bit flipped or held stuck in
+one word of an SRAM. Coupling, address and read-path faults are not tried.
+The flips of the first BIST may fall in the pad bits 46 and 47 of a buffer
+word (seed 9 flips bit 46 in lane 2 buffer A and bit 47 in lane 7 buffer B),
+but the bits that a BIST leaves behind are drawn from bits 0 to 45 only, so no
+run leaves a pad bit at 1 for a step to read. Every defect in a coefficient SRAM
+is cleared again by a later March write, because the testbench does not know
+which coefficient a word of a coefficient SRAM holds, so a coefficient left
+nonzero by a failed BIST is not checked.
+
+The stuck bit of seed 9 is bit 2 of word 6 in lane 1 buffer A, stuck at 1,
+and the step after the second BIST reads that word. A copy of the testbench
+that did not take the bit into the model's word (not kept) failed there:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 199889: flagged current 020 never driven with its tag and data
+   BENCH FAIL: cycle 202805: counter 020 reads 48, expected 24 to 24
+
+A seed that puts the stuck bit in buffer B, or stuck at 0, leaves a word that
+the next step writes before any step reads it, or no bit at all, so the word
+that a stuck bit leaves is seen at the ports for some seeds only. The word left
+by the late flip is read as a parity error with seed 9, and a copy of the
+testbench that did not take it into the model failed at cycle 128787.
+
+Each model finds its SRAM number from its instance path alone, so a netlist
+that renamed the lane or store scopes would leave the models without a number.
+A model without one reports an error. Two models that took the same number
+would leave another SRAM without a defect in the first BIST, which then fails
+its check of all 21 bits, but no check counts the models directly. A planned
+defect that does not act is caught by the model's own error at the end of its
+session, as a plan broken in a copy of the package showed (a flip aimed at
+word 279 of a 256-word buffer, not kept):
+
+.. code-block:: text
+
+   ERROR: tb/dpb_sram_models.sv:137: SRAM model: SRAM 4 session 1: planned flip of word 279 bit 46 made 0 times, expected once
+
+The bist run passes on the synthesized and the routed netlist from the four
+gate-level starts, with the same defects as at RTL (the sign-off gatesim check
+on commit 3e40a1e, 24 of 24 items). The model counts a session only where it
+sees ``A_BIST_EN`` low and then high at two clock edges, so a start state with
+``A_BIST_EN`` high before the reset is not taken for a BIST.
 
 The power-up reset drives ``scan_mode`` high for its first 2 ns, although the
 interface gives ``scan_mode`` as static. No clock edge falls in that time, so no

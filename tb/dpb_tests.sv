@@ -7,6 +7,7 @@ package dpb_tests_pkg;
   import dpb_pkg::*;
   import dpb_model_pkg::*;
   import dpb_bench_pkg::*;
+  import dpb_sram_plan_pkg::*;
 
   typedef enum int {REQUEST_LOAD, REQUEST_BIST, REQUEST_CLEAR, REQUEST_READ} request_e;
 
@@ -731,10 +732,70 @@ package dpb_tests_pkg;
 
     task expect_bist_status(bit busy, bit done);
       bit [31:0] status;
+      bit failed = done && model.bist_result != '0;
       read_reg(A_STATUS, status);
-      if (status[3:1] != {1'b0, done, busy})
-        model.fail($sformatf("STATUS %02x, expected BIST_BUSY %0d, BIST_DONE %0d and BIST_FAIL 0",
-                             status[4:0], busy, done));
+      if (status[3:1] != {failed, done, busy})
+        model.fail($sformatf("STATUS %02x, expected BIST_BUSY %0d, BIST_DONE %0d and BIST_FAIL %0d",
+                             status[4:0], busy, done, failed));
+    endtask
+
+    // ------------------------------------------------------------------ SRAM defects
+
+    // BIST sessions that the SRAM models have seen, and the plusargs that
+    // choose their defects
+    int defect_session;
+    int sram_defects;
+
+    // Check that the plan and the design agree on the SRAM sizes.
+    function void expect_plan_sizes();
+      if (PLAN_SRAMS != SRAMS || PLAN_LANES != LANES || BUFFER_DEPTH != WORDS || BUFFER_WIDTH != WORD_W ||
+          COEF_DEPTH != 2 ** COEF_ADDR_W || COEF_WIDTH != COEF_W || PLAN_SLOTS != SLOTS ||
+          PLAN_SLOT_WORDS != SLOT_WORDS || STATE_BITS != PHASOR_W + 2)
+        model.fail("the SRAM defect plan does not match the design's sizes");
+    endfunction
+
+    // Expect the defects of the next BIST session from the same plan as the
+    // SRAM models.
+    function void expect_defects();
+      defect_t defect;
+      defect_session++;
+      model.bist_plan = planned(seed, defect_session);
+      for (int index = 0; index < SRAMS; index++) begin
+        defect = plan(seed, defect_session, index);
+        if (defect.kind != DEFECT_NONE)
+          $display("dpb_tb: BIST %0d, SRAM %0d: %s", defect_session, index, describe(defect));
+      end
+    endfunction
+
+    // Put the bits that the last BIST left into the model's words. Only lane
+    // buffers may be planted so.
+    function void leave_defects();
+      defect_t defect;
+      bit [WORD_W-1:0] word;
+      int lane, buffer;
+      for (int index = 0; index < SRAMS; index++) begin
+        defect = plan(seed, defect_session, index);
+        if (!leaves_bit(defect))
+          continue;
+        if (index >= 2 * LANES) begin
+          model.fail($sformatf("coefficient SRAM %0d planted with a defect that BIST leaves", index - 2 * LANES));
+          continue;
+        end
+        lane = index / 2;
+        buffer = index % 2;
+        word = WORD_W'(1) << defect.bit_index;
+        model.mem[lane][buffer][defect.word] = word;
+        model.mem_known[lane][buffer][defect.word] = 1;
+        model.mem_pgood[lane][buffer][defect.word] = parity_ok(word);
+      end
+    endfunction
+
+    task expect_bist_result(bit [SRAMS-1:0] failed);
+      bit [31:0] result;
+      read_reg(A_BIST_RESULT, result);
+      $display("dpb_tb: BIST_RESULT %06x", result);
+      if (result != 32'(failed))
+        model.fail($sformatf("BIST_RESULT %06x, expected %06x", result, failed));
     endtask
 
     task set_slots(int t, bit [3:0] mask);
@@ -746,11 +807,23 @@ package dpb_tests_pkg;
       longint started;
       watchdog_cycles = 260_000;
       start_bench();
+      // A bist run without the defects would pass on far weaker checks.
+      if (!$value$plusargs("sram_defects=%d", sram_defects) || sram_defects != 1)
+        model.fail("the bist run needs +sram_defects=1");
+      expect_plan_sizes();
+      defect_session = 0;
 
       $display("dpb_tb: nonzero coefficients of types 1 to 7 and nonzero words in both buffers");
       fill_coefficients(1);
       fill_words(0, OPERANDS - 1);
       expect_filled();
+
+      // One bit of buffer B in a lane flips after the last March write, so
+      // it is still there when the first step reads B.
+      $display("dpb_tb: a bit flipped in one word of every SRAM");
+      expect_defects();
+      if (model.bist_plan != '1)
+        model.fail("the first BIST is not planted with a defect in every SRAM");
 
       $display("dpb_tb: BIST start with link traffic");
       // back-to-back voltages, so that some are in flight when BIST starts
@@ -783,12 +856,15 @@ package dpb_tests_pkg;
       wait_voltages();
       check_counters();
       expect_bist_status(0, 1);
+      expect_bist_result('1);
+      leave_defects();
+      model.bist_plan = '0;
 
       // A step writes the rows it reads into the other buffer, so each BIST
       // is checked on half of the states of each buffer: states 0 to 7 of B
       // and 8 to 15 of A here, the others after the second BIST. No step
       // writes an input word, so later steps still read inputs left by BIST.
-      $display("dpb_tb: buffer words are zero with their flags clear");
+      $display("dpb_tb: buffer words are zero with their flags clear, but for the flipped bit");
       fill_type(0);
       // resend the slot 6 voltages sent across the end
       send_slots(8'b0100_0000, 22);
@@ -834,13 +910,23 @@ package dpb_tests_pkg;
       expect_no_unknown_currents();
       expect_filled();
 
-      $display("dpb_tb: a second BIST, checked on the other buffer words");
+      // A stuck bit in a state word, which the next step reads if it is in
+      // buffer A and stuck at 1
+      $display("dpb_tb: a second BIST with one lane buffer and one coefficient SRAM defective");
+      expect_defects();
       stop_bank();
       write_reg(A_BIST_CTRL, 1);
       expect_bist_status(1, 0);
       wait_cycles(BIST_CYCLES - 400);
       wait_bist();
       expect_bist_status(0, 1);
+      expect_bist_result(model.bist_result);
+      if ($countones(model.bist_result) != 2 || model.bist_result[2 * LANES - 1:0] == '0)
+        model.fail("the second BIST was not planted with a lane buffer and a coefficient SRAM");
+      leave_defects();
+      model.bist_plan = '0;
+
+      $display("dpb_tb: the words of both BISTs are zero, but for the stuck bit");
       // B is current, so step 8 reads A
       fill_type(0);
       set_slots(0, 4'b0011);
@@ -852,6 +938,7 @@ package dpb_tests_pkg;
       expect_no_unknown_currents();
 
       $display("dpb_tb: a core reset ends BIST");
+      expect_defects();
       stop_bank();
       write_reg(A_BIST_CTRL, 1);
       expect_bist_status(1, 0);
@@ -863,6 +950,15 @@ package dpb_tests_pkg;
       expect_bist_status(0, 0);
       check_reg(A_BIST_RESULT);
       check_counters();
+
+      $display("dpb_tb: BIST passes once the defects are gone");
+      expect_defects();
+      write_reg(A_BIST_CTRL, 1);
+      expect_bist_status(1, 0);
+      wait_cycles(BIST_CYCLES - 400);
+      wait_bist();
+      expect_bist_status(0, 1);
+      expect_bist_result('0);
     endtask
 
     // ------------------------------------------------------------------ resets
