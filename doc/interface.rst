@@ -454,12 +454,12 @@ one bit set for each failed SRAM:
 A failed BIST does not stop the bank. Steps, loads and link inputs work as
 after a BIST that passed, and every received flag is cleared.
 
-The following rule for the words is proposed, because the rule above cannot
-hold for a defective SRAM. The last March element that writes stores 0 in
-every word, and the element after it only reads. After a failed BIST every
-word whose cells keep what is written is therefore 0, as after a BIST that
-passed. A defective cell keeps what its defect makes of that last 0: a cell
-stuck at 1, or one that flips after the last write, is left at 1. In a lane
+The rule that BIST leaves every word at 0 holds only for cells that keep
+what is written. The last March element that writes stores 0 in every word,
+and the element after it only reads, so after a failed BIST every such word
+is 0, as after a BIST that passed. A defective cell keeps what its defect
+makes of that last 0: a cell stuck at 1, or one that flips after the last
+write, is left at 1. In a lane
 buffer such a word reads with a parity error when its bit is one of bits 0 to
 45, and in a coefficient SRAM it gives a nonzero coefficient.
 
