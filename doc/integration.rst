@@ -9,10 +9,8 @@ describe it. The behaviour at the ports and the register map are in the
 interface specification (Converter bank interface).
 
 Figures on this page are from the layout named in the README's targets table
-unless a table names its own run. That layout is not signed off: its sign-off
-runs leave the mutant draw of the testbench open, which concerns the testbench
-and not the layout, and the hand-off files are built from it as the best
-routed database.
+unless a table names its own run. That layout is signed off (release 1.1),
+and the hand-off files are built from it.
 
 Outline and orientation
 -----------------------

@@ -450,7 +450,8 @@ A run of the bench, coverage and mutant checks on commit 3e40a1e, in which the
 defects come from the SRAMs' own model, caught 26 of 30 (one more set aside)
 and 17 of 20 (two more proved equivalent). ``+test=bist`` catches both
 write-enable mutants, because the SRAM behind the mutated collar no longer
-fails in the first BIST:
+fails in the first BIST. The whole sign-off of the clean build R3 (commit
+9bb5365) drew the same mutants with the same verdicts:
 
 .. code-block:: text
 

@@ -129,3 +129,11 @@ cells and SRAMs.
      - 0
      - 99 (density only)
      - 2.90
+   * - `015 <015-release-1-1.rst>`_
+     - final, clean build R3 and release 1.1
+     - 0.80
+     - 0
+     - 0.111
+     - 0
+     - 0
+     - 2.90
