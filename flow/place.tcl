@@ -13,6 +13,10 @@ if {$::env(SCAN)} {
   global_placement -incremental -density $::env(PLACE_DENSITY)
 }
 
+# add the spare cells, which the detailed placer legalizes with the rest
+source $::env(FLOW_DIR)/spares.tcl
+spares::place
+
 # Release the lane rows' fences once the cells stand in them. The placer keeps every other cell
 # out of a fenced area, and the buffers of the tree and of repair must stand among the lanes.
 set block [ord::get_db_block]
