@@ -9,6 +9,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 BRACE = re.compile(r"[{}]")
+SPARE = "tied off (spare)"
 
 
 def fail(message):
@@ -119,6 +120,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", default=["clk", "apb_clk"])
     parser.add_argument("--root-gates", default="u_clock_root.u_gate_*")
+    parser.add_argument("--spares", default="spare_*", help="spare cells, whose flip-flops may have their clock tied off")
     parser.add_argument("--target", type=float, default=90.0, help="share of flip-flops behind a gate, percent")
     parser.add_argument("--report", help="file for the per-gate fan-out")
     parser.add_argument("--write-bypassed", metavar="FILE", help="write a copy of the netlist with every gate a buffer, and stop")
@@ -198,6 +200,8 @@ def main():
         if clock_net is None:
             fail(f"{name} ({cell_name}) has no net on its clock pin {cell.clock_pin}")
         root, gates = trace(clock_net)
+        if fnmatch.fnmatchcase(name, args.spares) and re.match(r"sg13g2_tie(lo|hi) ", root):
+            root = SPARE
         if cell.kind == "gate":
             gate_paths[name] = (root, gates)
         else:
@@ -216,7 +220,11 @@ def main():
         print(f"gating: {count:6d} registers clocked from {root}", flush=True)
     for level, count in sorted(depth.items()):
         print(f"gating: {count:6d} registers behind {level} gate{'s' if level != 1 else ''}", flush=True)
-    foreign = [root for root in by_root if root not in args.clocks]
+    foreign = [root for root in by_root if root not in args.clocks and root != SPARE]
+    spares = sorted(name for name, (_, root, _) in registers.items() if root == SPARE)
+    if spares:
+        print(f"gating: {len(spares)} spare flip-flops with their clock tied off count as ungated: "
+              f"{', '.join(spares[:4])}{' and more' if len(spares) > 4 else ''}", flush=True)
 
     # fan-out of the root gates
     roots = sorted(name for name, (root, gates) in gate_paths.items() if root in args.clocks and not gates)
@@ -240,7 +248,8 @@ def main():
               f"{sum(under_gate[name][1] for name in others)} registers", flush=True)
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)
-        Path(args.report).write_text("\n".join(lines) + "\n")
+        spare_lines = [f"spare flip-flop, clock tied off: {name}" for name in spares]
+        Path(args.report).write_text("\n".join(lines + spare_lines) + "\n")
         print(f"gating: every gate at the top of a clock is listed in {args.report}", flush=True)
     beneath_roots = sum(1 for _, _, gates in registers.values() if gates and gates[-1] in named_roots)
     print(f"gating: {beneath_roots} registers ({100.0 * beneath_roots / len(registers):.1f}%) are behind "

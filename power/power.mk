@@ -21,7 +21,7 @@ power-windows power-modes: $(BUILD_DIR)/6_final.odb
 	bash power/run_windows.sh
 
 # Count the registers behind clock gates, then check that a netlist with every gate
-# bypassed fails.
+# bypassed fails, and one whose tied-off spare flip-flops lose their spare names.
 gating: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(POWER_DIR)
 	python3 power/gating.py $(BUILD_DIR)/6_final.v --liberty $(POWER_LIBS) --clocks clk apb_clk \
@@ -33,4 +33,12 @@ gating: $(BUILD_DIR)/6_final.odb
 	  echo "gating: the netlist with its gates bypassed fails as it must:"; grep FAIL $(POWER_DIR)/bypassed.log; \
 	else \
 	  echo "gating: FAIL: the netlist with its gates bypassed was not refused (see $(POWER_DIR)/bypassed.log)"; exit 1; \
+	fi
+	@sed 's/ spare_\([a-z0-9_]*\) (/ renamed_\1 (/' $(BUILD_DIR)/6_final.v > $(POWER_DIR)/renamed.v
+	@python3 power/gating.py $(POWER_DIR)/renamed.v --liberty $(POWER_LIBS) --clocks clk apb_clk \
+	  --root-gates '$(ROOT_GATES)' > $(POWER_DIR)/renamed.log || true
+	@if grep -q "FAIL: registers clocked from other than" $(POWER_DIR)/renamed.log; then \
+	  echo "gating: the netlist with its spare flip-flops renamed fails as it must:"; grep "FAIL: registers" $(POWER_DIR)/renamed.log; \
+	else \
+	  echo "gating: FAIL: tied-off flip-flops outside the spares were not refused (see $(POWER_DIR)/renamed.log)"; exit 1; \
 	fi

@@ -33,7 +33,7 @@ def read_settings(path):
     """Ask make for the flow's settings, so that every expansion is make's own."""
     names = ["CORE_UTILIZATION", "DIE_ASPECT", "CORE_MARGIN", "CHANNEL_MIN", "MACRO_HALO_X", "MACRO_HALO_Y",
              "EAST_PINS", "WEST_PINS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "CELL_LEF", "MACRO_LEFS",
-             "LANE_BUFFER_MACRO", "COEF_MACRO"]
+             "LANE_BUFFER_MACRO", "COEF_MACRO", "SPARE_REACH"]
     command = ["make", "-s", "-f", path, "--eval", "print-%: ; @echo '$*=$($*)'"] + [f"print-{name}" for name in names]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if result.returncode != 0:
@@ -342,6 +342,72 @@ def check_pins(design, settings):
     return failures
 
 
+def check_spares(design, settings):
+    """Spare cells: their share, a grid cluster near every free point of the rows, a cluster beside
+    each SRAM's enable pins, and a few dozen flip-flops outside the SRAM clusters. A grid point that
+    fell on a macro moved within its cell, so a point beside the macro may lie a fifth beyond the
+    reach."""
+    failures = []
+    cells = [entry for entry in design.components.values()
+             if entry["placed"] and not entry["class"].startswith(("BLOCK", "CORE SPACER"))]
+    spares = {name: entry for name, entry in design.components.items() if name.startswith("spare_")}
+    share = 100.0 * len(spares) / max(1, len(cells))
+    if not 1.0 <= share <= 2.0:
+        failures.append(f"{len(spares)} spare cells are {share:.2f}% of the placed cells, outside 1 to 2%")
+    clusters = defaultdict(list)
+    for name, entry in spares.items():
+        if not entry["placed"]:
+            failures.append(f"{name} is not placed")
+            continue
+        box = entry["box"]
+        clusters[re.match(r"spare_([gs][0-9_]*?)_(tie)?\d+$", name).group(1)].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    centres = {key: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+               for key, points in clusters.items()}
+    grid = [centre for key, centre in centres.items() if key.startswith("g")]
+
+    # the farthest free point of the core from a grid cluster, along x plus along y
+    reach = float(settings["SPARE_REACH"])
+    halo_x, halo_y = float(settings["MACRO_HALO_X"]), float(settings["MACRO_HALO_Y"])
+    macros = [entry["box"] for entry in design.components.values() if entry["class"].startswith("BLOCK")]
+    x0, y0, x1, y1 = design.core
+    farthest, where = 0.0, None
+    step = 10.0
+    y = y0 + step / 2
+    while y < y1 and grid:
+        x = x0 + step / 2
+        while x < x1:
+            if not any(b[0] - halo_x <= x <= b[2] + halo_x and b[1] - halo_y <= y <= b[3] + halo_y for b in macros):
+                distance = min(abs(x - gx) + abs(y - gy) for gx, gy in grid)
+                if distance > farthest:
+                    farthest, where = distance, (x, y)
+            x += step
+        y += step
+    if not grid:
+        failures.append("no grid clusters")
+    elif farthest > 1.2 * reach:
+        failures.append(f"the point {where[0]:.0f}, {where[1]:.0f} lies {farthest:.0f} um from the nearest grid cluster, "
+                        f"over 1.2 times the reach of {reach:.0f} um")
+
+    # one SRAM cluster beside each SRAM's enable pins, which face the rows
+    sram = [centre for key, centre in centres.items() if key.startswith("s")]
+    for name, entry in design.components.items():
+        if not entry["class"].startswith("BLOCK"):
+            continue
+        box = entry["box"]
+        distances = [abs(x - (box[0] + box[2]) / 2) + min(abs(y - box[1]), abs(y - box[3])) for x, y in sram]
+        if not distances or min(distances) > 60.0:
+            failures.append(f"no SRAM cluster within 60 um of the middle of {name}'s pin edge")
+
+    flops = sorted(name for name, entry in spares.items() if entry["master"].startswith("sg13g2_dfrbp"))
+    if len(flops) > 40:
+        failures.append(f"{len(flops)} spare flip-flops, more than 40")
+    if any(name.startswith("spare_s") for name in flops):
+        failures.append("a spare flip-flop stands in an SRAM cluster")
+    print(f"  {len(spares)} spare cells ({share:.2f}% of {len(cells)} placed cells) in {len(grid)} grid and {len(sram)} SRAM "
+          f"clusters, {len(flops)} flip-flops, farthest free point {farthest:.0f} um from a grid cluster (reach {reach:.0f} um)")
+    return failures
+
+
 # scan chains
 
 def follow(design, net, wanted):
@@ -475,6 +541,7 @@ CHECKS = [
     ("keepouts", check_keepouts),
     ("pins", check_pins),
     ("chains", check_chains),
+    ("spares", check_spares),
 ]
 
 
@@ -545,6 +612,14 @@ def mutations(design, settings):
         d.loads[net].remove((flop, "SCD"))
         del d.pin_net[(flop, "SCD")]
     yield "one flop left out of its chain", "chains", bypass_flop
+
+    def drop_spares(d, s):
+        x0, y0, x1, y1 = d.core
+        for name in [n for n, e in d.components.items() if n.startswith("spare_g") and e["placed"]]:
+            box = d.components[name]["box"]
+            if box[0] < (x0 + x1) / 2 and box[1] < (y0 + y1) / 2:
+                del d.components[name]
+    yield "no spare cells in the south-west quarter", "spares", drop_spares
 
 
 def main():
