@@ -6,11 +6,13 @@ cd "$(dirname "$0")/.."
 root=$PWD
 
 usage() {
-  echo "usage: tools/equiv.sh [--netlist FILE] [--rev REV] [--threads N] [--wall SECONDS] [--no-self-test]"
+  echo "usage: tools/equiv.sh [--netlist FILE] [--design JSON] [--work DIR] [--rev REV] [--threads N] [--wall SECONDS] [--no-self-test]"
   echo "  --rev REV: take the RTL files of design.json from git revision REV, not from the work tree"
 }
 
 netlist=build/dpb/6_final.v
+design=design.json
+work=build/equiv
 rev=
 threads=4
 wall=900
@@ -18,6 +20,8 @@ self_test=1
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
+    --work) work=$2; shift 2 ;;
     --rev) rev=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --wall) wall=$2; shift 2 ;;
@@ -31,8 +35,8 @@ say() { echo "equiv: $*"; }
 fail() { echo "equiv: FAIL, $*"; exit 1; }
 
 # resolve the folders: eqcheck refuses paths through symbolic links
-mkdir -p build/equiv || fail "cannot make build/equiv"
-work=$(realpath build/equiv)
+mkdir -p "$work" || fail "cannot make $work"
+work=$(realpath "$work")
 in=$work/in
 netlist=$(realpath "$netlist") || fail "no netlist $netlist"
 [ -f "$netlist" ] || fail "no netlist $netlist"
@@ -48,16 +52,16 @@ for name in DESIGN_TOP TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB_SLOW MACRO_LIBS_SLO
   export "$name=$(settings "$name")"
 done
 top=$DESIGN_TOP
-clocks=$(python3 -c "import json; print(', '.join(\"'%s'\" % c['port'] for c in json.load(open('design.json'))['clocks']))")
+clocks=$(python3 -c "import json; print(', '.join(\"'%s'\" % c['port'] for c in json.load(open('$design'))['clocks']))")
 
 # gather the RTL files of design.json
 rtl=()
-for file in $(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))"); do
+for file in $(python3 -c "import json; print('\n'.join(json.load(open('$design'))['files']))"); do
   if [ -n "$rev" ]; then
     git show "$rev:$file" > "$in/rtl/$(basename "$file")" || fail "no $file in $rev"
     rtl+=("$in/rtl/$(basename "$file")")
   else
-    rtl+=("$root/$file")
+    rtl+=("$(realpath "$file")")
   fi
 done
 say "netlist $netlist"

@@ -7,7 +7,8 @@
 
 set -u
 cd "$(dirname "$0")/.."
-out=build/four_state
+design=${DESIGN_JSON:-design.json}
+out=${FOUR_STATE_DIR:-build/four_state}
 mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
@@ -19,7 +20,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))"
+  python3 -c "import json; print('\n'.join(json.load(open('$design'))['files']))"
   echo tests/four_state/four_state_tb.sv
 } > "$out/files.f" || { echo "four_state: FAIL, no file list"; exit 1; }
 
