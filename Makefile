@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/settings.mk
 
 BUILD_DIR ?= build/$(DESIGN_TOP)
+DESIGN_JSON ?= design.json
 REPORT_DIR := $(BUILD_DIR)/reports
 LOG_DIR := $(BUILD_DIR)/logs
 PICTURE_DIR := $(BUILD_DIR)/pictures
@@ -17,7 +18,7 @@ SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 include power/power.mk
 -include tools/equiv.mk
 
-export BUILD_DIR REPORT_DIR FLOW_DIR PICTURE_DIR VIEW_DIR SYNTH_NETLIST THREADS SCAN
+export BUILD_DIR DESIGN_JSON REPORT_DIR FLOW_DIR PICTURE_DIR VIEW_DIR SYNTH_NETLIST THREADS SCAN
 export PLATFORM_DIR TECH_LEF CELL_LEF CELL_GDS MACRO_LEFS MACRO_GDS KLAYOUT_TECH RCX_RULES
 export CELL_LIB_SLOW CELL_LIB_FAST CELL_LIB_TYP MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LIBS_TYP
 export LANE_BUFFER_MACRO COEF_MACRO PLACE_SITE CLOCK_PORT
@@ -170,7 +171,7 @@ early: $(BUILD_DIR)/3_place.odb
 
 # Routed layout: router DRC, slack, unrouted nets, grid and placement
 flow-gate: $(BUILD_DIR)/6_final.odb
-	python3 tests/flow_gate.py $(BUILD_DIR)
+	python3 tests/flow_gate.py $(BUILD_DIR) $(FLOW_GATE_ARGS)
 
 # Floorplan and scan targets, with planted faults that must fail
 floorplan-check: $(BUILD_DIR)/6_final.odb
@@ -191,9 +192,13 @@ four-state:
 # The project's own checks of the targets that sign-off does not measure
 checks: flow-gate floorplan-check scan-shift sram-rule four-state gating power-modes clock-report equiv
 
-# Whole sign-off of a clean build
-signoff: gds views checks
+# Whole sign-off of a clean build: the base, then the change on it
+signoff: gds views checks eco-views eco-checks eco-equiv-base
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(SIGNOFF) run $(ECO_CONFIG)
 
 # Continuous integration: bench, full flow, layout gates, equivalence, early sign-off, hand-off views
-ci: bench flow-gate floorplan-check early equiv scan-shift sram-rule four-state views
+ci: bench flow-gate floorplan-check early equiv scan-shift sram-rule four-state views eco-ci
+
+# Engineering change on the base layout
+include eco/eco.mk

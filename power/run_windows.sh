@@ -64,14 +64,14 @@ done
 sram_models="$sram_models $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
 # take the bench's files and the packages it imports from the design description
-packages=$(jq -r '.files[] | select(endswith("_pkg.sv"))' design.json)
-bench_files=$(jq -r '.bench.files[]' design.json)
-bench_dirs=$(jq -r '.bench.inc[] | "+incdir+" + .' design.json)
+packages=$(jq -r '.files[] | select(endswith("_pkg.sv"))' ${DESIGN_JSON:-design.json})
+bench_files=$(jq -r '.bench.files[]' ${DESIGN_JSON:-design.json})
+bench_dirs=$(jq -r '.bench.inc[] | "+incdir+" + .' ${DESIGN_JSON:-design.json})
 [ -n "$bench_files" ] || fail "design.json names no bench files"
 
 # Build the bench around the netlist. The build is kept while the netlist and sources are the same.
 sources="$run/sim/cells.v power/clock_gate.v $sram_models $run/6_final.v $packages $bench_files power/power_main.cpp"
-build_key=$(cat $sources $(jq -r '.bench.inc[]' design.json | sed 's|$|/*|') 2>/dev/null | sha256sum | cut -c1-16)
+build_key=$(cat $sources $(jq -r '.bench.inc[]' ${DESIGN_JSON:-design.json} | sed 's|$|/*|') 2>/dev/null | sha256sum | cut -c1-16)
 objects="$run/sim/obj"
 if [ "$(cat "$run/sim/build.key" 2>/dev/null)" != "$build_key" ]; then
   say "building the bench on the netlist with $verilate (log $run/sim/build.log)"
@@ -86,7 +86,7 @@ if [ "$(cat "$run/sim/build.key" 2>/dev/null)" != "$build_key" ]; then
   say "built in $(( $(date +%s) - start )) s"
 fi
 bench="$objects/dpb_power"
-period=$(jq -r '.clocks[0].period_ns' design.json)
+period=$(jq -r '.clocks[0].period_ns' ${DESIGN_JSON:-design.json})
 plusargs="+test=workload +period_ns=$period"
 
 # Run the workload once for its window times.

@@ -45,13 +45,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", type=pathlib.Path)
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--drc", default="5_route_drc.rpt", help="the router's DRC report of the last routing, in reports/")
+    parser.add_argument("--log", default="6_finish.log", help="log of the stage that checked the final layout, in logs/")
     args = parser.parse_args()
     reports = args.build / "reports"
     pending = pending_keys(args.pending)
     errors = 0
 
     # read the router's DRC report
-    drc = reports / "5_route_drc.rpt"
+    drc = reports / args.drc
     if not drc.exists():
         return fail(f"{drc} is missing")
     markers = drc.read_text().count("violation type")
@@ -87,7 +89,7 @@ def main():
         errors += fail(f"unrouted nets, such as {unrouted[:5]}")
 
     # read the final stage's grid and placement checks
-    log = args.build / "logs" / "6_finish.log"
+    log = args.build / "logs" / args.log
     if not log.exists():
         return fail(f"{log} is missing")
     for line in log.read_text().splitlines():
