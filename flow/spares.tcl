@@ -60,7 +60,7 @@ proc spares::cluster {name cells x y} {
     $tie setLocation [expr {$x + $offset}] $y
     $tie setPlacementStatus PLACED
     set offset [expr {$offset + [$tie_master getWidth]}]
-    set net [odb::dbNet_create $block ${name}_tie$ties]
+    set net [odb::dbNet_create $block ${name}_low$ties]
     [$tie findITerm L_LO] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + 7}]] {
       $iterm connect $net
