@@ -82,11 +82,10 @@ PLACE_DENSITY := 0.70
 # Sign-off read the multipliers' paths about 0.1 ns slower than the flow, so
 # repair aims at 0.8 ns of setup slack, which cost 0.24% of cell area.
 SETUP_MARGIN := 0.8
-# Spare cells, about 1.5% of the placed cells: a grid cluster within SPARE_REACH um of every
+# Spare cells, about 1.8% of the placed cells: a grid cluster within SPARE_REACH um of every
 # point of the rows along x and along y, a flip-flop in every fourth grid cluster, and one
 # cluster beside each SRAM's enable pins (doc/plan.rst, Spare cells)
 SPARE_REACH := 200
-SPARE_CLUSTER_WIDTH := 40
 SPARE_CELLS := sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_and2_2 sg13g2_or2_2 sg13g2_inv_2 sg13g2_inv_2 \
   sg13g2_mux2_2 sg13g2_buf_8 sg13g2_antennanp sg13g2_antennanp
 SPARE_SRAM_CELLS := sg13g2_inv_2 sg13g2_and2_2 sg13g2_and2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_or2_2 \
@@ -94,7 +93,7 @@ SPARE_SRAM_CELLS := sg13g2_inv_2 sg13g2_and2_2 sg13g2_and2_2 sg13g2_nand2_2 sg13
 SPARE_FLOP := sg13g2_dfrbpq_1
 SPARE_FLOP_EVERY := 4
 SPARE_TIE_CELL := sg13g2_tielo
-PLACE_VARS := PLACE_DENSITY SETUP_MARGIN SPARE_REACH SPARE_CLUSTER_WIDTH SPARE_CELLS SPARE_SRAM_CELLS SPARE_FLOP SPARE_FLOP_EVERY SPARE_TIE_CELL
+PLACE_VARS := PLACE_DENSITY SETUP_MARGIN SPARE_REACH SPARE_CELLS SPARE_SRAM_CELLS SPARE_FLOP SPARE_FLOP_EVERY SPARE_TIE_CELL
 
 # clock tree
 CTS_CLUSTER_SIZE := 8

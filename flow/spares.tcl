@@ -105,7 +105,12 @@ proc spares::place {} {
         [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
     }
   }
-  set width [spares::dbu $::env(SPARE_CLUSTER_WIDTH)]
+
+  # width of the widest grid cluster, ties included
+  set width 0
+  foreach cell [concat $::env(SPARE_CELLS) $::env(SPARE_FLOP) $::env(SPARE_TIE_CELL) $::env(SPARE_TIE_CELL) $::env(SPARE_TIE_CELL)] {
+    incr width [[[ord::get_db] findMaster $cell] getWidth]
+  }
 
   set clusters 0
   set moved 0
