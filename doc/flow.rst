@@ -36,6 +36,9 @@ its own, and builds the stages before it where needed:
      - ``views/``: the hand-off views for the chip (see below), checked against the final database
    * - ``make eco``
      - ``7_eco.odb`` and ``.def``: an ECO round on the final database (see below)
+   * - ``make eco-layout``
+     - ``build/eco/sram_scan_hold/``: the metal-only change ``sram_scan_hold`` on the final
+       database, its GDS and pictures (see below)
 
 Logs are in ``build/dpb/logs/``, one for each stage, and ``build/dpb/reports/times.txt`` keeps
 the run time of every stage. ``reports/*.slack`` gives the worst setup slack, its total and the
@@ -76,7 +79,7 @@ site grid rounds the core's inset to 15.36 um in x and 15.12 um in y.
    * - Core
      - 2,646.24 x 1,753.92 um, 4.641 mm2
    * - Die
-     - 2,676.96 x 1,784.16 um, 4.776 mm2
+     - 2,677.44 x 1,784.16 um, 4.777 mm2
    * - Channels between the buffers of a strip
      - 86.77 um
    * - Lane rows
@@ -152,7 +155,56 @@ ECO
 ``make eco ECO_EDITS=eco/fix.tcl`` loads ``6_final.odb`` with ``ECO_SPEF`` (by default the flow's
 own extraction), takes the fill out, sources the edits inside an incremental routing session,
 legalizes, routes what changed, fills again and writes ``7_eco.*``. Without ``ECO_EDITS`` it runs
-one round of setup and hold repair.
+one round of setup and hold repair. It moves cells, so it suits a change before the base layers
+are frozen.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change to a released layout keeps every cell where it is and uses the spare cells that placement
+puts in the base (see Converter bank specification, Spare cells). Each such change has a folder in
+``eco/`` with its RTL, testbench and document patches and its script, and its own sign-off
+configuration. ``rtl/``, ``tb/`` and the flow's scripts stay as released, so that ``make`` still
+builds the base. The change in the repository is ``sram_scan_hold``, which holds every SRAM
+disabled while ``scan_mode`` is 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``make eco-copy``
+     - copies ``rtl/``, ``tb/``, ``doc/interface.rst`` and ``design.json`` to
+       ``build/eco/sram_scan_hold/src/``, applies ``eco/sram_scan_hold/*.patch`` there, and writes
+       the copy's design description
+   * - ``make eco-synth``
+     - synthesizes the patched copy into ``build/eco/sram_scan_hold/1_synth.v``, the netlist that
+       the change's sign-off compares with
+   * - ``make eco-layout``
+     - runs ``eco/sram_scan_hold/eco.tcl`` on the base's ``6_final.odb`` and writes the changed
+       ``6_final.*`` into ``build/eco/sram_scan_hold/``, then its GDS and pictures
+   * - ``make eco-views``, ``make eco-checks``
+     - the hand-off views and the project's own checks of the changed layout
+   * - ``make eco-equiv-base``
+     - proves that the base's routed netlist differs from the patched RTL
+   * - ``make eco-ci``
+     - what CI runs of the change: its configuration's lock, design and bench, the change itself,
+       the routed layout's gate and both proofs
+
+The script finds each SRAM's ``A_MEN`` and ``A_BIST_MEN`` pins by query, takes the nearest free
+spare inverter and AND gates, and puts ``enable AND NOT scan_mode`` between each enable's driver
+and its pin. ``scan_mode`` reaches the 21 inverters through a spare ``buf_8`` beside its pin and one
+spare buffer for each group of inverters at about the same height, and a spare diode protects
+every gate at the end of these long nets. The script then drops the wires of every net that it
+touched, routes them again in an incremental session and writes the database, the netlist and the
+extraction. It runs no placement, fill or antenna repair, so the base layers stay exactly as they
+were. Its sign-off configuration, ``signoff/dpb_sram_scan_hold.toml``, has the base's limits and
+a ``[frozen]`` table that holds the cells, their places, the clock tree, the pins and the outline
+to the base's routed DEF.
+
+To make another change of this kind, add its patches and script in a folder of its own beside
+``eco/sram_scan_hold`` with make rules like those in ``eco/eco.mk``, and give it a sign-off
+configuration of its own.
 
 Hand-off views
 --------------

@@ -274,7 +274,7 @@ utilization of the core by standard cells and macros. The core is 15 um
 inside the die. The first estimate was about 1.7 mm2 of placed cells. Synthesis
 gave 1.09 mm2 of standard cells and 1.53 mm2 of SRAM, and placement, scan, the
 clock tree and repair add about 24% to the standard cells, so the core is
-sized from the synthesized area with that growth (see Implementation flow). The result is a die of 2,676.96 x 1,784.16 um
+sized from the synthesized area with that growth (see Implementation flow). The result is a die of 2,677.44 x 1,784.16 um
 (4.78 mm2) and a core of 4.64 mm2.
 
 =========================  ==============================================
@@ -322,6 +322,52 @@ after global placement, with ``sg13g2_sdfrbpq_1`` as the scan flip-flop. A
 chain passes between ``apb_clk`` and ``clk`` flip-flops only through a lockup
 latch (``sg13g2_dllrq_1``) and never ends on a synchronizer's first stage.
 The SRAMs are tested by BIST, not scan.
+
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a change after release can be made
+in metal only. They are placed after scan stitching, with every input tied low
+through a tie cell (eight inputs to a tie cell, the library's fanout limit) and
+every output open. Gates and ties are kept out of timing repair. The spare
+flip-flops are left free, because the clock tree builder stops at a
+don't-touch flip-flop, and their clock is tied low instead, so they are neither
+clock sinks nor on a scan chain.
+
+=========================  =========================================================
+Cluster                    Cells
+=========================  =========================================================
+grid                       ``nand2``, ``nor2``, ``and2``, ``or2`` (drive 2), two
+                           ``inv_2``, ``mux2_2``, ``buf_8`` and two ``antennanp``
+                           diodes, with a ``dfrbpq_1`` flip-flop in every fourth
+                           cluster
+SRAM                       ``inv_2``, two ``and2_2``, ``nand2_2``, ``nor2_2``,
+                           ``or2_2``, ``buf_4`` and three ``antennanp`` diodes
+=========================  =========================================================
+
+The two-input gates of both polarities, the inverters and the mux cover most
+logic fixes, the ``buf_8`` can drive a net across the block, and the diodes
+protect the gates at the end of a long new wire. An SRAM cluster stands in the
+rows facing each SRAM's enable pins, one row beyond the halo, so that a change
+to one SRAM's control pins needs no long wire. It holds one gate for each of
+the SRAM's two ports and no flip-flop.
+
+Grid clusters stand on a grid over the core whose pitch is the largest that
+splits the core into equal cells of at most 200 um (``SPARE_REACH``). On the
+2,647 x 1,754 um core this gives 14 x 9 points at 189 x 195 um, so a point of
+the rows lies at most 192 um from its grid point, measured along x plus along
+y. A grid point that falls on an SRAM or its halo moves to the nearest clear
+row within its grid cell, and one that finds none is left out. A point beside
+such an SRAM can then lie somewhat further from a cluster. The floorplan check
+measures the farthest free point of the rows after placement and fails above
+1.2 times the reach (240 um).
+
+A flip-flop in every fourth grid cluster gives 30 spare flip-flops. They count
+as registers without a clock gate. With 7,632 of 8,361 registers gated, the
+share stays at 90% or above with at most 119 more ungated registers, so the 30
+spare flip-flops leave room for 89 more. In all, about 1,740 spare cells are
+1.8% of the placed cells. The outline does not change, because the core is
+sized from the synthesized area.
 
 Power targets
 -------------

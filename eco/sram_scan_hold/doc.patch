@@ -1,8 +1,6 @@
-diff --git a/doc/interface.rst b/doc/interface.rst
-index eca9373..7060ad5 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -524,3 +524,31 @@ With ``scan_mode`` at 1 the reset synchronizers are bypassed, so the tester
+@@ -524,3 +524,34 @@
  controls ``rst_n`` and ``apb_rst_n`` directly, and ``scan_out`` shows the ends
  of the eight scan chains. With ``scan_en`` at 1 the chains shift on ``clk``
  and ``apb_clk``, which the tester drives with the same waveform.
@@ -20,8 +18,11 @@ index eca9373..7060ad5 100644
 +link input reads and writes no buffer, and a BIST reads data that was never
 +written, so its result and that of any step are not defined.
 +
-+Enter test mode only while no step, load or BIST is running, or while both
-+resets are low. Leave it in this order:
++Enter test mode while both resets are low, or else only while no step, load
++or BIST is running and ``link_in_valid`` has been 0 for at least 64 ``clk``
++cycles, so that no SRAM access is in flight when ``scan_mode`` rises. Raise
++``scan_en`` no earlier than the first rising edge of ``clk`` after
++``scan_mode``. Leave test mode in this order:
 +
 +#. Stop shifting, with ``scan_en`` at 0 and ``scan_mode`` still 1.
 +#. Assert ``rst_n`` and ``apb_rst_n``.

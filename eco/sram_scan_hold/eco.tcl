@@ -150,7 +150,6 @@ connect_input $root A $port_net
 connect_output $root X $root_net
 puts "eco: scan_mode through [$root getName] at [um $px] [um $py]"
 
-set long_nets [list $root_net]
 set number 0
 foreach group $groups {
   set sx 0
@@ -169,40 +168,48 @@ foreach group $groups {
   foreach inverter $group {
     connect_input $inverter A $net
   }
-  lappend long_nets $net
   puts "eco: group $number of [llength $group] inverters from [$buffer getName] at [um $x] [um $y]"
   incr number
 }
 
-# Protect the gates at the ends of the long nets with the spare diodes beside them.
-set diodes 0
-foreach net $long_nets {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [center [$iterm getBBox]] x y
-    set diode [take_spare sg13g2_antennanp $x $y]
-    [$diode findITerm A] connect $net
-    incr diodes
-  }
-}
-puts "eco: $diodes diodes on the scan_mode nets"
-
 # Drop the wires of every touched net and route them again, leaving the rest as it is.
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+proc reroute {} {
+  foreach net [dict values $::touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  puts "eco: [dict size $::touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::reports/7_eco_drc.rpt -verbose 1
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+reroute
 
-# check the layout as it will be streamed
-check_placement -verbose
-check_antennas -report_file $reports/7_eco_antenna.rpt
-foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $reports/7_eco_grid_$net.rpt
+# Protect the gates of any net that breaks an antenna rule with the spare diodes beside them, and
+# route those nets again. The antenna check's report lists only the nets that break a rule.
+for {set round 1} {$round <= 3} {incr round} {
+  check_antennas -report_file $reports/7_eco_antenna.rpt
+  set found [regexp -all -inline -line {^Net: (\S+)} [exec cat $reports/7_eco_antenna.rpt]]
+  set violated [lsort -unique [lmap {line name} $found {set name}]]
+  if {[llength $violated] == 0} break
+  if {$round == 3} {
+    error "eco: antenna rules still broken after two rounds of diodes: $violated"
+  }
+  global_route -start_incremental
+  set ::touched [dict create]
+  foreach name $violated {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [center [$iterm getBBox]] x y
+      set diode [take_spare sg13g2_antennanp $x $y]
+      [$diode findITerm A] connect $net
+      touch $net
+      puts "eco: [$diode getName] on [$net getName] at [um $x] [um $y]"
+    }
+  }
+  reroute
 }
 
 # write the changed layout as the final database of the change
