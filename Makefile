@@ -192,10 +192,17 @@ four-state:
 # The project's own checks of the targets that sign-off does not measure
 checks: flow-gate floorplan-check scan-shift sram-rule four-state gating power-modes clock-report equiv
 
-# Whole sign-off of a clean build: the base, then the change on it
+# Whole sign-off of a clean build: the base and the change on it, side by side, each line
+# marked with its configuration
 signoff: gds views checks eco-views eco-checks eco-equiv-base
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
-	$(SIGNOFF) run $(ECO_CONFIG)
+	@$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
+
+.PHONY: signoff-base signoff-eco
+signoff-base:
+	@set -o pipefail; $(SIGNOFF) run $(SIGNOFF_CONFIG) 2>&1 | sed -u 's/^/[$(DESIGN_TOP)] /'
+
+signoff-eco:
+	@set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) 2>&1 | sed -u 's/^/[$(DESIGN_TOP)_$(ECO_NAME)] /'
 
 # Continuous integration: bench, full flow, layout gates, equivalence, early sign-off, hand-off views
 ci: bench flow-gate floorplan-check early equiv scan-shift sram-rule four-state views eco-ci
