@@ -80,12 +80,17 @@ names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "Every register is a 32-bit word, so the byte offset within a word is ignored."
 
 
-# The change's own faults: each takes the hold out of one wrapper of the
-# patched copy, and the loader run's test-mode sequence must fail.
+# The change's own faults: each takes a hold out of the patched copy's
+# wrappers (the lane buffers', the coefficient SRAMs', or the BIST port's in
+# both), and the loader run's test-mode sequence must fail.
 [[fault]]
 patch = "tests/cases/faults/eco_no_buffer_hold.patch"
 fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/eco_no_coef_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/eco_no_bist_hold.patch"
 fails = "bench"

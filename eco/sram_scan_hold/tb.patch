@@ -248,9 +248,9 @@ index b330384..6820bbf 100644
 +      load_states(HOLD_SLOT_B, HOLD_MASK_B, 20);
 +      load_states(HOLD_SLOT_A, HOLD_MASK_A, 20);
 +
-+      // enter test mode with no step, load or voltage in flight, between clk edges
++      // enter test mode with the link quiet for 64 cycles, between clk edges
 +      wait_voltages();
-+      wait_cycles($urandom_range(20, 4));
++      wait_cycles($urandom_range(80, 64));
 +      #(period_ns * $urandom_range(33, 20) / 100.0);
 +      $display("dpb_tb: test mode entered at cycle %0d, scan_en low", cycle());
 +      unmodelled = 1;
