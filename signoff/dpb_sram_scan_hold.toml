@@ -16,6 +16,29 @@ start = "build/dpb/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 reason = "The change is made in metal on spare cells that the base layers carry."
 
+# Targets of the change: no cell of the base added, removed, resized or moved,
+# and the router's work kept near the nets that the change touches (144 in
+# the change script's log), at most about twice that.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = ["build/eco/sram_scan_hold/src/tb/dpb_sram_plan_pkg.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "build/eco/sram_scan_hold/src/tb/dpb_sram_models.sv"]
