@@ -613,13 +613,14 @@ def mutations(design, settings):
         del d.pin_net[(flop, "SCD")]
     yield "one flop left out of its chain", "chains", bypass_flop
 
-    def drop_spares(d, s):
+    def crowd_spares(d, s):
         x0, y0, x1, y1 = d.core
         for name in [n for n, e in d.components.items() if n.startswith("spare_g") and e["placed"]]:
             box = d.components[name]["box"]
             if box[0] < (x0 + x1) / 2 and box[1] < (y0 + y1) / 2:
-                del d.components[name]
-    yield "no spare cells in the south-west quarter", "spares", drop_spares
+                d.components[name]["box"] = (box[0] + (x1 - x0) / 2, box[1] + (y1 - y0) / 2,
+                                             box[2] + (x1 - x0) / 2, box[3] + (y1 - y0) / 2)
+    yield "the south-west quarter's spare cells moved north-east", "spares", crowd_spares
 
 
 def main():
