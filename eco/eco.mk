@@ -22,7 +22,7 @@ export ECO_GROUP_GAP
 # The main flow's rules, run in the change's build folder on the patched copy. The changed
 # database is taken as it is (make -o), so that no flow stage runs there.
 ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
-  DESIGN_JSON=$(ECO_COPY)/design.json EQUIV_WORK=build/equiv-eco FOUR_STATE_DIR=build/four_state-eco \
+  DESIGN_JSON=$(ECO_COPY)/design.json POWER_DIR=$(ECO_BUILD)/power EQUIV_WORK=build/equiv-eco FOUR_STATE_DIR=build/four_state-eco \
   FLOW_GATE_ARGS="--drc 7_eco_drc.rpt --log 7_eco.log" -o $(ECO_BUILD)/6_final.odb
 
 .PHONY: eco-copy eco-synth eco-layout eco-views eco-checks eco-equiv-base eco-ci
