@@ -20,3 +20,24 @@ dpb,setup_slack_ns,0.795547
 dpb,synth_cells,79880
 dpb,timed_endpoints,60256
 dpb,wire_length_um,4.93935e+06
+dpb_sram_scan_hold,bench_full_end_ns,305476
+dpb_sram_scan_hold,bench_full_start_ns,265478
+dpb_sram_scan_hold,bench_fund_end_ns,365474
+dpb_sram_scan_hold,bench_fund_start_ns,325475
+dpb_sram_scan_hold,bench_idle_end_ns,375477
+dpb_sram_scan_hold,bench_idle_start_ns,365478
+dpb_sram_scan_hold,bench_step_cycles,2525
+dpb_sram_scan_hold,cell_area_um2,1.38986e+06
+dpb_sram_scan_hold,core_area_um2,4.64214e+06
+dpb_sram_scan_hold,die_area_um2,4.77698e+06
+dpb_sram_scan_hold,excepted_endpoints,1148
+dpb_sram_scan_hold,exceptions,22
+dpb_sram_scan_hold,hold_slack_ns,0.071982
+dpb_sram_scan_hold,max_delays_ns,29.076
+dpb_sram_scan_hold,multicycles,3
+dpb_sram_scan_hold,period_ns,7.692
+dpb_sram_scan_hold,power_mw,129.702
+dpb_sram_scan_hold,setup_slack_ns,0.959536
+dpb_sram_scan_hold,synth_cells,80061
+dpb_sram_scan_hold,timed_endpoints,57960
+dpb_sram_scan_hold,wire_length_um,4.96277e+06
