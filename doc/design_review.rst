@@ -321,3 +321,70 @@ while it accessed the SRAMs. Both are gaps in the testbench, not in the RTL.
      - bench run ``+test=resets`` (``apb_rst_n`` alone in the March under a
        voltage in every cycle: 10,296 voltages dropped, result read after
        the APB side is back)
+
+Review of the spare cells and the change sram_scan_hold
+-------------------------------------------------------
+
+The spare cells of the base layers (Converter bank specification, Spare
+cells) and the metal-only change ``sram_scan_hold``, which holds both enables
+of every SRAM at 0 while ``scan_mode`` is 1, were reviewed against the
+requirements and the plan before the release was built. Row E0 is the change
+itself, the others are the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E0
+     - In scan shift each SRAM's ``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN``
+       follow scan flip-flops. The SRAMs draw 20.9 mW of the 57.9 mW of scan
+       shift (power run P4), lose their contents in scan test, and see
+       ``A_BIST_EN`` change at edges where a port is enabled, against the
+       datasheet's rule.
+     - moderate
+     - Change ``sram_scan_hold``: ``A_MEN`` and ``A_BIST_MEN`` are the
+       enables AND NOT ``scan_mode``, made on spare cells in metal only.
+     - loader run of the patched testbench on the RTL and both netlists;
+       three faults that drop a hold; the change's sign-off
+       (``frozen``, ``equiv``); ``make eco-checks`` and
+       ``make eco-equiv-base``
+   * - E1
+     - The rule for entering test mode named steps, loads and BIST, but not
+       the link. A voltage queued before ``scan_mode`` rises is written to a
+       lane buffer at the next edges, and ``scan_mode`` rising just before
+       such an edge cuts ``A_MEN`` inside the SRAM's setup window, so the
+       interface's promise that every word is kept did not hold for it.
+     - moderate
+     - The interface lets test mode start under reset, or else only with no
+       step, load or BIST running and ``link_in_valid`` at 0 for 64 ``clk``
+       cycles, and raises ``scan_en`` no earlier than the next ``clk`` edge.
+     - the loader run enters test mode by this rule
+   * - E2
+     - The change's script put a spare diode on every load of its long
+       ``scan_mode`` nets, so a group net of five inverters and the root
+       net of five buffers each had ten loads, over the library's fanout
+       limit of 8.
+     - moderate
+     - Diodes go only on a net that the antenna check finds, and a group
+       has at most eight inverters. The check found no net, so no diode is
+       used.
+     - the change's ``electrical`` and ``antenna`` checks; the script's log
+   * - E3
+     - The plan said that the gating share stays at 90% with 119 more
+       ungated registers, but the 30 spare flip-flops take 30 of those.
+     - minor
+     - The plan gives 119 in all and 89 after the spare flip-flops.
+     - ``make gating`` (7,632 of 8,391 registers, 91.0%)
+   * - E4
+     - The plan and flow notes gave a die 0.48 um narrower than the layout,
+       and the spare cells' clearance from an SRAM took a cluster as 40 um
+       wide, while a cluster with a flip-flop is 48.5 um.
+     - minor
+     - The figures follow the layout, and the clearance is taken from the
+       cells of the widest cluster.
+     - ``make floorplan-check`` (outline, keep-outs, spares)

@@ -9,8 +9,10 @@ describe it. The behaviour at the ports and the register map are in the
 interface specification (Converter bank interface).
 
 Figures on this page are from the layout named in the README's targets table
-unless a table names its own run. That layout is signed off (release 1.1),
-and the hand-off files are built from it.
+unless a table names its own run. That layout is signed off (release 1.2), and
+the hand-off files are built from it. It is the base layout, which carries
+spare cells, with the change ``sram_scan_hold`` made in metal only: every SRAM
+is held disabled while ``scan_mode`` is 1.
 
 Outline and orientation
 -----------------------
@@ -67,36 +69,37 @@ below for the block's share.
 Power and IR drop by mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power run P4 (typical corner, 1.2 V, 25 C, activity from the testbench on the
-routed netlist with its parasitics, see Converter bank power) gives:
+Power run P7 (typical corner, 1.2 V, 25 C, activity from the testbench on the
+released layout's routed netlist with its parasitics, see Converter bank
+power) gives:
 
 =====================  ==========  ==========  ==========  ==========  ===========
 Mode                   Cells (mW)  Clock (mW)  SRAMs (mW)  Total (mW)  Worst drop
 =====================  ==========  ==========  ==========  ==========  ===========
-full load              79.8        25.0        22.7        127.5       0.55%
-full load x 1.25       99.7        31.3        28.4        159.3       0.68%
-fundamental only       14.2        8.0         0.23        22.5        0.16%
+full load              80.5        24.9        22.7        128.1       0.56%
+full load x 1.25       100.6       31.1        28.4        160.1       0.70%
+fundamental only       14.3        8.0         0.23        22.5        0.16%
 idle                   4.9         3.4         0.003       8.3         0.12%
-scan shift, 25 MHz     30.0        6.9         20.9        57.9        0.22%
+scan shift, 25 MHz     30.2        6.9         3.2         40.3        0.17%
 =====================  ==========  ==========  ==========  ==========  ===========
 
 SRAM figures are estimates, because the SRAM Liberty gives one fixed energy
 for each access. The drop is the block's own, from its five taps a rail to the worst cell, at
-that power. At 1.25 times full load the block takes 0.68% (8.2 mV) of the
-specification's 2%, which leaves about 15.8 mV for the chip's TopMetal2 straps,
+that power. At 1.25 times full load the block takes 0.70% (8.4 mV) of the
+specification's 2%, which leaves about 15.6 mV for the chip's TopMetal2 straps,
 bumps and package above the taps.
 
-At the fast corner (1.32 V, -40 C) full load draws 160.3 mW with a worst drop
-of 0.57% of that supply, and at the slow corner (1.08 V, 125 C) 103.8 mW
-(power run P5, same activity). Size each bank's share of the chip's supply for
-160 mW. The sign-off command's own figure at the typical corner is 129.1 mW,
-1.2% above run P4 (see Converter bank power, Against the sign-off figure).
+At the fast corner (1.32 V, -40 C) full load draws 161.1 mW with a worst drop
+of 0.58% of that supply, and at the slow corner (1.08 V, 125 C) 104.4 mW
+(same run and activity). Size each bank's share of the chip's supply for
+161 mW.
 
-Scan shift with random data in all eight chains draws about 58 mW, 45% of full
-load, or about 48 mA from 1.2 V. About 21 mW of it is SRAM power, because
-nothing holds the SRAM enables off in scan mode, so their inputs follow the
-scan flip-flops. The SRAM contents are lost in scan test. Budget the tester's
-supply for this figure. Patterns with constant fill toggle less and draw less.
+Scan shift with random data in all eight chains draws about 40 mW, 31% of full
+load, or about 34 mA from 1.2 V. Before the change ``sram_scan_hold`` it drew
+57.9 mW, 20.9 mW of it in the SRAMs, whose enables then followed the scan
+flip-flops (power run P4). The SRAMs now draw 3.2 mW in scan shift, for their
+clock and the pins that still toggle. Budget the tester's supply for this
+figure. Patterns with constant fill toggle less and draw less.
 
 Clocks
 ------
@@ -199,41 +202,85 @@ Chain    Length (flip-flops)  Notes
 The SRAMs are tested by BIST, not by scan. No chain ends on a synchronizer's
 first stage. Scan shift power is given in the power table above.
 
+While ``scan_mode`` is 1 both enables of every SRAM are held at 0, so no SRAM
+is read or written and every SRAM keeps its contents through scan test. Enter
+test mode with both resets low, or else with no step, load or BIST running and
+``link_in_valid`` at 0 for at least 64 ``clk`` cycles, and raise ``scan_en`` no
+earlier than the next ``clk`` edge. Leave it in this order:
+
+#. Stop shifting, with ``scan_en`` at 0 and ``scan_mode`` still 1.
+#. Assert ``rst_n`` and ``apb_rst_n``.
+#. Lower ``scan_mode`` while both resets are low.
+#. Release both resets, each after its minimum length (80 ns and 40 ns).
+
+The bank then starts as after any reset, with the SRAM words of before test
+mode, so coefficients and states need not be loaded again. Input words read
+as missing until the link or a load writes them again, as after any core
+reset (Converter bank interface, SRAMs in test mode).
+
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers carry 1,740 spare cells (1.8% of the placed cells) for changes
+in metal only. Grid clusters stand about every 190 um in x and 195 um in y over
+the rows, so any point of the rows has one within about 225 um, and one SRAM
+cluster stands in the rows facing each SRAM's enable pins. A grid cluster holds
+``nand2``, ``nor2``, ``and2`` and ``or2`` gates, two inverters, a ``mux2``, a
+``buf_8`` and two antenna diodes, and every fourth one a ``dfrbpq_1``
+flip-flop (30 in all). Every spare input is tied low through a ``tielo`` cell
+and every output is open. The cells are named ``spare_gCC_RR_N`` for grid
+column CC and row RR, and ``spare_sNN_N`` for SRAM cluster NN, numbered in the
+order of the SRAMs' instance names. The change ``sram_scan_hold`` took one
+inverter and two AND gates beside each SRAM and six buffers, so about 1,670
+spare cells are still free. A free cell is one whose output is open.
+
+The block's owner makes such a change as a script on the released database
+(see Implementation flow, Metal-only changes): it connects free spares by
+query, drops the wires of the nets that it touched, routes them again in an
+incremental session, and protects any net that then breaks an antenna rule
+with spare diodes. Sign-off holds the result to the base's cells, places,
+clock tree, pins and outline (``[frozen]``). A change made this way needs new
+masks from Metal1 up only. The chip can take it as a new GDS, netlist, SPEF
+and LEF of the same outline and pins.
+
 Hand-off files
 --------------
 
-Every file is built from the final routed database by ``make``:
+Every file is built from the released layout's routed database, the base
+with the change ``sram_scan_hold``, by ``make eco-views`` into
+``build/eco/sram_scan_hold/`` (``make views`` builds the same files of the base
+into ``build/dpb/``):
 
 .. list-table::
    :header-rows: 1
 
-   * - File (in ``build/dpb/``)
+   * - File (in ``build/eco/sram_scan_hold/``)
      - Contents
      - Target
    * - ``views/dpb.gds``
      - layout with cells and SRAMs merged
-     - ``make views``
+     - ``make eco-views``
    * - ``views/dpb.lef``
      - abstract: outline, pins, obstructions, supply taps
-     - ``make views``
+     - ``make eco-views``
    * - ``views/dpb_slow.lib``, ``dpb_typ.lib``, ``dpb_fast.lib``
      - timing models with every port's arcs
-     - ``make views``
+     - ``make eco-views``
    * - ``views/dpb.v``, ``views/dpb_pg.v``
      - routed netlist, without and with supplies
-     - ``make views``
+     - ``make eco-views``
    * - ``views/dpb_slow.spef``, ``dpb_fast.spef``
      - parasitics of the slow and fast corners
-     - ``make views``
+     - ``make eco-views``
    * - ``views/dpb_func.sdc``, ``dpb_shift.sdc``
      - stand-alone constraints of each mode
-     - ``make views``
+     - ``make eco-views``
    * - ``power/modes.txt``, ``power/modes.csv``
      - power and IR drop of each mode
-     - ``make power-modes``
+     - ``make eco-checks``
    * - ``reports/clock_slow.rpt``, ``clock_fast.rpt``
      - insertion delay and skew of both clocks
-     - ``make clock-report``
+     - ``make eco-checks``
 
 ``make views`` also runs the view check, which holds the LEF and a few arcs of
 each model to the database (see Implementation flow, Hand-off views).

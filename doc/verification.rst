@@ -520,6 +520,75 @@ it.
        and three rows of the same slot, of 20 cycles each, follow such a row,
        so the walk is still in the row's slot at that moment.
 
+The change sram_scan_hold
+-------------------------
+
+The engineering change ``sram_scan_hold`` holds both enables of every SRAM at
+0 while ``scan_mode`` is 1 (Converter bank interface, SRAMs in test mode). Its
+testbench is the release testbench with ``eco/sram_scan_hold/tb.patch``
+applied in the patched copy (``make eco-copy``). The patch was written from
+the patched interface, not from the change's RTL, and adds a test-mode trial
+to the end of the loader run, so the run count stays at twelve. The other
+eleven runs are unchanged.
+
+The trial loads the coefficients of types 5 and 4 and the states of slots 4
+and 3 in every lane. With the link quiet for 64 to 80 cycles it raises
+``scan_mode`` between ``clk`` edges, with ``scan_en`` at 0. In test mode it
+loads the same words again with every bit inverted (each APB write must end
+without an error), sends voltages, sets the slot table, enables the bank and
+raises the step strobe, stops the bank, starts BIST and lets it run 3,200 to
+4,000 cycles, past the two March elements that write every word of all 21
+SRAMs. It then stops both free clocks, shifts for 1,100 to 1,300 cycles with
+``clk`` and ``apb_clk`` on one 40 ns waveform and a new random bit on every
+``scan_in`` before each edge, and leaves test mode by the exit order, so that
+the resets cut BIST. None of this is given to the model, because the interface
+leaves it undefined. After the exit every register must read its reset value,
+and only the slot table, ``CTRL`` and the voltages are set again. Two steps,
+one reading buffer B and one reading buffer A, use all 20 operands of both
+types, so every one of the 21 SRAMs is read, and all 72 currents must equal
+the model's, which holds the words loaded before test mode. The loader run
+takes 63,845 cycles with the trial, against a watchdog of 120,000.
+
+On a netlist the shift loads a random bit into every flip-flop of the chains,
+which are at most 1,045 long, so the steps after the exit also show that the
+exit's resets leave nothing behind that the checks read. The patched testbench
+passes on the patched RTL and, in the change's sign-off run, on the patched
+synthesized netlist and the changed layout's netlist from all four starts
+(``gatesim``, 24 of 24 items). The change's sign-off ``faults`` check plants
+three faults in the patched copy, and the loader run fails on each, as it
+does on the release RTL without the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First failing line of the loader run
+   * - ``eco_no_buffer_hold``: the lane buffers' wrapper holds nothing
+     - ``BENCH FAIL: cycle 62926: current 210 is re 146290 im 30520, expected re 154052 im 32868``
+   * - ``eco_no_coef_hold``: the coefficient SRAMs' wrapper holds nothing
+     - ``BENCH FAIL: cycle 62926: current 210 is re 0 im 0, expected re 154052 im 32868``
+   * - ``eco_no_bist_hold``: both wrappers hold ``A_MEN`` only
+     - ``BENCH FAIL: cycle 62926: current 210 is re 0 im 0, expected re 154052 im 32868``
+   * - release RTL, without the change
+     - ``BENCH FAIL: cycle 62926: current 210 is re 0 im 0, expected re 154052 im 32868``
+
+Each line comes from the sign-off bench check on commit ``38d122d`` with the
+fault applied to the copy by hand, as the ``faults`` check applies it, or with
+the RTL patch taken back out of the copy. Step 3, the first after the exit,
+starts at cycle 62,888.
+
+What the trial does not show: at RTL there are no chains, so ``scan_en`` only
+opens the clock gates and BIST goes on writing during the shift. The exit's
+resets cut BIST, not a step, so a reset that falls in a step's SRAM access in
+test mode is not tried. Entering test mode under reset and shifting under
+reset are not tried, and there is one entry point for the one seed of the run.
+Nothing is compared in test mode (``scan_out``, the step's currents and the
+BIST result are undefined there). A hold that failed only for words that the
+two steps do not read would not show, although every SRAM is read. The SRAM
+wrappers' ``A_BIST_EN`` rule (``make sram-rule``) is simulated on the release
+wrappers only, and the patched wrappers' assertion, which takes the held
+enables, runs only inside the testbench.
+
 Not checked
 -----------
 
