@@ -6,20 +6,20 @@ dpb,bench_fund_start_ns,325475
 dpb,bench_idle_end_ns,375477
 dpb,bench_idle_start_ns,365478
 dpb,bench_step_cycles,2525
-dpb,cell_area_um2,1.36775e+06
+dpb,cell_area_um2,1.38986e+06
 dpb,core_area_um2,4.64214e+06
 dpb,die_area_um2,4.77698e+06
 dpb,excepted_endpoints,1148
 dpb,exceptions,22
-dpb,hold_slack_ns,0.111457
+dpb,hold_slack_ns,0.071996
 dpb,max_delays_ns,29.076
 dpb,multicycles,3
 dpb,period_ns,7.692
-dpb,power_mw,129.059
-dpb,setup_slack_ns,0.795547
+dpb,power_mw,129.682
+dpb,setup_slack_ns,0.959341
 dpb,synth_cells,79880
 dpb,timed_endpoints,60256
-dpb,wire_length_um,4.93935e+06
+dpb,wire_length_um,4.94916e+06
 dpb_sram_scan_hold,bench_full_end_ns,305476
 dpb_sram_scan_hold,bench_full_start_ns,265478
 dpb_sram_scan_hold,bench_fund_end_ns,365474
