@@ -151,6 +151,41 @@ Every run of the checks also feeds them a bad input, which must fail:
 Results
 -------
 
+Release 1.2
+~~~~~~~~~~~
+
+The figures of release 1.2 come from two runs of ``make power-modes`` within
+the clean build R4 (commit ``45733b7``): run P6 on the base layout with its
+spare cells (DEF checksum ``fc67034fffb3``), as part of ``make checks``, and
+run P7 on the released layout with the change ``sram_scan_hold``
+(``9403560c0b6f``), as part of ``make eco-checks``. Both workloads passed on
+their netlists, and every pin was annotated in every window.
+
+=====================  ==========  ==========  ==========  ==========
+Mode, typical corner   P4 (mW)     P6 (mW)     P7 (mW)     P7 SRAMs
+=====================  ==========  ==========  ==========  ==========
+full load              127.5       128.1       128.1       22.7
+fundamental only       22.5        22.5        22.5        0.23
+idle                   8.3         8.3         8.3         0.003
+scan shift, 25 MHz     57.9        58.0        40.3        3.2
+=====================  ==========  ==========  ==========  ==========
+
+The spare cells add 0.6 mW at full load, through the placement's slightly
+longer wires and their leakage, and nothing in scan shift, since their inputs
+are tied. The change takes 17.7 mW off scan shift, all of it in the SRAMs,
+whose enables no longer follow the scan flip-flops. What the SRAMs still draw
+in scan shift is the power of their clock and of the inputs that still toggle
+at the typical corner. It leaves the functional modes unchanged, because
+``scan_mode`` is 0 there. Both runs pass the power targets with the same
+shares: idle 7.9%, fundamental only 21.1% of the standard-cell power and 8.0%
+of the SRAM power, against 15%, 25% and 25%. The clock-gating share is 91.0%
+(7,632 of 8,391 registers, the 30 spare flip-flops counted as ungated). At
+1.25 times full load the worst static drop is 0.70% in both runs, and at the
+fast corner full load draws 161.1 mW with 0.58%.
+
+Release 1.1
+~~~~~~~~~~~
+
 The current figures come from run P4: the scripts of commit ``dd7c96d``, run by
 the clean ``make signoff`` of that commit (run R1), on the layout that
 sign-off run S3 judged (netlist checksum ``df61456bc716``, DEF checksum

@@ -520,6 +520,18 @@ it.
        and three rows of the same slot, of 20 cycles each, follow such a row,
        so the walk is still in the row's slot at that moment.
 
+The change's configuration draws the same mutants from the patched copy, with
+one difference in the control draw. Mutant 97 (``wait_count[3]`` of the BIST
+controller stuck at 0 at its adder, ``dpb_bist.sv`` line 124) is proved to
+change no output in the base's draw, but in the change's draw the proof did
+not end within its time, so it counts as a survivor there, and the change's
+control draw catches 16 of 20 (at least 14 needed) where the base's catches 17.
+The change touches neither the BIST controller nor its counter, and the
+base's proof shows that the mutant changes no output of the base, so no test of the functional ports is expected to catch it
+and none was added. Mutant 15 of the change's draw, ``scan_mode`` stuck at 0 in
+the coefficient SRAM wrapper's hold of ``A_BIST_MEN``, is caught by the loader
+run (clean build R4).
+
 The change sram_scan_hold
 -------------------------
 
@@ -597,7 +609,10 @@ shows its tag and data. A stale value on the port can therefore stand in for a
 flagged current whose data is zero, and its wrong write-back is then caught
 only by the next step that reads it. The counters are not driven to their
 saturation at 0xFFFF. The testbench checks in every cycle that ``scan_out`` is
-0 while ``scan_mode`` is 0, but test mode and the scan chains are outside it.
+0 while ``scan_mode`` is 0. Test mode is outside the release testbench, and
+the patched testbench of the change ``sram_scan_hold`` tries it in one run
+(see The change sram_scan_hold). The chains are flushed by the scan shift
+check, not by the testbench.
 
 BIST defects are planted only during BIST, as one bit flipped or held stuck in
 one word of an SRAM. Coupling, address and read-path faults are not tried.

@@ -32,9 +32,12 @@ five inverters and the net was routed again with no violation (not kept).
 
 The incremental route took 144 nets and ended with no router DRC marker and
 no antenna violation. The whole stage runs in about 10 seconds on eight
-threads. Two clean builds of commit ``38d122d`` (run R4's clone and a clone
-with an empty build folder before it) gave the same routed DEFs: the base's
-checksum ``eeaef977a955`` and the change's ``f68302bd262e``.
+threads. Two clean builds, each a fresh clone with an empty build folder at
+eight threads, gave the same routed DEFs: the base's checksum
+``fc67034fffb3`` and the change's ``9403560c0b6f``. The first built commit
+``38d122d`` (``make gds eco-layout``), the second is run R4 of commit
+``45733b7``, whose flow and change scripts are the same. The working build
+folder, built stage by stage, has the same two checksums.
 
 =====================================  ===============  ===============
 Figure (flow's own timing)             base             with the change

@@ -137,3 +137,27 @@ cells and SRAMs.
      - 0
      - 0
      - 2.90
+   * - `016 <016-spare-cells.rst>`_
+     - routed, base with spare cells
+     - 1.02
+     - 0
+     - 0.109
+     - 0
+     - 0
+     - 2.92
+   * - `017 <017-eco-sram-scan-hold.rst>`_
+     - final, change sram_scan_hold in metal
+     - 1.02
+     - 0
+     - 0.108
+     - 0
+     - 0
+     - 2.92
+   * - `018 <018-release-1-2.rst>`_
+     - final, clean build R4 and release 1.2
+     - 1.02
+     - 0
+     - 0.108
+     - 0
+     - 0
+     - 2.92
