@@ -177,9 +177,12 @@ flow-gate: $(BUILD_DIR)/6_final.odb
 floorplan-check: $(BUILD_DIR)/6_final.odb
 	python3 tests/floorplan_check.py $(BUILD_DIR)/6_final.def --self-test
 
-# Scan shift through every chain of the routed netlist
+# Scan shift through every chain of the routed netlist; the change's build adds the SRAM hold
+# through scan test (SCAN_SHIFT_ARGS)
+SCAN_SHIFT_DIR ?= build/scan_shift
+SCAN_SHIFT_ARGS ?=
 scan-shift: $(BUILD_DIR)/6_final.odb
-	SIMULATOR="$(SIMULATOR)" python3 tests/scan_shift/scan_shift.py $(BUILD_DIR)/6_final.v --work build/scan_shift
+	SIMULATOR="$(SIMULATOR)" python3 tests/scan_shift/scan_shift.py $(BUILD_DIR)/6_final.v --work $(SCAN_SHIFT_DIR) $(SCAN_SHIFT_ARGS)
 
 # The SRAM wrappers' A_BIST_EN rule: fires at an edge, skips a cut between edges
 sram-rule:
@@ -194,7 +197,7 @@ checks: flow-gate floorplan-check scan-shift sram-rule four-state gating power-m
 
 # Whole sign-off of a clean build: the base and the change on it, side by side, each line
 # marked with its configuration
-signoff: gds views checks eco-views eco-checks eco-equiv-base
+signoff: gds views checks eco-views eco-checks eco-equiv-base eco-hold-base
 	@$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
 
 .PHONY: signoff-base signoff-eco

@@ -23,9 +23,10 @@ export ECO_GROUP_GAP
 # database is taken as it is (make -o), so that no flow stage runs there.
 ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
   DESIGN_JSON=$(ECO_COPY)/design.json POWER_DIR=$(ECO_BUILD)/power EQUIV_WORK=build/equiv-eco FOUR_STATE_DIR=build/four_state-eco \
+  SCAN_SHIFT_DIR=build/scan_shift-eco SCAN_SHIFT_ARGS="--hold pass" \
   FLOW_GATE_ARGS="--drc 7_eco_drc.rpt --log 7_eco.log" -o $(ECO_BUILD)/6_final.odb
 
-.PHONY: eco-copy eco-synth eco-layout eco-views eco-checks eco-equiv-base eco-ci
+.PHONY: eco-copy eco-synth eco-layout eco-views eco-checks eco-equiv-base eco-hold-base eco-ci
 
 # Copy the sources, apply the patches, and point the copy's design description at the copy
 eco-copy: $(ECO_COPY)/design.json
@@ -86,12 +87,18 @@ eco-equiv-base: eco-copy $(BUILD_DIR)/6_final.odb
 	  echo "eco-equiv-base: FAIL, the base netlist was not refused against the patched RTL"; exit 1; \
 	fi
 
+# The SRAM hold through scan test must fail on the base's routed netlist: SRAM enables at 1 in
+# test mode, and currents after test mode that differ from those of the same load without it.
+eco-hold-base: $(BUILD_DIR)/6_final.odb
+	SIMULATOR="$(SIMULATOR)" python3 tests/scan_shift/scan_shift.py $(BUILD_DIR)/6_final.v --work build/scan_shift-eco-base \
+	  --hold fail --hold-only
+
 # The change in continuous integration: its configuration's lock, design and bench, the change
-# script on the routed base, and the proofs
+# script on the routed base, the scan shift with the SRAM hold, and the proofs
 eco-ci: eco-copy eco-layout
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/ci/eco-bench
-	@echo "eco: make flow-gate equiv in $(ECO_BUILD)"
-	@$(ECO_MAKE) flow-gate equiv
-	$(MAKE) --no-print-directory eco-equiv-base
+	@echo "eco: make flow-gate scan-shift equiv in $(ECO_BUILD)"
+	@$(ECO_MAKE) flow-gate scan-shift equiv
+	$(MAKE) --no-print-directory eco-equiv-base eco-hold-base
 
 endif

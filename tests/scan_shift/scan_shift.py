@@ -185,6 +185,64 @@ def shorten(netlist, chain, out_path):
     return skipped
 
 
+def write_monitor(netlist, path):
+    """Name every SRAM's enables and clocks for the hold test, in the netlist's instance names."""
+    names = sorted(name for name, cell in netlist.cells.items() if cell in SRAMS)
+    if not names:
+        fail("the netlist has no SRAM")
+    enables, clocks = [], []
+    for name in names:
+        for pin in ("A_MEN", "A_BIST_MEN"):
+            enables.append(f"dut.\\{name} .{pin}")
+        for pin in ("A_CLK", "A_BIST_CLK"):
+            clocks.append(f"dut.\\{name} .{pin}")
+    lines = [f"// written by tests/scan_shift/scan_shift.py from the netlist: {len(names)} SRAMs",
+             f"localparam int SRAMS = {len(names)};",
+             "wire [2*SRAMS-1:0] sram_enable = {",
+             ",\n".join(f"  {ref}" for ref in reversed(enables)),
+             "};",
+             "wire [2*SRAMS-1:0] sram_clock = {",
+             ",\n".join(f"  {ref}" for ref in reversed(clocks)),
+             "};"]
+    Path(path).write_text("\n".join(lines) + "\n")
+    return names
+
+
+def simulate_hold(simulator, work, netlist_path, longest, chains, seed, timeout):
+    """Run the hold test; return the log's text and whether it ran to its end."""
+    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+    files = work / "hold.f"
+    entries = [
+        f"+incdir+{work}",
+        f"+define+SCAN_CHAINS={chains}",
+        "+define+FUNCTIONAL",
+        str(work / "cells.v"),
+        str(HERE / "clock_gates.v"),
+        str(pdk / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+    ]
+    entries += [str(pdk / "sg13g2_sram" / "verilog" / f"{sram}.v") for sram in SRAMS]
+    entries += [str(netlist_path), str(HERE / "scan_hold_tb.sv")]
+    files.write_text("\n".join(entries) + "\n")
+    command = simulator + ["-f", str(files), "--top", "scan_hold_tb", f"+longest={longest}", f"+seed={seed}"]
+    print(f"scan shift: running hold: {' '.join(command[:2])} ...", flush=True)
+    log = work / "hold.log"
+    try:
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=timeout, cwd=work)
+    except subprocess.TimeoutExpired:
+        fail(f"the hold simulation ran past {timeout} s")
+    except FileNotFoundError:
+        fail(f"the simulator {simulator[0]} is not installed")
+    log.write_text(result.stdout)
+    shown = 0
+    for line in result.stdout.splitlines():
+        if line.startswith("scan hold:") or "SCAN HOLD" in line:
+            shown += 1
+            if shown <= 40:
+                print(f"  {line}", flush=True)
+    ended = "SCAN HOLD PASS" in result.stdout or "SCAN HOLD FAIL" in result.stdout
+    return result.returncode, ended, result.stdout, log
+
+
 def simulate(simulator, work, netlist_path, lengths, chains, pattern, seed, label, timeout, activity=None):
     pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
     files = work / f"{label}.f"
@@ -234,7 +292,13 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--liberty", default=None, help="Liberty that the cell models are made from")
     parser.add_argument("--activity", type=Path, help="VCD of the netlist's nets while every chain shifts random data")
+    parser.add_argument("--hold", choices=["pass", "fail"],
+                        help="also run the SRAM hold test through scan test, which must pass, or must fail on a "
+                             "netlist that does not hold the SRAMs")
+    parser.add_argument("--hold-only", action="store_true", help="trace the chains and run only the hold test")
     args = parser.parse_args()
+    if args.hold_only and not args.hold:
+        fail("--hold-only needs --hold")
 
     simulator = shlex.split(os.environ.get("SIMULATOR", ""))
     if not simulator:
@@ -258,6 +322,11 @@ def main():
     if result.returncode != 0 or not models.exists():
         fail(f"the cell models were not made: {result.stdout[-500:]}")
     write_dut(netlist, args.top, work / "scan_shift_dut.svh", args.clocks, args.resets)
+
+    if args.hold:
+        hold(args, simulator, work, netlist, lengths)
+        if args.hold_only:
+            return
 
     # shift through the stitched netlist
     activity = args.activity.resolve() if args.activity else None
@@ -283,6 +352,40 @@ def main():
         fail(f"a chain one flop short passed (see {log})")
 
     print(f"scan shift: PASS, {len(chains)} chains shift after exactly their lengths, and a chain one flop short fails", flush=True)
+
+
+def hold(args, simulator, work, netlist, lengths):
+    """SRAM contents through scan test, and no SRAM enable at 1 in test mode."""
+    names = write_monitor(netlist, work / "scan_hold_monitor.svh")
+    print(f"scan shift: watching the enables of {len(names)} SRAMs", flush=True)
+    code, ended, text, log = simulate_hold(simulator, work, Path(args.netlist).resolve(), max(lengths), args.chains,
+                                           args.seed, args.timeout)
+    if not ended:
+        fail(f"the hold simulation stopped without a verdict, exit {code} (see {log})")
+    if re.search(r"scan hold: error: time-out", text):
+        fail(f"the hold simulation timed out (see {log})")
+    passed = code == 0 and "SCAN HOLD PASS" in text and "SCAN HOLD FAIL" not in text
+    summary = re.search(r"scan hold: (\d+) edges checked with scan_mode at 1, (\d+) with an SRAM enable not at 0, "
+                        r"(\d+) with one at 1", text)
+    compared = re.search(r"scan hold: (\d+) currents compared, (\d+) differ, (\d+) errors", text)
+    if not summary or not compared:
+        fail(f"the hold simulation gave no summary (see {log})")
+    edges, bad_edges, ones = int(summary.group(1)), int(summary.group(2)), int(summary.group(3))
+    currents, differ = int(compared.group(1)), int(compared.group(2))
+    if args.hold == "pass":
+        if not passed:
+            fail(f"the SRAMs were not held through scan test (see {log})")
+        print(f"scan shift: hold PASS, {currents} currents equal after test mode, no SRAM enable at 1 "
+              f"at {edges} edges in test mode", flush=True)
+    else:
+        # A netlist without the hold must fail both ways, at the end of a complete run.
+        if passed:
+            fail(f"the hold test passed on a netlist that must fail it (see {log})")
+        if ones == 0 or differ == 0:
+            fail(f"the hold test failed, but not both ways: {ones} edges with an SRAM enable at 1, "
+                 f"{differ} currents differ (see {log})")
+        print(f"scan shift: hold FAILS as it must: {ones} of {edges} edges in test mode with an SRAM "
+              f"enable at 1 ({bad_edges} not at 0), {differ} of {currents} currents differ after test mode", flush=True)
 
 
 if __name__ == "__main__":
