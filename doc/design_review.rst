@@ -351,8 +351,9 @@ itself, the others are the review's findings.
        enables AND NOT ``scan_mode``, made on spare cells in metal only.
      - loader run of the patched testbench on the RTL and both netlists;
        three faults that drop a hold; the change's sign-off
-       (``frozen``, ``equiv``); ``make eco-checks`` and
-       ``make eco-equiv-base``
+       (``frozen``, ``equiv``); ``make eco-checks``,
+       ``make eco-equiv-base`` and ``make eco-hold-base`` (the SRAM hold
+       through scan test on the changed and the base routed netlists)
    * - E1
      - The rule for entering test mode named steps, loads and BIST, but not
        the link. A voltage queued before ``scan_mode`` rises is written to a

@@ -187,15 +187,20 @@ disabled while ``scan_mode`` is 1:
      - the hand-off views and the project's own checks of the changed layout
    * - ``make eco-equiv-base``
      - proves that the base's routed netlist differs from the patched RTL
+   * - ``make eco-hold-base``
+     - runs the scan shift simulation's SRAM hold on the base's routed netlist, which must fail it
+       (the change's own scan shift run in ``make eco-checks`` must pass it)
    * - ``make eco-ci``
      - what CI runs of the change: its configuration's lock, design and bench, the change itself,
-       the routed layout's gate and both proofs
+       the routed layout's gate, its scan shift with the SRAM hold, both proofs and
+       ``make eco-hold-base``
 
 The script finds each SRAM's ``A_MEN`` and ``A_BIST_MEN`` pins by query, takes the nearest free
 spare inverter and AND gates, and puts ``enable AND NOT scan_mode`` between each enable's driver
 and its pin. ``scan_mode`` reaches the 21 inverters through a spare ``buf_8`` beside its pin and one
-spare buffer for each group of inverters at about the same height, and a spare diode protects
-every gate at the end of these long nets. The script then drops the wires of every net that it
+spare buffer for each group of inverters at about the same height. A spare diode goes on a gate
+of these nets only where the antenna check of the routed change reports the net; it reported
+none, so none was placed. The script then drops the wires of every net that it
 touched, routes them again in an incremental session and writes the database, the netlist and the
 extraction. It runs no placement, fill or antenna repair, so the base layers stay exactly as they
 were. Its sign-off configuration, ``signoff/dpb_sram_scan_hold.toml``, has the base's limits and

@@ -216,7 +216,11 @@ earlier than the next ``clk`` edge. Leave it in this order:
 The bank then starts as after any reset, with the SRAM words of before test
 mode, so coefficients and states need not be loaded again. Input words read
 as missing until the link or a load writes them again, as after any core
-reset (Converter bank interface, SRAMs in test mode).
+reset (Converter bank interface, SRAMs in test mode). The project's scan shift
+simulation runs this sequence on the released routed netlist, with random data
+through all eight chains, and compares two steps after it with the same steps
+after a fresh load; it also holds every SRAM enable to 0 at every clock edge in
+test mode (Verification, Scan test on the netlists).
 
 Spare cells and metal-only changes
 ----------------------------------

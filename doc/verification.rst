@@ -599,7 +599,73 @@ BIST result are undefined there). A hold that failed only for words that the
 two steps do not read would not show, although every SRAM is read. The SRAM
 wrappers' ``A_BIST_EN`` rule (``make sram-rule``) is simulated on the release
 wrappers only, and the patched wrappers' assertion, which takes the held
-enables, runs only inside the testbench.
+enables, runs only inside the testbench at RTL. On the netlists the scan hold
+run below checks the held enables at the SRAM pins, in its one sequence.
+
+Scan test on the netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's scan shift simulation (``tests/scan_shift``) takes the SRAM hold
+to the routed netlists, where the chains exist. Given ``--hold pass`` it runs a
+second testbench, ``scan_hold_tb.sv``, after tracing the chains. It loads the
+coefficients of type 5 (all 16 rows and 20 operands, so all five coefficient
+SRAMs) and states 0 to 15 of slot 0 in every lane, with the link quiet for 80
+``clk`` cycles raises ``scan_mode`` between edges with ``scan_en`` at 0, stops
+both free clocks, and shifts 1,301 cycles (the longest chain, 1,045, and 256
+more) with ``clk`` and ``apb_clk`` on one 40 ns waveform and a random bit on
+every ``scan_in``. It leaves by the exit order: ``scan_en`` to 0 with
+``scan_mode`` still 1, both resets low, ``scan_mode`` lowered while they are
+low, then the resets released. Two steps from the ports follow, slot 0 of
+every lane with every harmonic enabled and new voltages on the link, the first
+reading buffer B and the second buffer A. The testbench then loads the same
+words again, resets the block the same way without test mode, and runs the
+same two steps. The 64 currents after test mode must equal those of the
+second pass, all with ``link_out_valid`` at 1, with ``STEP_COUNT`` 2 and
+``PARITY_COUNT`` and ``INVALID_COUNT`` 0 in both passes, and at least 32 of
+the reference currents nonzero. The testbench needs no model: the second
+pass is the reference. While ``scan_mode`` is 1, ``A_MEN`` and
+``A_BIST_MEN`` of all 21 SRAMs, read through the netlist's instance names,
+must be 0 at every rising edge of ``clk``, of ``apb_clk`` and of each SRAM's
+``A_CLK`` and ``A_BIST_CLK``; an unknown value fails too.
+
+``make eco-checks`` runs it on the changed layout's routed netlist (routed DEF
+``9403560c0b6f``), and ``make eco-hold-base`` on the base's (``fc67034fffb3``),
+where it must fail both ways: an SRAM enable at 1 in test mode and currents
+that differ. Both are in ``make ci`` and ``make signoff``. On the working build
+of commit ``45733b7``'s layouts, the hold run takes about 13 seconds on each:
+
+.. code-block:: text
+
+   changed layout:
+   scan hold: 57714 edges checked with scan_mode at 1, 0 with an SRAM enable not at 0, 0 with one at 1
+   scan hold: 64 currents compared, 0 differ, 0 errors
+   scan shift: hold PASS, 64 currents equal after test mode, no SRAM enable at 1 at 57714 edges in test mode
+
+   base:
+   scan hold: error at 140103.632 ns: SRAM enables 01xx000100010x000x00xx0xx0x0x0000x00x10x0x at an edge of clk with scan_mode at 1
+   scan hold: pass 0 step 0: 0 currents with link_out_valid at 1
+   scan shift: hold FAILS as it must: 57425 of 57714 edges in test mode with an SRAM enable at 1 (57645 not at 0), 64 of 64 currents differ after test mode
+
+The first failing edge on the base is the first ``clk`` edge after
+``scan_mode`` rises, before any shifting and after one ``apb_clk`` edge. A
+probe of the same run (not kept) read all 42 enables at 0 just before
+``scan_mode`` rose; the cause of the change at that edge was not traced
+further. Two copies of the changed netlist, each with one enable pin of one SRAM
+reconnected to its ungated driver (not kept), failed too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin reconnected
+     - Result
+   * - ``A_MEN`` of coefficient SRAM 2
+     - 15,455 edges with an enable at 1; 40 currents differ
+   * - ``A_BIST_MEN`` of lane 5, buffer B
+     - 22,583 edges with an enable at 1; the 8 currents of lane 5 missing
+
+The run shows one seed and one entry point. No capture cycle (a clock pulse
+with ``scan_en`` at 0) is given in test mode, APB, link and strobe inputs are
+held at 0 in it, and only the words of slot 0 are compared.
 
 Not checked
 -----------

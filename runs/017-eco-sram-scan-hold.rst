@@ -75,3 +75,26 @@ R4) ended in SIGNOFF PASS with 31 checks, ``frozen`` among them:
 ``frozen`` reported no change to the base layers, the placement, the clock
 tree, the pins, their order, the outline or the ports, with 0 cells added,
 removed, resized or moved. The release figures are in run record 018.
+
+Scan test on the routed netlists
+--------------------------------
+
+Added after release 1.2, on the same two layouts (routed DEFs
+``fc67034fffb3`` and ``9403560c0b6f`` in the working build folder): the
+project's scan shift simulation with the SRAM hold (``--hold``, Verification,
+Scan test on the netlists). It loads coefficients and states, enters test
+mode, shifts 1,301 cycles of random data through all eight chains, leaves by
+the exit order, and compares two steps from the ports with the same steps after
+a fresh load without test mode, while it holds all 42 SRAM enables to 0 at
+every clock edge in test mode. ``make eco-checks`` runs it on the changed
+layout, ``make eco-hold-base`` on the base, which must fail:
+
+.. code-block:: text
+
+   changed layout (make eco-checks, scan-shift):
+   scan shift: hold PASS, 64 currents equal after test mode, no SRAM enable at 1 at 57714 edges in test mode
+   scan shift: PASS, 8 chains shift after exactly their lengths, and a chain one flop short fails
+
+   base (make eco-hold-base):
+   scan hold: error at 140103.632 ns: SRAM enables 01xx000100010x000x00xx0xx0x0x0000x00x10x0x at an edge of clk with scan_mode at 1
+   scan shift: hold FAILS as it must: 57425 of 57714 edges in test mode with an SRAM enable at 1 (57645 not at 0), 64 of 64 currents differ after test mode
