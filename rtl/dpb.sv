@@ -331,6 +331,7 @@ module dpb
   dpb_coef_store u_coef_store (
     .clk             (clk_coef),
     .rst_n           (core_rst_n),
+    .scan_mode       (scan_mode),
     .coef_read       (coef_read),
     .coef_sram       (coef_sram),
     .coef_addr       (coef_addr),
@@ -397,6 +398,7 @@ module dpb
     ) u_lane (
       .clk           (clk_lanes),
       .rst_n         (core_rst_n),
+      .scan_mode     (scan_mode),
       .scan_en       (scan_en),
       .cmd_read      (lane_cmd_read[lane]),
       .cmd_addr      (lane_cmd_addr[lane*BUF_ADDR_W +: BUF_ADDR_W]),

@@ -5,6 +5,7 @@ module dpb_coef_store
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_mode,
 
   // read from the sequencer
   input  logic                   coef_read,
@@ -114,6 +115,7 @@ module dpb_coef_store
 
     dpb_sram_512x32 u_sram (
       .clk       (clk),
+      .scan_mode (scan_mode),
       .men       (men),
       .wen       (wen),
       .ren       (ren),

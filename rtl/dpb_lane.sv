@@ -7,6 +7,7 @@ module dpb_lane
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_mode,
   input  logic                  scan_en,
 
   // operand command and its coefficient
@@ -292,6 +293,7 @@ module dpb_lane
   // buffers A and B
   dpb_sram_256x48 u_buf_a (
     .clk       (clk),
+    .scan_mode (scan_mode),
     .men       (sram_men_a),
     .wen       (write_a),
     .ren       (read_a),
@@ -308,6 +310,7 @@ module dpb_lane
 
   dpb_sram_256x48 u_buf_b (
     .clk       (clk),
+    .scan_mode (scan_mode),
     .men       (sram_men_b),
     .wen       (write_b),
     .ren       (read_b),

@@ -2,6 +2,7 @@
 
 module dpb_sram_512x32 (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -16,9 +17,16 @@ module dpb_sram_512x32 (
   input  logic [31:0] bist_din
 );
 
+  // hold both ports disabled in test mode, so scan keeps the contents
+  logic port_men;
+  logic port_bist_men;
+
+  assign port_men = men && !scan_mode;
+  assign port_bist_men = bist_men && !scan_mode;
+
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (men),
+    .A_MEN       (port_men),
     .A_WEN       (wen),
     .A_REN       (ren),
     .A_ADDR      (addr),
@@ -28,7 +36,7 @@ module dpb_sram_512x32 (
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_men),
+    .A_BIST_MEN  (port_bist_men),
     .A_BIST_WEN  (bist_wen),
     .A_BIST_REN  (bist_ren),
     .A_BIST_ADDR (bist_addr),
@@ -45,7 +53,7 @@ module dpb_sram_512x32 (
   // an edge. A change in the same time step as a rising clk edge counts as
   // made by that edge.
   logic enabled;
-  assign enabled = men || bist_men;
+  assign enabled = port_men || port_bist_men;
 
 `ifndef SYNTHESIS
   realtime last_edge = 0.0;

@@ -13,6 +13,7 @@ package dpb_bench_pkg;
   localparam real RESET_MIN_NS = CORE_RESET_MIN_NS;
   localparam real RESET_EDGE_NS = 1.0;
   localparam real SCAN_MODE_LOW_NS = 2.0;
+  localparam real SHIFT_PERIOD_NS = 40.0;
   localparam int READY_APB_CYCLES = 6;
   localparam int APB_TIMEOUT = 64;
   localparam int BIST_CYCLES = 10_296;
@@ -50,6 +51,10 @@ package dpb_bench_pkg;
 
     // bench state
     bit       judging;
+    // set in test mode, whose loads, voltages and steps the model is not told of
+    bit       unmodelled;
+    // set while the bench drives clk and apb_clk with one waveform for scan shift
+    bit       tester_clocks;
     bit       link_hold;
     bit       apb_claim;
     bit       bank;
@@ -64,6 +69,8 @@ package dpb_bench_pkg;
       this.out = out;
       this.model = model;
       judging = 0;
+      unmodelled = 0;
+      tester_clocks = 0;
       link_hold = 0;
       apb_claim = 0;
       bank = 0;
@@ -381,6 +388,75 @@ package dpb_bench_pkg;
           return;
       end
       model.fail("core-ready never rose");
+    endtask
+
+    // Shift random bits into the eight chains, with clk and apb_clk driven by
+    // one waveform as in scan test. The shift ends with both clocks low and
+    // scan_en still 1, which the exit from test mode then lowers.
+    task shift_chains(int cycles);
+      // stop the free clocks
+      tester_clocks = 1;
+      #(2 * APB_PERIOD_NS);
+
+      // shift at the tester's rate
+      io.scan_en = 1;
+      for (int c = 0; c < cycles; c++) begin
+        io.scan_in = CHAINS'($urandom);
+        #(SHIFT_PERIOD_NS / 2.0);
+        io.clk = 1;
+        io.apb_clk = 1;
+        #(SHIFT_PERIOD_NS / 2.0);
+        io.clk = 0;
+        io.apb_clk = 0;
+      end
+    endtask
+
+    // Leave test mode in the order of the interface (SRAMs in test mode):
+    // shifting stopped, both resets asserted, scan_mode lowered while both are
+    // low, then each reset released after its minimum length. The model sees
+    // the resets, and from their fall on it judges the ports again.
+    task leave_test_mode();
+      real asserted_ns, scan_low_ns;
+      real core_ns = CORE_RESET_MIN_NS + $urandom_range(100);
+      real apb_ns = APB_RESET_MIN_NS + $urandom_range(100);
+
+      // stop shifting, then let the clocks run free again
+      io.scan_en = 0;
+      if (tester_clocks) begin
+        #(SHIFT_PERIOD_NS / 2.0);
+        tester_clocks = 0;
+      end
+      wait_cycles(4);
+
+      // assert both resets in test mode
+      #(period_ns * $urandom_range(33, 20) / 100.0);
+      assert_resets(1, 1);
+      asserted_ns = $realtime;
+      unmodelled = 0;
+
+      // lower scan_mode between clk edges
+      wait_cycles(2);
+      #(period_ns * $urandom_range(33, 20) / 100.0);
+      io.scan_mode = 0;
+      scan_low_ns = $realtime;
+      $display("dpb_tb: resets asserted at %0.3f ns, scan_mode low at %0.3f ns", asserted_ns, scan_low_ns);
+
+      // release each reset after its minimum length and after scan_mode fell
+      if (asserted_ns + core_ns < scan_low_ns + RESET_EDGE_NS)
+        core_ns = scan_low_ns + RESET_EDGE_NS - asserted_ns;
+      if (asserted_ns + apb_ns < scan_low_ns + RESET_EDGE_NS)
+        apb_ns = scan_low_ns + RESET_EDGE_NS - asserted_ns;
+      fork
+        begin
+          #(asserted_ns + core_ns - $realtime);
+          release_resets(1, 0);
+        end
+        begin
+          #(asserted_ns + apb_ns - $realtime);
+          release_resets(0, 1);
+        end
+      join
+      wait_ready();
     endtask
 
     // Both resets from power-up, then the bank bit once ready.

@@ -81,11 +81,29 @@ module dpb_tb;
     apb_phase_ns = $urandom_range(19_999, 1) / 1000.0;
     $display("dpb_tb: test %s, seed %0d, clk %0.3f ns, apb_clk %0.1f ns from %0.3f ns",
              bench.test, bench.seed, bench.period_ns, APB_PERIOD_NS, apb_phase_ns);
+    // Each free clock stops low while the bench drives both for scan shift,
+    // and rises again half a period to a period after the bench hands it back.
     fork
-      forever #(bench.period_ns / 2.0) io.clk = ~io.clk;
       begin
+        bit stopped = 0;
+        forever begin
+          #(bench.period_ns / 2.0);
+          if (!stopped && (io.clk || !bench.tester_clocks))
+            io.clk = ~io.clk;
+          else
+            stopped = bench.tester_clocks;
+        end
+      end
+      begin
+        bit stopped = 0;
         #(apb_phase_ns);
-        forever #(APB_PERIOD_NS / 2.0) io.apb_clk = ~io.apb_clk;
+        forever begin
+          #(APB_PERIOD_NS / 2.0);
+          if (!stopped && (io.apb_clk || !bench.tester_clocks))
+            io.apb_clk = ~io.apb_clk;
+          else
+            stopped = bench.tester_clocks;
+        end
       end
     join_none
     bench.run();
@@ -107,12 +125,12 @@ module dpb_tb;
   always @(posedge io.clk) begin
     cycle = cycle + 1;
     model.cycle = cycle;
-    if (bench.judging)
+    if (bench.judging && !bench.unmodelled)
       check_outputs();
     model.expire();
-    if (io.link_in_valid === 1'b1)
+    if (io.link_in_valid === 1'b1 && !bench.unmodelled)
       model.link_input(io.link_in_tag, io.link_in_data);
-    if (io.step_strobe === 1'b1 && !strobe_last && io.rst_n === 1'b1)
+    if (io.step_strobe === 1'b1 && !strobe_last && io.rst_n === 1'b1 && !bench.unmodelled)
       sample_strobe();
     strobe_last = (io.step_strobe === 1'b1);
     if (cycle > bench.watchdog_cycles) begin
