@@ -18,7 +18,7 @@ SYNTH_NETLIST := $(BUILD_DIR)/1_synth.v
 include power/power.mk
 -include tools/equiv.mk
 
-export BUILD_DIR DESIGN_JSON REPORT_DIR FLOW_DIR PICTURE_DIR VIEW_DIR SYNTH_NETLIST THREADS SCAN
+export OUTLINE_TABLE BUILD_DIR DESIGN_JSON REPORT_DIR FLOW_DIR PICTURE_DIR VIEW_DIR SYNTH_NETLIST THREADS SCAN
 export PLATFORM_DIR TECH_LEF CELL_LEF CELL_GDS MACRO_LEFS MACRO_GDS KLAYOUT_TECH RCX_RULES
 export CELL_LIB_SLOW CELL_LIB_FAST CELL_LIB_TYP MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LIBS_TYP
 export LANE_BUFFER_MACRO COEF_MACRO PLACE_SITE CLOCK_PORT
@@ -34,8 +34,8 @@ checksum = $(shell { echo '$(2)'; cat $(1); } | sha256sum | cut -c1-16)
 write_key = $(shell mkdir -p $(BUILD_DIR); [ "$$(cat $(BUILD_DIR)/$(1).key 2>/dev/null)" = "$(2)" ] || echo "$(2)" > $(BUILD_DIR)/$(1).key)
 SCAN_FILES := $(if $(filter 1,$(SCAN)),$(SCAN_TCL) $(SHIFT_SDC))
 
-SYNTH_KEY := $(call checksum,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(call values,$(SYNTH_VARS)))
-FLOORPLAN_KEY := $(call checksum,$(FLOW_DIR)/setup.tcl $(PNR_HOOKS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl $(SCAN_FILES),$(SYNTH_KEY) $(call values,$(FLOORPLAN_VARS)))
+SYNTH_KEY := $(call checksum,$(RTL_FILES) $(FUNC_SDC) $(SDC_BODIES) tools/synth.tcl tools/tools.mk,$(call values,$(SYNTH_VARS)))
+FLOORPLAN_KEY := $(call checksum,$(FLOW_DIR)/setup.tcl $(PNR_HOOKS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl $(OUTLINE_TABLE) $(SCAN_FILES),$(SYNTH_KEY) $(call values,$(FLOORPLAN_VARS)))
 PLACE_KEY := $(call checksum,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl,$(FLOORPLAN_KEY) $(call values,$(PLACE_VARS)))
 CTS_KEY := $(call checksum,$(FLOW_DIR)/cts.tcl,$(PLACE_KEY) $(call values,$(CTS_VARS)))
 ROUTE_KEY := $(call checksum,$(FLOW_DIR)/route.tcl,$(CTS_KEY) $(call values,$(ROUTE_VARS)))

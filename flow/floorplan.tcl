@@ -92,25 +92,57 @@ set buffer_height [um [$buffer_master getHeight]]
 set coef_width [um [$coef_master getWidth]]
 set coef_height [um [$coef_master getHeight]]
 
-# size the core for the utilization, with the die at the given aspect
-# Utilization counts the routed design, so the synthesized cell area grows by the share that
-# scan flip-flops, the clock tree and repair added in the last full run.
-set util [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(DIE_ASPECT)
-set margin $::env(CORE_MARGIN)
-set routed_area [expr {$cell_area * (1.0 + $::env(CELL_AREA_GROWTH))}]
-set core_area [expr {($routed_area + $macro_area) / $util}]
-set b [expr {2.0 * $margin * ($aspect - 1.0)}]
-set height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set width [expr {$aspect * $height + $b}]
-set rows [expr {int(round($height / $row_height))}]
-set sites [expr {int(round($width / $site_width))}]
-set margin_x [expr {ceil($margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($margin / $row_height) * $row_height}]
-set die_width [expr {2 * $margin_x + $sites * $site_width}]
-set die_height [expr {2 * $margin_y + $rows * $row_height}]
-initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+# Read the drop-in reference table, if one is given: die, core, pins, taps and SRAM places of a
+# released layout, which a speed grade keeps (flow/outline_table.py writes it).
+set outline [dict create]
+if {$::env(OUTLINE_TABLE) ne ""} {
+  set table [open $::env(OUTLINE_TABLE)]
+  while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line "\t"]
+    dict lappend outline [lindex $fields 0] [lrange $fields 1 end]
+  }
+  close $table
+  foreach kind {die core pin tap macro} {
+    if {![dict exists $outline $kind]} {
+      error "floorplan: $::env(OUTLINE_TABLE) has no $kind row"
+    }
+  }
+}
+
+if {[dict size $outline]} {
+  # die and core as the reference has them
+  lassign [lindex [dict get $outline die] 0] dx0 dy0 die_width die_height
+  lassign [lindex [dict get $outline core] 0] cx0 cy0 cx1 cy1
+  if {$dx0 != 0 || $dy0 != 0} {
+    error "floorplan: the reference die does not start at 0 0"
+  }
+  initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $cx0 $cy0 $cx1 $cy1]
+  set routed_area [expr {$cell_area * (1.0 + $::env(CELL_AREA_GROWTH))}]
+} else {
+  # size the core for the utilization, with the die at the given aspect
+  # Utilization counts the routed design, so the synthesized cell area grows by the share that
+  # scan flip-flops, the clock tree and repair added in the last full run.
+  set util [expr {$::env(CORE_UTILIZATION) / 100.0}]
+  set aspect $::env(DIE_ASPECT)
+  set margin $::env(CORE_MARGIN)
+  set routed_area [expr {$cell_area * (1.0 + $::env(CELL_AREA_GROWTH))}]
+  set core_area [expr {($routed_area + $macro_area) / $util}]
+  set b [expr {2.0 * $margin * ($aspect - 1.0)}]
+  set height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
+  set width [expr {$aspect * $height + $b}]
+  set rows [expr {int(round($height / $row_height))}]
+  set sites [expr {int(round($width / $site_width))}]
+  set margin_x [expr {ceil($margin / $site_width) * $site_width}]
+  set margin_y [expr {ceil($margin / $row_height) * $row_height}]
+  set die_width [expr {2 * $margin_x + $sites * $site_width}]
+  set die_height [expr {2 * $margin_y + $rows * $row_height}]
+  initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+}
 
 set core [$block getCoreArea]
 set x0 [um [$core xMin]]
@@ -167,10 +199,46 @@ if {$band < $band_min} {
 # place the strips, each buffer's pins facing its lane row
 set south_inner [snap [expr {$y0 + $buffer_height + $lane_row}] $y0 $row_height round]
 set north_inner [expr {[snap [expr {$y1 - $buffer_height - $lane_row}] $y0 $row_height round] - $buffer_height}]
+# A reference table fixes the SRAMs, and with them the columns, strips and band.
+set macro_place [dict create]
+if {[dict size $outline]} {
+  set orients {N R0 FS MX S R180 FN MY}
+  foreach row [dict get $outline macro] {
+    lassign $row name master x y orient
+    if {![dict exists $orients $orient]} {
+      error "floorplan: SRAM $name stands in orientation $orient"
+    }
+    dict set macro_place $name [list $x $y [dict get $orients $orient] $master]
+  }
+  set columns {}
+  for {set k 0} {$k < 4} {incr k} {
+    lappend columns [lindex [dict get $macro_place "g_lane\[$k\].u_lane.u_buf_a.u_macro"] 0]
+  }
+  set north_inner [lindex [dict get $macro_place {g_lane[0].u_lane.u_buf_b.u_macro}] 1]
+  set south_inner [lindex [dict get $macro_place {g_lane[4].u_lane.u_buf_b.u_macro}] 1]
+  set lane_row [expr {$south_inner - $y0 - $buffer_height}]
+}
 set band_y0 [expr {$south_inner + $buffer_height}]
 set band_y1 $north_inner
 puts [format "floorplan: channels %.2f um, lane rows %.2f um, centre band %.2f um (%.2f to %.2f), density %.2f" \
   $channel $lane_row [expr {$band_y1 - $band_y0}] $band_y0 $band_y1 $density]
+
+# Place an SRAM where the floorplan puts it, or where the reference table has it.
+proc place_sram {inst x y orient} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[dict size $::outline]} {
+    if {![dict exists $::macro_place $name]} {
+      error "floorplan: SRAM $name is not in the reference table"
+    }
+    lassign [dict get $::macro_place $name] x y orient master
+    if {$master ne [[$inst getMaster] getName]} {
+      error "floorplan: SRAM $name is a $master in the reference table"
+    }
+    dict unset ::macro_place $name
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
 
 set strips [dict create \
   a,north [list [expr {$y1 - $buffer_height}] R0] \
@@ -184,8 +252,7 @@ foreach inst [dict get $macros $::env(LANE_BUFFER_MACRO)] {
   set half [expr {$lane < 4 ? "north" : "south"}]
   lassign [dict get $strips $side,$half] y orient
   set x [lindex $columns [expr {$lane % 4}]]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-  $inst setPlacementStatus FIRM
+  place_sram $inst $x $y $orient
 }
 
 # place the coefficient SRAMs in the band, their pins facing its middle
@@ -205,8 +272,10 @@ foreach inst [dict get $macros $::env(COEF_MACRO)] {
     set y [expr {[snap [expr {$band_y0 + $coef_height}] $y0 $row_height ceil] - $coef_height}]
     set orient MX
   }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-  $inst setPlacementStatus FIRM
+  place_sram $inst $x $y $orient
+}
+if {[dict size $macro_place]} {
+  error "floorplan: the reference table's SRAMs [dict keys $macro_place] are not in the design"
 }
 
 # keep global placement out of the inner strips' channels, which every wire between the band
@@ -255,12 +324,35 @@ set west [lmap port [get_ports $::env(WEST_PINS)] {get_full_name $port}]
 if {[llength $east] + [llength $west] != [llength [get_ports *]]} {
   error "floorplan: [llength [get_ports *]] ports, of which [llength $east] east and [llength $west] west"
 }
+if {[dict size $outline]} {
+  # every pin on its layer, in its shape and place in the reference table, and every port in it
+  set placed {}
+  foreach row [dict get $outline pin] {
+    lassign $row name direction layer px0 py0 px1 py1
+    set port [get_ports -quiet $name]
+    if {[llength $port] != 1} {
+      error "floorplan: the reference table's pin $name is not a port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($px0 + $px1) / 2.0}] [expr {($py0 + $py1) / 2.0}]] \
+      -pin_size [list [expr {$px1 - $px0}] [expr {$py1 - $py0}]]
+    lappend placed $name
+  }
+  set unplaced [lmap port [get_ports *] {
+    set name [get_full_name $port]
+    expr {[lsearch -exact $placed $name] < 0 ? $name : [continue]}
+  }]
+  if {[llength $unplaced]} {
+    error "floorplan: ports [join $unplaced] are not in the reference table"
+  }
+  puts "floorplan: [llength $placed] pins placed from $::env(OUTLINE_TABLE)"
+} else {
 set_io_pin_constraint -pin_names $::env(CLOCK_PORT) \
   -region right:[expr {$pin_mid - 5.0}]-[expr {$pin_mid + 5.0}]
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $east $::env(CLOCK_PORT)] \
   -region right:$pin_y0-$pin_y1
 set_io_pin_constraint -pin_names $west -region left:$pin_y0-$pin_y1
 place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -min_distance 2 -min_distance_in_tracks
+}
 
 # swap in the scan flip-flops before the grid is built
 if {$::env(SCAN)} {

@@ -61,7 +61,37 @@ foreach name {VDD VSS} {
   $bterm setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
   $bterm setIoType INOUT
   set points {}
-  for {set k 0} {$k < 5} {incr k} {
+  if {[dict size $outline]} {
+    # the reference table's taps, each of which must lie on one of this net's straps
+    foreach row [dict get $outline tap] {
+      lassign $row tap_net layer tx0 ty0 tx1 ty1
+      if {$tap_net ne $name} {
+        continue
+      }
+      if {$layer ne [$tap_layer getName]} {
+        error "pdn: the reference tap of $name at $tx0 $ty0 is on $layer"
+      }
+      set left [expr {round($tx0 * $dbu)}]
+      set right [expr {round($tx1 * $dbu)}]
+      set on_strap 0
+      foreach strap $straps {
+        if {[lindex $strap 0] <= $left && $right <= [lindex $strap 1]} {
+          set on_strap 1
+        }
+      }
+      if {!$on_strap} {
+        error "pdn: the reference tap of $name at $tx0 $ty0 lies on none of its straps"
+      }
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $tap_layer $left [expr {round($ty0 * $dbu)}] $right [expr {round($ty1 * $dbu)}]
+      $pin setPlacementStatus FIRM
+      lappend points [format {["TopMetal1", %.2f, %.2f]} [expr {($tx0 + $tx1) / 2.0}] [expr {($ty0 + $ty1) / 2.0}]]
+    }
+    if {[llength $points] != 5} {
+      error "pdn: the reference table gives $name [llength $points] taps"
+    }
+  }
+  for {set k 0} {$k < 5 && ![dict size $outline]} {incr k} {
     set target [expr {($x0 + ($x1 - $x0) * (2 * $k + 1) / 10.0) * $dbu}]
     set best {}
     foreach strap $straps {

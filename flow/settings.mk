@@ -24,8 +24,11 @@ SIGNOFF_SDC_DIR := /opt/signoff
 # design
 DESIGN_TOP := dpb
 RTL_FILES ?= rtl/dpb_pkg.sv $(sort $(filter-out rtl/dpb_pkg.sv,$(wildcard rtl/*.sv)))
-FUNC_SDC ?= constraints/dpb.func.sdc
-SHIFT_SDC ?= constraints/dpb.shift.sdc
+# The one layout is closed at the 160 MHz grade's constraints; the specification's 130 MHz
+# constraints time the same layout in sign-off. Both grades' files read one body a mode.
+FUNC_SDC ?= constraints/dpb_160.func.sdc
+SHIFT_SDC ?= constraints/dpb_160.shift.sdc
+SDC_BODIES := constraints/dpb_func_body.sdc constraints/dpb_shift_body.sdc
 SCAN_TCL ?= flow/scan.tcl
 SCAN ?= 1
 THREADS ?= 8
@@ -38,6 +41,9 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2
 SYNTH_VARS := DESIGN_TOP SYNTH_EFFORT CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS SYNTH_DONT_USE
 
 # floorplan
+# Die, core, pins, supply taps and SRAM places of release 1.2, which the grade keeps as a
+# drop-in (flow/outline_table.py); empty sizes the core from the synthesized cell area.
+OUTLINE_TABLE := flow/release_1_2_outline.tsv
 CORE_UTILIZATION := 62
 CELL_AREA_GROWTH := 0.24
 DIE_ASPECT := 1.5
@@ -72,7 +78,7 @@ TAP_OFFSET := 15
 TAP_LENGTH := 20
 # factor on the SRAMs' timing checks in the flow, for the hold that sign-off reads tighter
 SRAM_CHECK_DERATE := 1.3
-FLOORPLAN_VARS := SRAM_CHECK_DERATE CORE_UTILIZATION CELL_AREA_GROWTH DIE_ASPECT CORE_MARGIN CHANNEL_MIN COEF_GAP_MIN MACRO_HALO_X MACRO_HALO_Y \
+FLOORPLAN_VARS := OUTLINE_TABLE SRAM_CHECK_DERATE CORE_UTILIZATION CELL_AREA_GROWTH DIE_ASPECT CORE_MARGIN CHANNEL_MIN COEF_GAP_MIN MACRO_HALO_X MACRO_HALO_Y \
   EAST_PINS WEST_PINS PIN_INSET PIN_LAYER_H PIN_LAYER_V ROOT_GATES PNR_DONT_USE RAIL_WIDTH \
   M5_SPREAD_WIDTH M5_SPREAD_ROWS TM1_STRAP_WIDTH TM1_STRAP_PITCH TM1_STRAP_OFFSET \
   MACRO_M5_WIDTH MACRO_M5_PITCH MACRO_M5_OFFSET TAP_OFFSET TAP_LENGTH SCAN
