@@ -88,3 +88,16 @@ fails = "bench"
 patch = "tests/cases/faults/s2_peer_pin_clears_crossing.patch"
 build = "make finish THREADS=4"
 fails = "crossings"
+
+# SRAM hold in test mode
+[[fault]]
+patch = "tests/cases/faults/lane_buffers_not_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/coef_srams_not_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/bist_port_not_held.patch"
+fails = "bench"
