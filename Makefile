@@ -159,7 +159,7 @@ picture-%: $(BUILD_DIR)/%.odb $(FLOW_DIR)/picture.tcl
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/dpb.toml
 
-.PHONY: bench early flow-gate floorplan-check scan-shift sram-rule four-state checks signoff ci
+.PHONY: bench early flow-gate floorplan-check scan-shift scan-hold-fault sram-rule four-state checks signoff ci
 
 # Testbench on the RTL, its coverage and mutants, with the lock and the design description
 bench:
@@ -177,12 +177,21 @@ flow-gate: $(BUILD_DIR)/6_final.odb
 floorplan-check: $(BUILD_DIR)/6_final.odb
 	python3 tests/floorplan_check.py $(BUILD_DIR)/6_final.def --self-test
 
-# Scan shift through every chain of the routed netlist; the change's build adds the SRAM hold
-# through scan test (SCAN_SHIFT_ARGS)
+# Scan shift through every chain of the routed netlist, and the SRAM hold through scan test
 SCAN_SHIFT_DIR ?= build/scan_shift
-SCAN_SHIFT_ARGS ?=
+SCAN_SHIFT_ARGS ?= --hold pass
 scan-shift: $(BUILD_DIR)/6_final.odb
 	SIMULATOR="$(SIMULATOR)" python3 tests/scan_shift/scan_shift.py $(BUILD_DIR)/6_final.v --work $(SCAN_SHIFT_DIR) $(SCAN_SHIFT_ARGS)
+
+# The SRAM hold must fail on a copy of the routed netlist in which one SRAM's A_MEN follows the
+# core in test mode
+SCAN_HOLD_FAULT_DIR ?= build/scan_hold_fault
+SCAN_HOLD_FAULT_SRAM ?= u_coef_store.g_sram[2].u_sram.u_macro
+scan-hold-fault: $(BUILD_DIR)/6_final.odb
+	python3 tests/scan_shift/plant_hold_fault.py $(BUILD_DIR)/6_final.v $(SCAN_HOLD_FAULT_DIR)/6_final.v \
+	  --sram "$(SCAN_HOLD_FAULT_SRAM)" --pin A_MEN
+	SIMULATOR="$(SIMULATOR)" python3 tests/scan_shift/scan_shift.py $(SCAN_HOLD_FAULT_DIR)/6_final.v --work $(SCAN_HOLD_FAULT_DIR) \
+	  --hold fail --hold-only
 
 # The SRAM wrappers' A_BIST_EN rule: fires at an edge, skips a cut between edges
 sram-rule:
@@ -197,7 +206,7 @@ checks: flow-gate floorplan-check scan-shift sram-rule four-state gating power-m
 
 # Whole sign-off of a clean build: the base and the change on it, side by side, each line
 # marked with its configuration
-signoff: gds views checks eco-views eco-checks eco-equiv-base eco-hold-base
+signoff: gds views checks scan-hold-fault eco-views eco-checks eco-equiv-base
 	@$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
 
 .PHONY: signoff-base signoff-eco
@@ -208,7 +217,7 @@ signoff-eco:
 	@set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) 2>&1 | sed -u 's/^/[$(DESIGN_TOP)_$(ECO_NAME)] /'
 
 # Continuous integration: bench, full flow, layout gates, equivalence, early sign-off, hand-off views
-ci: bench flow-gate floorplan-check early equiv scan-shift sram-rule four-state views eco-ci
+ci: bench flow-gate floorplan-check early equiv scan-shift scan-hold-fault sram-rule four-state views eco-ci
 
 # Engineering change on the base layout
 include eco/eco.mk
