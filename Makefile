@@ -135,7 +135,7 @@ clock-report: $(BUILD_DIR)/6_final.gds $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(FLO
 	  cat $(REPORT_DIR)/clock_slow.rpt $(REPORT_DIR)/clock_fast.rpt; } > $(REPORT_DIR)/clocks.rpt
 	@cat $(REPORT_DIR)/clocks.rpt
 
-# Engineering change on the final database, as make eco ECO_EDITS=eco/fix.tcl; with no edits it
+# Engineering change on the final database, as make eco ECO_EDITS=fix.tcl; with no edits it
 # runs a round of timing repair on the extracted wires
 ECO_EDITS ?=
 ECO_SPEF ?= $(BUILD_DIR)/6_final.spef
@@ -204,20 +204,15 @@ four-state:
 # The project's own checks of the targets that sign-off does not measure
 checks: flow-gate floorplan-check scan-shift sram-rule four-state gating power-modes clock-report equiv
 
-# Whole sign-off of a clean build: the base and the change on it, side by side, each line
-# marked with its configuration
-signoff: gds views checks scan-hold-fault eco-views eco-checks eco-equiv-base
-	@$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
+# Whole sign-off of a clean build in both speed grades, side by side, each line marked with its
+# configuration
+SIGNOFF_GRADES := dpb dpb_160
+signoff: gds views checks scan-hold-fault
+	@$(MAKE) --no-print-directory -j2 $(addprefix signoff-,$(SIGNOFF_GRADES))
 
-.PHONY: signoff-base signoff-eco
-signoff-base:
-	@set -o pipefail; $(SIGNOFF) run $(SIGNOFF_CONFIG) 2>&1 | sed -u 's/^/[$(DESIGN_TOP)] /'
-
-signoff-eco:
-	@set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) 2>&1 | sed -u 's/^/[$(DESIGN_TOP)_$(ECO_NAME)] /'
+.PHONY: $(addprefix signoff-,$(SIGNOFF_GRADES))
+$(addprefix signoff-,$(SIGNOFF_GRADES)): signoff-%:
+	@set -o pipefail; $(SIGNOFF) run signoff/$*.toml --out build/signoff-$* 2>&1 | sed -u 's/^/[$*] /'
 
 # Continuous integration: bench, full flow, layout gates, equivalence, early sign-off, hand-off views
-ci: bench flow-gate floorplan-check early equiv scan-shift scan-hold-fault sram-rule four-state views eco-ci
-
-# Engineering change on the base layout
-include eco/eco.mk
+ci: bench flow-gate floorplan-check early equiv scan-shift scan-hold-fault sram-rule four-state views
