@@ -18,7 +18,7 @@ module sram_rule_tb;
   always #3.846 clk = ~clk;
 
   dpb_sram_256x48 u_sram (
-    .clk(clk), .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(8'd0), .din('0), .dout(dout),
+    .clk(clk), .scan_mode(1'b0), .men(1'b0), .wen(1'b0), .ren(1'b0), .addr(8'd0), .din('0), .dout(dout),
     .bist_en(bist_en), .bist_men(bist_men), .bist_wen(1'b0), .bist_ren(1'b1),
     .bist_addr(8'd0), .bist_din('0)
   );
