@@ -36,9 +36,6 @@ its own, and builds the stages before it where needed:
      - ``views/``: the hand-off views for the chip (see below), checked against the final database
    * - ``make eco``
      - ``7_eco.odb`` and ``.def``: an ECO round on the final database (see below)
-   * - ``make eco-layout``
-     - ``build/eco/sram_scan_hold/``: the metal-only change ``sram_scan_hold`` on the final
-       database, its GDS and pictures (see below)
 
 Logs are in ``build/dpb/logs/``, one for each stage, and ``build/dpb/reports/times.txt`` keeps
 the run time of every stage. ``reports/*.slack`` gives the worst setup slack, its total and the
@@ -152,7 +149,7 @@ detailed routing.
 ECO
 ---
 
-``make eco ECO_EDITS=eco/fix.tcl`` loads ``6_final.odb`` with ``ECO_SPEF`` (by default the flow's
+``make eco ECO_EDITS=fix.tcl`` loads ``6_final.odb`` with ``ECO_SPEF`` (by default the flow's
 own extraction), takes the fill out, sources the edits inside an incremental routing session,
 legalizes, routes what changed, fills again and writes ``7_eco.*``. Without ``ECO_EDITS`` it runs
 one round of setup and hold repair. It moves cells, so it suits a change before the base layers
@@ -162,54 +159,49 @@ Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
 A change to a released layout keeps every cell where it is and uses the spare cells that placement
-puts in the base (see Converter bank specification, Spare cells). Each such change has a folder in
-``eco/`` with its RTL, testbench and document patches and its script, and its own sign-off
-configuration. ``rtl/``, ``tb/`` and the flow's scripts stay as released, so that ``make`` still
-builds the base. The change in the repository is ``sram_scan_hold``, which holds every SRAM
-disabled while ``scan_mode`` is 1:
+puts in the base (see Converter bank specification, Spare cells). Release 1.2 (commit
+``45733b7``) carried one such change, ``sram_scan_hold``, which held every SRAM disabled while
+``scan_mode`` was 1. It is the worked example, and its files can be read in that commit:
 
 .. list-table::
    :header-rows: 1
 
-   * - Target
-     - Does
-   * - ``make eco-copy``
-     - copies ``rtl/``, ``tb/``, ``doc/interface.rst`` and ``design.json`` to
-       ``build/eco/sram_scan_hold/src/``, applies ``eco/sram_scan_hold/*.patch`` there, and writes
-       the copy's design description
-   * - ``make eco-synth``
-     - synthesizes the patched copy into ``build/eco/sram_scan_hold/1_synth.v``, the netlist that
-       the change's sign-off compares with
-   * - ``make eco-layout``
-     - runs ``eco/sram_scan_hold/eco.tcl`` on the base's ``6_final.odb`` and writes the changed
-       ``6_final.*`` into ``build/eco/sram_scan_hold/``, then its GDS and pictures
-   * - ``make eco-views``, ``make eco-checks``
-     - the hand-off views and the project's own checks of the changed layout
-   * - ``make eco-equiv-base``
-     - proves that the base's routed netlist differs from the patched RTL
-   * - ``make eco-hold-base``
-     - runs the scan shift simulation's SRAM hold on the base's routed netlist, which must fail it
-       (the change's own scan shift run in ``make eco-checks`` must pass it)
-   * - ``make eco-ci``
-     - what CI runs of the change: its configuration's lock, design and bench, the change itself,
-       the routed layout's gate, its scan shift with the SRAM hold, both proofs and
-       ``make eco-hold-base``
+   * - File in commit ``45733b7``
+     - Role
+   * - ``eco/sram_scan_hold/*.patch``
+     - RTL, testbench and interface patches, applied to a copy of ``rtl/``, ``tb/``,
+       ``doc/interface.rst`` and ``design.json`` under ``build/eco/sram_scan_hold/src/``
+   * - ``eco/sram_scan_hold/eco.tcl``
+     - the change script, run on a copy of the base's ``6_final.odb``
+   * - ``eco/eco.mk``
+     - make rules that built the copy, synthesized it, ran the script, and ran the main flow's
+       GDS, views and checks on the result in the change's own build folder
+   * - ``signoff/dpb_sram_scan_hold.toml``
+     - the change's sign-off configuration, with the base's limits and a ``[frozen]`` table
 
-The script finds each SRAM's ``A_MEN`` and ``A_BIST_MEN`` pins by query, takes the nearest free
-spare inverter and AND gates, and puts ``enable AND NOT scan_mode`` between each enable's driver
-and its pin. ``scan_mode`` reaches the 21 inverters through a spare ``buf_8`` beside its pin and one
-spare buffer for each group of inverters at about the same height. A spare diode goes on a gate
-of these nets only where the antenna check of the routed change reports the net; it reported
-none, so none was placed. The script then drops the wires of every net that it
-touched, routes them again in an incremental session and writes the database, the netlist and the
-extraction. It runs no placement, fill or antenna repair, so the base layers stay exactly as they
-were. Its sign-off configuration, ``signoff/dpb_sram_scan_hold.toml``, has the base's limits and
-a ``[frozen]`` table that holds the cells, their places, the clock tree, the pins and the outline
-to the base's routed DEF.
+The patches went to a copy, so that ``rtl/``, ``tb/`` and the flow's scripts kept building the
+frozen base. The script found each SRAM's ``A_MEN`` and ``A_BIST_MEN`` pins by query, took the
+nearest free spare inverter and AND gates, and put ``enable AND NOT scan_mode`` between each
+enable's driver and its pin. ``scan_mode`` reached the 21 inverters through a spare ``buf_8``
+beside its pin and one spare buffer for each group of inverters at about the same height. A
+spare diode was to go on a gate of these nets only where the antenna check of the routed change
+reported the net. It reported none, so none was placed. The script then dropped the wires of
+every net that it touched, routed them again in an incremental session and wrote the database,
+the netlist and the extraction. It ran no placement, fill or antenna repair, so the base layers
+stayed exactly as they were. The ``[frozen]`` table held the cells, their places, the clock
+tree, the pins and the outline to the base's routed DEF, and goals held the router's work to at
+most 300 rerouted nets.
 
-To make another change of this kind, add its patches and script in a folder of its own beside
-``eco/sram_scan_hold`` with make rules like those in ``eco/eco.mk``, and give it a sign-off
-configuration of its own.
+The new layouts are built from RTL that holds the SRAMs itself, because the patches were applied
+to ``rtl/``, ``tb/`` and the interface before the 160 MHz layout was started. The change's
+folder, rules and configuration were then removed, and its checks now run on the main build
+(see Verification, SRAM hold in test mode).
+
+To make a change of this kind on a released layout, work on a checkout of the release and
+follow the files of commit ``45733b7``: the patches and the script in a folder of the change's
+own, make rules that apply them to a copy and run the script on the released database, and a
+sign-off configuration with a ``[frozen]`` table. When the next layout is built from the
+sources, apply the patches to the sources and remove the change's folder.
 
 Hand-off views
 --------------

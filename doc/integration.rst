@@ -8,11 +8,12 @@ tells you how to place, power, clock, reset and test a bank, and which files
 describe it. The behaviour at the ports and the register map are in the
 interface specification (Converter bank interface).
 
-Figures on this page are from the layout named in the README's targets table
-unless a table names its own run. That layout is signed off (release 1.2), and
-the hand-off files are built from it. It is the base layout, which carries
-spare cells, with the change ``sram_scan_hold`` made in metal only: every SRAM
-is held disabled while ``scan_mode`` is 1.
+Figures on this page are from the signed-off layout of release 1.2 (commit
+``45733b7``) unless a table names its own run. That layout is the base layout,
+which carries spare cells, with the change ``sram_scan_hold`` made in metal
+only: every SRAM is held disabled while ``scan_mode`` is 1. The hold is now
+part of the RTL, so every layout built from the current sources has it from
+synthesis.
 
 Outline and orientation
 -----------------------
@@ -217,8 +218,8 @@ The bank then starts as after any reset, with the SRAM words of before test
 mode, so coefficients and states need not be loaded again. Input words read
 as missing until the link or a load writes them again, as after any core
 reset (Converter bank interface, SRAMs in test mode). The project's scan shift
-simulation runs this sequence on the released routed netlist, with random data
-through all eight chains, and compares two steps after it with the same steps
+simulation runs this sequence on the routed netlist of every build, with random
+data through all eight chains, and compares two steps after it with the same steps
 after a fresh load; it also holds every SRAM enable to 0 at every clock edge in
 test mode (Verification, Scan test on the netlists).
 
@@ -234,57 +235,62 @@ cluster stands in the rows facing each SRAM's enable pins. A grid cluster holds
 flip-flop (30 in all). Every spare input is tied low through a ``tielo`` cell
 and every output is open. The cells are named ``spare_gCC_RR_N`` for grid
 column CC and row RR, and ``spare_sNN_N`` for SRAM cluster NN, numbered in the
-order of the SRAMs' instance names. The change ``sram_scan_hold`` took one
-inverter and two AND gates beside each SRAM and six buffers, so about 1,670
-spare cells are still free. A free cell is one whose output is open.
+order of the SRAMs' instance names. A free cell is one whose output is open.
 
-The block's owner makes such a change as a script on the released database
-(see Implementation flow, Metal-only changes): it connects free spares by
-query, drops the wires of the nets that it touched, routes them again in an
+If the chip needs a change after the base layers are frozen, ask the block's
+owner for a metal-only change. It is made as a script on the released database
+(see Implementation flow, Metal-only changes): the script connects free spares
+by query, drops the wires of the nets that it touched, routes them again in an
 incremental session, and protects any net that then breaks an antenna rule
 with spare diodes. Sign-off holds the result to the base's cells, places,
 clock tree, pins and outline (``[frozen]``). A change made this way needs new
 masks from Metal1 up only. The chip can take it as a new GDS, netlist, SPEF
 and LEF of the same outline and pins.
 
+Release 1.2 (commit ``45733b7``) is the worked example. Its change
+``sram_scan_hold`` took one inverter and two AND gates beside each SRAM and
+six buffers, which left about 1,670 spare cells free, and the release's
+hand-off files were built from the changed layout. The hold has since been
+folded into the RTL, so a layout built from the current sources needs no spare
+cell for it.
+
 Hand-off files
 --------------
 
-Every file is built from the released layout's routed database, the base
-with the change ``sram_scan_hold``, by ``make eco-views`` into
-``build/eco/sram_scan_hold/`` (``make views`` builds the same files of the base
-into ``build/dpb/``):
+Every file is built from the build's routed database into ``build/dpb/``.
+Release 1.2's files were built the same way from its changed layout, in the
+change's own build folder.
 
 .. list-table::
    :header-rows: 1
 
-   * - File (in ``build/eco/sram_scan_hold/``)
+   * - File (in ``build/dpb/``)
      - Contents
      - Target
    * - ``views/dpb.gds``
      - layout with cells and SRAMs merged
-     - ``make eco-views``
+     - ``make views``
    * - ``views/dpb.lef``
      - abstract: outline, pins, obstructions, supply taps
-     - ``make eco-views``
+     - ``make views``
    * - ``views/dpb_slow.lib``, ``dpb_typ.lib``, ``dpb_fast.lib``
      - timing models with every port's arcs
-     - ``make eco-views``
+     - ``make views``
    * - ``views/dpb.v``, ``views/dpb_pg.v``
      - routed netlist, without and with supplies
-     - ``make eco-views``
+     - ``make views``
    * - ``views/dpb_slow.spef``, ``dpb_fast.spef``
      - parasitics of the slow and fast corners
-     - ``make eco-views``
+     - ``make views``
    * - ``views/dpb_func.sdc``, ``dpb_shift.sdc``
      - stand-alone constraints of each mode
-     - ``make eco-views``
+     - ``make views``
    * - ``power/modes.txt``, ``power/modes.csv``
      - power and IR drop of each mode
-     - ``make eco-checks``
+     - ``make power-modes``
    * - ``reports/clock_slow.rpt``, ``clock_fast.rpt``
      - insertion delay and skew of both clocks
-     - ``make eco-checks``
+     - ``make clock-report``
 
 ``make views`` also runs the view check, which holds the LEF and a few arcs of
 each model to the database (see Implementation flow, Hand-off views).
