@@ -328,8 +328,10 @@ Review of the spare cells and the change sram_scan_hold
 The spare cells of the base layers (Converter bank specification, Spare
 cells) and the metal-only change ``sram_scan_hold``, which holds both enables
 of every SRAM at 0 while ``scan_mode`` is 1, were reviewed against the
-requirements and the plan before the release was built. Row E0 is the change
-itself, the others are the review's findings.
+requirements and the plan before release 1.2 (commit ``45733b7``) was built.
+Row E0 is the change itself, the others are the review's findings. The hold
+has since been folded into the RTL, so the last column names where each check
+runs now, with the release's own checks where they ended with the change.
 
 .. list-table::
    :header-rows: 1
@@ -348,12 +350,14 @@ itself, the others are the review's findings.
        datasheet's rule.
      - moderate
      - Change ``sram_scan_hold``: ``A_MEN`` and ``A_BIST_MEN`` are the
-       enables AND NOT ``scan_mode``, made on spare cells in metal only.
-     - loader run of the patched testbench on the RTL and both netlists;
-       three faults that drop a hold; the change's sign-off
-       (``frozen``, ``equiv``); ``make eco-checks``,
-       ``make eco-equiv-base`` and ``make eco-hold-base`` (the SRAM hold
-       through scan test on the changed and the base routed netlists)
+       enables AND NOT ``scan_mode``, made on spare cells in metal only in
+       release 1.2 and now in the SRAM wrappers of the RTL.
+     - the loader run's test-mode trial (``bench`` of both configurations);
+       three faults that drop a hold (``faults`` of both configurations);
+       ``make scan-shift`` (the SRAM hold through scan test on the routed
+       netlist) and ``make scan-hold-fault`` (the same on a copy with one
+       ``A_MEN`` not held, which must fail); ``equiv`` of the routed netlist
+       with the RTL
    * - E1
      - The rule for entering test mode named steps, loads and BIST, but not
        the link. A voltage queued before ``scan_mode`` rises is written to a
@@ -364,7 +368,8 @@ itself, the others are the review's findings.
      - The interface lets test mode start under reset, or else only with no
        step, load or BIST running and ``link_in_valid`` at 0 for 64 ``clk``
        cycles, and raises ``scan_en`` no earlier than the next ``clk`` edge.
-     - the loader run enters test mode by this rule
+     - the loader run enters test mode by this rule (``bench`` of both
+       configurations), and so does ``make scan-shift``
    * - E2
      - The change's script put a spare diode on every load of its long
        ``scan_mode`` nets, so a group net of five inverters and the root
@@ -374,13 +379,16 @@ itself, the others are the review's findings.
      - Diodes go only on a net that the antenna check finds, and a group
        has at most eight inverters. The check found no net, so no diode is
        used.
-     - the change's ``electrical`` and ``antenna`` checks; the script's log
+     - release 1.2's sign-off of the change (``electrical``, ``antenna``)
+       and the script's log. The script went with the change, and a layout
+       built from the current RTL uses no spare cell for the hold.
    * - E3
      - The plan said that the gating share stays at 90% with 119 more
        ungated registers, but the 30 spare flip-flops take 30 of those.
      - minor
      - The plan gives 119 in all and 89 after the spare flip-flops.
-     - ``make gating`` (7,632 of 8,391 registers, 91.0%)
+     - ``make gating`` on every build (release 1.2: 7,632 of 8,391
+       registers, 91.0%)
    * - E4
      - The plan and flow notes gave a die 0.48 um narrower than the layout,
        and the spare cells' clearance from an SRAM took a cluster as 40 um
@@ -388,4 +396,4 @@ itself, the others are the review's findings.
      - minor
      - The figures follow the layout, and the clearance is taken from the
        cells of the widest cluster.
-     - ``make floorplan-check`` (outline, keep-outs, spares)
+     - ``make floorplan-check`` on every build (outline, keep-outs, spares)

@@ -218,7 +218,8 @@ Runs
    * - ``+test=loader``
      - Coefficient address runs across rows and into the next type, state
        address runs across slots, lanes 8 and up store nothing, loads while
-       the link is busy, rounding of ties in both directions
+       the link is busy, rounding of ties in both directions, and last the
+       test-mode trial (see SRAM hold in test mode)
      -
    * - ``+test=parity``
      - Injected errors in a state and an input, each half, rows written with
@@ -520,28 +521,32 @@ it.
        and three rows of the same slot, of 20 cycles each, follow such a row,
        so the walk is still in the row's slot at that moment.
 
-The change's configuration draws the same mutants from the patched copy, with
-one difference in the control draw. Mutant 97 (``wait_count[3]`` of the BIST
-controller stuck at 0 at its adder, ``dpb_bist.sv`` line 124) is proved to
-change no output in the base's draw, but in the change's draw the proof did
-not end within its time, so it counts as a survivor there, and the change's
-control draw catches 16 of 20 (at least 14 needed) where the base's catches 17.
-The change touches neither the BIST controller nor its counter, and the
-base's proof shows that the mutant changes no output of the base, so no test of the functional ports is expected to catch it
-and none was added. Mutant 15 of the change's draw, ``scan_mode`` stuck at 0 in
-the coefficient SRAM wrapper's hold of ``A_BIST_MEN``, is caught by the loader
-run (clean build R4).
+In release 1.2 the change's configuration drew the same mutants from the
+patched copy, with one difference in the control draw. Mutant 97
+(``wait_count[3]`` of the BIST controller stuck at 0 at its adder,
+``dpb_bist.sv`` line 124) was proved to change no output in the base's draw,
+but in the change's draw the proof did not end within its time, so it counted
+as a survivor there, and the change's control draw caught 16 of 20 (at least
+14 needed) where the base's caught 17. The change touched neither the BIST
+controller nor its counter, and the base's proof showed that the mutant
+changes no output, so no test of the functional ports is expected to catch it
+and none was added. Mutant 15 of the change's draw, ``scan_mode`` stuck at 0
+in the coefficient SRAM wrapper's hold of ``A_BIST_MEN``, was caught by the
+loader run (clean build R4). The mutants have not been drawn again from the
+current sources, which contain the hold.
 
-The change sram_scan_hold
--------------------------
+SRAM hold in test mode
+----------------------
 
-The engineering change ``sram_scan_hold`` holds both enables of every SRAM at
-0 while ``scan_mode`` is 1 (Converter bank interface, SRAMs in test mode). Its
-testbench is the release testbench with ``eco/sram_scan_hold/tb.patch``
-applied in the patched copy (``make eco-copy``). The patch was written from
-the patched interface, not from the change's RTL, and adds a test-mode trial
-to the end of the loader run, so the run count stays at twelve. The other
-eleven runs are unchanged.
+Both enables of every SRAM are held at 0 while ``scan_mode`` is 1 (Converter
+bank interface, SRAMs in test mode). The hold came to release 1.2 as the
+metal-only change ``sram_scan_hold`` (commit ``45733b7``), with its RTL,
+testbench and interface patches applied to a copy of the sources. The
+patches are now applied to the RTL, the testbench and the interface, so the
+SRAM wrappers hold the enables and every build checks the hold. The
+testbench's part was written from the patched interface, not from the RTL,
+and adds a test-mode trial to the end of the loader run, so the run count
+stays at twelve. The other eleven runs were not changed.
 
 The trial loads the coefficients of types 5 and 4 and the states of slots 4
 and 3 in every lane. With the link quiet for 64 to 80 cycles it raises
@@ -563,31 +568,36 @@ takes 63,845 cycles with the trial, against a watchdog of 120,000.
 
 On a netlist the shift loads a random bit into every flip-flop of the chains,
 which are at most 1,045 long, so the steps after the exit also show that the
-exit's resets leave nothing behind that the checks read. The patched testbench
-passes on the patched RTL and, in the change's sign-off run, on the patched
-synthesized netlist and the changed layout's netlist from all four starts
-(``gatesim``, 24 of 24 items). The change's sign-off ``faults`` check plants
-three faults in the patched copy, and the loader run fails on each, as it
-does on the release RTL without the change:
+exit's resets leave nothing behind that the checks read. In release 1.2 the
+trial passed on the patched RTL and, in the change's sign-off run, on the
+patched synthesized netlist and the changed layout's netlist from all four
+starts (``gatesim``, 24 of 24 items). On the current sources the sign-off
+bench check passes at RTL in both speed grades (16 of 16 items in each).
+
+Three faults in ``tests/cases/faults`` take a hold out of the RTL wrappers,
+and both configurations list them with ``fails = "bench"``. The ``faults``
+check plants each in a copy of the project, and the loader run fails on each,
+as it did on release 1.2's base RTL, which had no hold:
 
 .. list-table::
    :header-rows: 1
 
    * - Fault
      - First failing line of the loader run
-   * - ``eco_no_buffer_hold``: the lane buffers' wrapper holds nothing
+   * - ``lane_buffers_not_held``: the lane buffers' wrapper holds nothing
      - ``BENCH FAIL: cycle 62926: current 210 is re 146290 im 30520, expected re 154052 im 32868``
-   * - ``eco_no_coef_hold``: the coefficient SRAMs' wrapper holds nothing
+   * - ``coef_srams_not_held``: the coefficient SRAMs' wrapper holds nothing
      - ``BENCH FAIL: cycle 62926: current 210 is re 0 im 0, expected re 154052 im 32868``
-   * - ``eco_no_bist_hold``: both wrappers hold ``A_MEN`` only
+   * - ``bist_port_not_held``: both wrappers hold ``A_MEN`` only
      - ``BENCH FAIL: cycle 62926: current 210 is re 0 im 0, expected re 154052 im 32868``
-   * - release RTL, without the change
+   * - release 1.2's base RTL, without the hold
      - ``BENCH FAIL: cycle 62926: current 210 is re 0 im 0, expected re 154052 im 32868``
 
-Each line comes from the sign-off bench check on commit ``38d122d`` with the
-fault applied to the copy by hand, as the ``faults`` check applies it, or with
-the RTL patch taken back out of the copy. Step 3, the first after the exit,
-starts at cycle 62,888.
+The three fault lines come from ``signoff run signoff/dpb.toml --only faults``
+on commit ``da63cac`` (6 of 6 items passed, 510 s), and the last from the
+sign-off bench check on commit ``38d122d`` with the RTL patch taken back out
+of the change's copy. Step 3, the first after the exit, starts at cycle
+62,888.
 
 What the trial does not show: at RTL there are no chains, so ``scan_en`` only
 opens the clock gates and BIST goes on writing during the shift. The exit's
@@ -597,17 +607,18 @@ reset are not tried, and there is one entry point for the one seed of the run.
 Nothing is compared in test mode (``scan_out``, the step's currents and the
 BIST result are undefined there). A hold that failed only for words that the
 two steps do not read would not show, although every SRAM is read. The SRAM
-wrappers' ``A_BIST_EN`` rule (``make sram-rule``) is simulated on the release
-wrappers only, and the patched wrappers' assertion, which takes the held
-enables, runs only inside the testbench at RTL. On the netlists the scan hold
+wrappers' ``A_BIST_EN`` rule (``make sram-rule``) is simulated on the lane
+buffers' wrapper only, with ``scan_mode`` at 0, and the coefficient wrapper's
+assertion runs only inside the testbench at RTL. On the netlists the scan hold
 run below checks the held enables at the SRAM pins, in its one sequence.
 
 Scan test on the netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The project's scan shift simulation (``tests/scan_shift``) takes the SRAM hold
-to the routed netlists, where the chains exist. Given ``--hold pass`` it runs a
-second testbench, ``scan_hold_tb.sv``, after tracing the chains. It loads the
+to the routed netlists, where the chains exist. Given ``--hold pass``, the
+default of ``make scan-shift``, it runs a second testbench,
+``scan_hold_tb.sv``, after tracing the chains. It loads the
 coefficients of type 5 (all 16 rows and 20 operands, so all five coefficient
 SRAMs) and states 0 to 15 of slot 0 in every lane, with the link quiet for 80
 ``clk`` cycles raises ``scan_mode`` between edges with ``scan_en`` at 0, stops
@@ -628,30 +639,34 @@ pass is the reference. While ``scan_mode`` is 1, ``A_MEN`` and
 must be 0 at every rising edge of ``clk``, of ``apb_clk`` and of each SRAM's
 ``A_CLK`` and ``A_BIST_CLK``; an unknown value fails too.
 
-``make eco-checks`` runs it on the changed layout's routed netlist (routed DEF
-``9403560c0b6f``), and ``make eco-hold-base`` on the base's (``fc67034fffb3``),
-where it must fail both ways: an SRAM enable at 1 in test mode and currents
-that differ. Both are in ``make ci`` and ``make signoff``. On the working build
-of commit ``45733b7``'s layouts, the hold run takes about 13 seconds on each:
+``make scan-shift`` runs it on the build's routed netlist. ``make
+scan-hold-fault`` runs it on a copy of that netlist in which the gate before
+``A_MEN`` of coefficient SRAM 2 takes ``scan_mode`` as 0, so the pin follows
+the core in test mode. ``tests/scan_shift/plant_hold_fault.py`` makes the
+copy: it follows the pin back through buffers to the gate, finds the gate's
+input that comes from the ``scan_mode`` port, and ties it to the value that
+the port has in operation. On that copy the run must fail both ways, with an
+SRAM enable at 1 in test mode and with currents that differ. Both targets
+are in ``make ci`` and ``make signoff``. On the working build of commit
+``4ef00ae`` (routed DEF ``7f627fb4e4d1``), the hold run printed:
 
 .. code-block:: text
 
-   changed layout:
-   scan hold: 57714 edges checked with scan_mode at 1, 0 with an SRAM enable not at 0, 0 with one at 1
+   make scan-shift:
+   scan hold: 57704 edges checked with scan_mode at 1, 0 with an SRAM enable not at 0, 0 with one at 1
    scan hold: 64 currents compared, 0 differ, 0 errors
-   scan shift: hold PASS, 64 currents equal after test mode, no SRAM enable at 1 at 57714 edges in test mode
+   scan shift: hold PASS, 64 currents equal after test mode, no SRAM enable at 1 at 57704 edges in test mode
 
-   base:
-   scan hold: error at 140103.632 ns: SRAM enables 01xx000100010x000x00xx0xx0x0x0000x00x10x0x at an edge of clk with scan_mode at 1
-   scan hold: pass 0 step 0: 0 currents with link_out_valid at 1
-   scan shift: hold FAILS as it must: 57425 of 57714 edges in test mode with an SRAM enable at 1 (57645 not at 0), 64 of 64 currents differ after test mode
+   make scan-hold-fault:
+   hold fault: _075848_ (sg13g2_nor2b_2) pin A was net1449 from scan_mode, now 1'b0; u_coef_store.g_sram[2].u_sram.u_macro A_MEN follows the core in test mode
+   scan hold: error at 140103.632 ns: SRAM enables 00000x000000000000000000000000000000000000 at an edge of clk with scan_mode at 1
+   scan shift: hold FAILS as it must: 18877 of 57704 edges in test mode with an SRAM enable at 1 (32077 not at 0), 64 of 64 currents differ after test mode
 
-The first failing edge on the base is the first ``clk`` edge after
-``scan_mode`` rises, before any shifting and after one ``apb_clk`` edge. A
-probe of the same run (not kept) read all 42 enables at 0 just before
-``scan_mode`` rose; the cause of the change at that edge was not traced
-further. Two copies of the changed netlist, each with one enable pin of one SRAM
-reconnected to its ungated driver (not kept), failed too:
+In release 1.2 the same run passed on the changed layout's routed netlist
+(57,714 edges) and failed on the base's, which had no hold, with an enable at
+1 at 57,425 edges and all 64 currents differing. Two copies of the changed
+netlist, each with one enable pin of one SRAM reconnected to its ungated
+driver by hand (not kept), failed too:
 
 .. list-table::
    :header-rows: 1
@@ -675,9 +690,8 @@ shows its tag and data. A stale value on the port can therefore stand in for a
 flagged current whose data is zero, and its wrong write-back is then caught
 only by the next step that reads it. The counters are not driven to their
 saturation at 0xFFFF. The testbench checks in every cycle that ``scan_out`` is
-0 while ``scan_mode`` is 0. Test mode is outside the release testbench, and
-the patched testbench of the change ``sram_scan_hold`` tries it in one run
-(see The change sram_scan_hold). The chains are flushed by the scan shift
+0 while ``scan_mode`` is 0. The loader run tries test mode once (see SRAM
+hold in test mode). The chains are flushed by the scan shift
 check, not by the testbench.
 
 BIST defects are planted only during BIST, as one bit flipped or held stuck in
