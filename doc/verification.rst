@@ -597,7 +597,10 @@ The three fault lines come from ``signoff run signoff/dpb.toml --only faults``
 on commit ``da63cac`` (6 of 6 items passed, 510 s), and the last from the
 sign-off bench check on commit ``38d122d`` with the RTL patch taken back out
 of the change's copy. Step 3, the first after the exit, starts at cycle
-62,888.
+62,888. In the 160 MHz configuration's ``faults`` check the loader run failed
+on the same three faults at cycle 70,676 (step 3 starts at 70,638), with
+current 210 at re 90036 im 310482 for ``lane_buffers_not_held`` and at re 0
+im 0 for the other two, where re 93613 im 333412 was expected.
 
 What the trial does not show: at RTL there are no chains, so ``scan_en`` only
 opens the clock gates and BIST goes on writing during the shift. The exit's
