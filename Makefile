@@ -126,6 +126,11 @@ $(VIEW_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/6_final.gds $(VIEW_SPEF_slow) $(VIEW
 	$(call run_stage,views_shift_sdc,VIEW_MODE=shift $(PNR_CMD) $(FLOW_DIR)/view_sdc.tcl)
 	$(call run_stage,views_lef,python3 $(FLOW_DIR)/view_lef.py $(BUILD_DIR)/6_abstract.lef $(BUILD_DIR)/6_final.def $(TECH_LEF) $@)
 
+# Size, pins and supply taps of the LEF view against release 1.2's, with planted faults that must fail
+.PHONY: lef-compare
+lef-compare: $(VIEW_DIR)/$(DESIGN_TOP).lef
+	python3 tests/lef_compare.py $(VIEW_DIR)/$(DESIGN_TOP).lef --reference $(OUTLINE_TABLE) --self-test
+
 # Clock insertion delay and skew at the slow and fast corners, with the link and strobe edge registers
 clock-report: $(BUILD_DIR)/6_final.gds $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(FLOW_DIR)/clock_report.tcl
 	$(call run_stage,clock_slow,REPORT_CORNER=slow REPORT_SPEF=$(VIEW_SPEF_slow) $(PNR_CMD) $(FLOW_DIR)/clock_report.tcl)
@@ -197,7 +202,7 @@ checks: flow-gate floorplan-check scan-shift sram-rule four-state gating power-m
 
 # Whole sign-off of a clean build: the base and the change on it, side by side, each line
 # marked with its configuration
-signoff: gds views checks eco-views eco-checks eco-equiv-base eco-hold-base
+signoff: gds views lef-compare checks eco-views eco-checks eco-equiv-base eco-hold-base
 	@$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
 
 .PHONY: signoff-base signoff-eco
@@ -208,7 +213,7 @@ signoff-eco:
 	@set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) 2>&1 | sed -u 's/^/[$(DESIGN_TOP)_$(ECO_NAME)] /'
 
 # Continuous integration: bench, full flow, layout gates, equivalence, early sign-off, hand-off views
-ci: bench flow-gate floorplan-check early equiv scan-shift sram-rule four-state views eco-ci
+ci: bench flow-gate floorplan-check early equiv scan-shift sram-rule four-state views lef-compare eco-ci
 
 # Engineering change on the base layout
 include eco/eco.mk
