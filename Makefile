@@ -131,6 +131,11 @@ $(VIEW_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/6_final.gds $(VIEW_SPEF_slow) $(VIEW
 lef-compare: $(VIEW_DIR)/$(DESIGN_TOP).lef
 	python3 tests/lef_compare.py $(VIEW_DIR)/$(DESIGN_TOP).lef --reference $(OUTLINE_TABLE) --self-test
 
+# The 160 MHz grade against the 130 MHz design: only the core clock's period may differ
+.PHONY: grade-check
+grade-check:
+	python3 tests/grade_check.py --self-test
+
 # Clock insertion delay and skew at the slow and fast corners, with the link and strobe edge registers
 clock-report: $(BUILD_DIR)/6_final.gds $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(FLOW_DIR)/clock_report.tcl
 	$(call run_stage,clock_slow,REPORT_CORNER=slow REPORT_SPEF=$(VIEW_SPEF_slow) $(PNR_CMD) $(FLOW_DIR)/clock_report.tcl)
@@ -213,7 +218,7 @@ signoff-eco:
 	@set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) 2>&1 | sed -u 's/^/[$(DESIGN_TOP)_$(ECO_NAME)] /'
 
 # Continuous integration: bench, full flow, layout gates, equivalence, early sign-off, hand-off views
-ci: bench flow-gate floorplan-check early equiv scan-shift sram-rule four-state views lef-compare eco-ci
+ci: bench flow-gate floorplan-check early equiv scan-shift sram-rule four-state views lef-compare grade-check eco-ci
 
 # Engineering change on the base layout
 include eco/eco.mk
