@@ -161,3 +161,11 @@ cells and SRAMs.
      - 0
      - 0
      - 2.92
+   * - `019 <019-release-1-2-rebuild.rst>`_
+     - final, rebuild of release 1.2, views of the change
+     - 1.02
+     - 0
+     - 0.108
+     - 0
+     - 0
+     - 2.92
