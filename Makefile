@@ -126,6 +126,16 @@ $(VIEW_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/6_final.gds $(VIEW_SPEF_slow) $(VIEW
 	$(call run_stage,views_shift_sdc,VIEW_MODE=shift $(PNR_CMD) $(FLOW_DIR)/view_sdc.tcl)
 	$(call run_stage,views_lef,python3 $(FLOW_DIR)/view_lef.py $(BUILD_DIR)/6_abstract.lef $(BUILD_DIR)/6_final.def $(TECH_LEF) $@)
 
+# Size, pins and supply taps of the LEF view against release 1.2's, with planted faults that must fail
+.PHONY: lef-compare
+lef-compare: $(VIEW_DIR)/$(DESIGN_TOP).lef
+	python3 tests/lef_compare.py $(VIEW_DIR)/$(DESIGN_TOP).lef --reference $(OUTLINE_TABLE) --self-test
+
+# The 160 MHz grade against the 130 MHz design: only the core clock's period may differ
+.PHONY: grade-check
+grade-check:
+	python3 tests/grade_check.py --self-test
+
 # Clock insertion delay and skew at the slow and fast corners, with the link and strobe edge registers
 clock-report: $(BUILD_DIR)/6_final.gds $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(FLOW_DIR)/clock_report.tcl
 	$(call run_stage,clock_slow,REPORT_CORNER=slow REPORT_SPEF=$(VIEW_SPEF_slow) $(PNR_CMD) $(FLOW_DIR)/clock_report.tcl)
@@ -207,7 +217,7 @@ checks: flow-gate floorplan-check scan-shift sram-rule four-state gating power-m
 # Whole sign-off of a clean build in both speed grades, side by side, each line marked with its
 # configuration
 SIGNOFF_GRADES := dpb dpb_160
-signoff: gds views checks scan-hold-fault
+signoff: gds views lef-compare grade-check checks scan-hold-fault
 	@$(MAKE) --no-print-directory -j2 $(addprefix signoff-,$(SIGNOFF_GRADES))
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_GRADES))
@@ -215,4 +225,4 @@ $(addprefix signoff-,$(SIGNOFF_GRADES)): signoff-%:
 	@set -o pipefail; $(SIGNOFF) run signoff/$*.toml --out build/signoff-$* 2>&1 | sed -u 's/^/[$*] /'
 
 # Continuous integration: bench, full flow, layout gates, equivalence, early sign-off, hand-off views
-ci: bench flow-gate floorplan-check early equiv scan-shift scan-hold-fault sram-rule four-state views
+ci: bench flow-gate floorplan-check early equiv scan-shift scan-hold-fault sram-rule four-state views lef-compare grade-check
