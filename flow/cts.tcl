@@ -17,6 +17,19 @@ foreach mode $modes {
 }
 set_mode [lindex $modes 0]
 
+# Clock the lane buffers' read registers late. The SRAM's clock-to-output leaves too little of
+# the period at 160 MHz, and the products after the registers have time to spare.
+set skewed 0
+foreach leaf [lsort -unique [lmap pin [get_pins -of_objects [get_cells -hierarchical $::env(READ_SKEW_REGS)] -filter "name == CLK"] {
+  get_full_name [get_nets -of_objects $pin]
+}]] {
+  set loads [get_pins -of_objects [get_cells -hierarchical $::env(READ_SKEW_REGS)] -filter "name == CLK"]
+  set loads [lmap pin $loads {expr {[get_full_name [get_nets -of_objects $pin]] eq $leaf ? $pin : [continue]}}]
+  insert_buffer -buffer_cell $::env(READ_SKEW_CELL) -load_pins $loads -buffer_name read_skew -net_name read_skew
+  incr skewed [llength $loads]
+}
+puts "cts: $skewed read registers clocked late behind $::env(READ_SKEW_CELL)"
+
 estimate_parasitics -placement
 report_stage 4_cts_tree
 
