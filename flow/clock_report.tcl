@@ -70,6 +70,8 @@ proc edge_registers {cells} {
 set link_inputs [edge_registers [get_fanout -from [get_ports {link_in_*}] -endpoints_only -only_cells]]
 set link_outputs [edge_registers [get_fanin -to [get_ports {link_out_*}] -startpoints_only -only_cells]]
 set strobe [edge_registers [get_fanout -from [get_ports step_strobe] -endpoints_only -only_cells]]
+set read_registers [edge_registers [get_cells -hierarchical $::env(READ_SKEW_REGS)]]
+set lane_buffers [lmap pin $macros(clk) {expr {[string match *.u_buf_* [get_full_name [$pin instance]]] ? $pin : [continue]}}]
 
 set lines {}
 foreach clock {clk apb_clk} {
@@ -82,6 +84,8 @@ foreach clock {clk apb_clk} {
 lappend lines [summary clk "link input registers" $link_inputs]
 lappend lines [summary clk "link output registers" $link_outputs]
 lappend lines [summary clk "strobe register" $strobe]
+lappend lines [summary clk "lane buffer SRAMs" $lane_buffers]
+lappend lines [summary clk "lane read registers" $read_registers]
 
 set file [open $::env(REPORT_DIR)/clock_$corner.rpt w]
 puts $file [join $lines \n]
