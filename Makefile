@@ -169,15 +169,21 @@ picture-%: $(BUILD_DIR)/%.odb $(FLOW_DIR)/picture.tcl
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/dpb.toml
 
-.PHONY: bench early flow-gate floorplan-check scan-shift scan-hold-fault sram-rule four-state checks signoff ci
+.PHONY: bench bench-160 early flow-gate floorplan-check scan-shift scan-hold-fault sram-rule four-state checks signoff ci
 
 # Testbench on the RTL, its coverage and mutants, with the lock and the design description
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/bench
 
-# Constraints and taps on the placed layout
+# The 160 MHz grade's lock, design description and testbench
+GRADE_CONFIG := signoff/dpb_160.toml
+bench-160:
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out build/ci/bench-160
+
+# Constraints and taps on the placed layout, in both grades
 early: $(BUILD_DIR)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/ci/early
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/ci/early-160
 
 # Routed layout: router DRC, slack, unrouted nets, grid and placement
 flow-gate: $(BUILD_DIR)/6_final.odb
@@ -225,4 +231,4 @@ $(addprefix signoff-,$(SIGNOFF_GRADES)): signoff-%:
 	@set -o pipefail; $(SIGNOFF) run signoff/$*.toml --out build/signoff-$* 2>&1 | sed -u 's/^/[$*] /'
 
 # Continuous integration: bench, full flow, layout gates, equivalence, early sign-off, hand-off views
-ci: bench flow-gate floorplan-check early equiv scan-shift scan-hold-fault sram-rule four-state views lef-compare grade-check
+ci: bench bench-160 flow-gate floorplan-check early equiv scan-shift scan-hold-fault sram-rule four-state views lef-compare grade-check

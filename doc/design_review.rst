@@ -397,3 +397,76 @@ runs now, with the release's own checks where they ended with the change.
      - The figures follow the layout, and the clearance is taken from the
        cells of the widest cluster.
      - ``make floorplan-check`` on every build (outline, keep-outs, spares)
+
+Review of the 160 MHz speed grade
+---------------------------------
+
+The job of release 1.3, a 160 MHz grade of the block in release 1.2's outline
+with the SRAM hold in the RTL, was reviewed against the requirements and the
+project as it stood at release 1.2, before the job was started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The floorplan sized the core from the synthesized cell area, set the
+       centre band from the lanes' share, let the pin placer choose positions
+       and put the taps at the band's middle. Synthesis at 6.25 ns grows the
+       cells, so die, pins and taps would move, the chip's abstract would
+       change, and about 1% more cell area breaks the die goal of 4.8 mm2.
+     - serious
+     - The floorplan reads die, core, every pin's layer, shape and place, the
+       ten taps and the SRAM places from release 1.2's routed layout. The
+       growth is taken inside that core (utilization 64%), and the clock
+       insertion delay is reported beside release 1.2's (Converter bank
+       integration notes, Clocks).
+     - ``make lef-compare`` on every build (size, pins, layers, shapes,
+       taps, with planted moves that must fail), and ``size`` in both
+       configurations
+   * - G2
+     - The locked testbench checks BIST length and port timing exactly, so an
+       extra read register for the 256x48 SRAM's access would fail the bench,
+       and a survivor that new MAC logic brings cannot get a better test.
+     - serious
+     - Closure by synthesis, floorplan, clock scheduling and repair. The lane
+       buffer read closes by clocking its registers late, not by a new
+       stage. No RTL was changed for speed.
+     - ``bench`` and ``mutants`` in both configurations with the locked
+       testbench
+   * - G3
+     - The change's three faults patched files of the copy that its make
+       rules made under ``build/``, which the fold removes, and the SRAM hold
+       run's failing case ran on a base that no longer exists.
+     - serious
+     - The faults patch the SRAM wrappers in ``rtl/`` and each fails the
+       loader run. The hold run's failing case is a planted fault on a copy of
+       the routed netlist.
+     - ``faults`` in both configurations, ``make scan-hold-fault``
+   * - G4
+     - Release 1.2 was named by a tag, which the project's main does not
+       carry, and once the grade's limits and the testbench are locked, a
+       checkout of release 1.2 fails the lock check.
+     - serious
+     - Releases are named by commit in the README, with their layouts'
+       checksums. Release 1.2 was rebuilt from its commit at the start of the
+       job and its checksums recorded. The README says that its sign-off was
+       that of its time.
+     - run 019 (rebuild of release 1.2, DEF and view checksums equal to
+       R4's)
+   * - G5
+     - The solver link's input budget did not add up at 6.25 ns: 5.0 ns
+       outside, a 0.835 ns hold delay cell and 0.42 ns of setup against
+       6.06 ns, because hold repair padded every input with a 0.15 ns margin.
+     - serious
+     - The input window was worked out at sign-off's figures (Converter bank
+       specification, 160 MHz speed grade). Hold repair keeps 0.08 ns, the
+       SRAMs' hold room comes from their check derate, and the link registers
+       stand beside their pins, near the mean arrival, with no offset listed.
+     - ``slack``, ``clocks`` and ``sdc`` of ``signoff/dpb_160.toml``
+       (setup +0.116 ns, hold +0.033 ns on the link inputs)

@@ -51,12 +51,25 @@ into another folder, and any setting can be given on the command line the same w
 ``make pnr-script SCRIPT=x.tcl`` runs a script of your own in the router with the flow's
 environment, which is the quickest way to load a stage's database and look at it.
 
-The flow reads ``constraints/dpb.func.sdc`` and ``constraints/dpb.shift.sdc`` and times both
-modes at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C) in one session.
-``SCAN=0`` leaves scan insertion and the shift mode out.
+The flow closes the layout at the 160 MHz grade. Synthesis and every stage read
+``constraints/dpb_160.func.sdc`` and ``constraints/dpb_160.shift.sdc`` and time both modes at the
+slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C) in one session. Each grade's file
+sets the core clock's period and setup uncertainty and then reads the body of its mode
+(``constraints/dpb_func_body.sdc``, ``constraints/dpb_shift_body.sdc``), so the 130 MHz files
+differ from the grade's only there, which ``make grade-check`` checks. Sign-off times the same
+layout with both sets. ``SCAN=0`` leaves scan insertion and the shift mode out.
 
 Floorplan
 ---------
+
+Release 1.3 keeps release 1.2's outline as a drop-in. ``OUTLINE_TABLE`` names
+``flow/release_1_2_outline.tsv``, which ``flow/outline_table.py`` generated from release 1.2's
+routed DEF: die, core, every pin's layer, shape and place, the ten supply taps and the 21 SRAM
+places. The floorplan places all of them as the table has them and stops if a port, tap or SRAM
+is missing on either side. The band, the strips and the root gates follow from the SRAM places as
+described below. ``make lef-compare`` compares each build's LEF view with the table. With an
+empty ``OUTLINE_TABLE`` the floorplan sizes the core from the synthesized area, as it did for
+release 1.2, which the rest of this section describes.
 
 The outline follows from the synthesized area. Utilization counts the routed design, so the
 synthesized cell area is first grown by ``CELL_AREA_GROWTH``, the share that scan flip-flops,
@@ -129,14 +142,27 @@ for the sign-off configuration. With activity of 0.2 on every net (228 mW at the
 the worst static drop was 1.08% on VDD and 1.12% on VSS; the limit is 1.6% at the workload's
 full-load power.
 
+Placement
+---------
+
+After global placement the registers on the solver link's ports (``PORT_FLOP_PORTS``) are moved
+8 um inside the core beside their pins and held there while scan stitching and the incremental
+placement settle the rest. At 160 MHz the link's window has no room for a wire across the band
+(Converter bank specification, 160 MHz speed grade).
+
 Clock tree and timing repair
 ----------------------------
 
 Trees are built from buffers of drive 8 and 16, with leaves of at most eight sinks, the library's
-fanout limit, and a skew limit of 150 ps. The constraints are then read again so that port delays
-count from the tree's mean arrival. Setup is repaired with 0.05 ns in hand and hold with 0.15 ns.
-The SRAMs ask up to 0.33 ns of hold at the fast corner and 1.08 ns at the slow one, and with
-0.1 ns in hand the lane buffers' write data met hold at sign-off by only 26 ps.
+fanout limit, and a skew limit of 150 ps. Then each clock leaf of the lane buffers' 768 read
+registers (``READ_SKEW_REGS``) gets one ``sg13g2_buf_2`` in front of those registers, which
+clocks them about 0.17 ns after their SRAMs at the slow corner, so that the SRAM read meets
+160 MHz. The constraints are then read again so that port delays count from the tree's mean
+arrival. Setup is repaired with ``SETUP_MARGIN`` in hand and hold with 0.08 ns. The SRAMs ask up
+to 0.33 ns of hold at the fast corner, and their hold checks are derated by 1.55
+(``SRAM_CHECK_DERATE``), which keeps them about 0.1 ns clear at sign-off. Release 1.2 repaired
+hold with 0.15 ns on every path, which padded the link inputs with 0.4 to 0.8 ns of delay that
+the 160 MHz window cannot take.
 
 Routing
 -------

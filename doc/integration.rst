@@ -38,7 +38,7 @@ height, on Metal3.
 
 The link, strobe and clock pins must face the solver, because the link leaves
 room for only an edge register between pin and logic (5.0 ns of the 7.692 ns
-period is the solver's share). Place a bank west of the solver as R0 or MX, and
+period, or of the 6.25 ns period of the 160 MHz grade, is the solver's share). Place a bank west of the solver as R0 or MX, and
 a bank east of it as MY or R180. Each orientation keeps the pin order along
 the edge, mirrored where the orientation mirrors, and the LEF gives every pin
 in the block's own frame.
@@ -113,7 +113,7 @@ Clocks
      - Pin
      - Sinks
    * - ``clk``
-     - 7.692 ns
+     - 7.692 ns, or 6.25 ns in the 160 MHz grade
      - east edge, beside the link
      - 8,264 registers and the 21 SRAMs
    * - ``apb_clk``
@@ -124,30 +124,39 @@ Clocks
 The clocks are asynchronous to each other. Both must run while either reset is
 low. In scan shift both are driven with the same 40 ns waveform.
 
-The insertion delay of the block's trees, at the registers, from the clock pin
-(ns, without derates):
+The insertion delay of the block's trees, from the clock pin, in ns without
+derates, of release 1.3 (``make clock-report`` on the layout of commit
+``60d2d37``) beside release 1.2's (the released layout of commit ``45733b7``):
 
-==========================  =====  =====================  =====================
-Sinks                       Count  Slow: min, mean, max   Fast: min, mean, max
-==========================  =====  =====================  =====================
-``clk`` registers           8,264  2.305, 2.363, 2.431    0.968, 1.004, 1.050
-``clk`` SRAM clock pins     21     2.287, 2.318, 2.362    0.960, 0.977, 0.995
-link input registers        55     2.317, 2.335, 2.342    0.980, 0.987, 0.991
-link output registers       55     2.327, 2.348, 2.393    0.983, 0.989, 0.999
-strobe register             1      2.356                  0.997
-``apb_clk`` registers       93     0.487, 0.489, 0.492    0.198, 0.199, 0.201
-==========================  =====  =====================  =====================
+==========================  =====  =====================  =====================  ======================
+Sinks                       Count  Slow: min, mean, max   Fast: min, mean, max   Release 1.2, slow/fast
+==========================  =====  =====================  =====================  ======================
+``clk`` registers           8,264  2.019, 2.130, 2.310    0.849, 0.899, 0.961    2.221 / 0.938
+``clk`` SRAM clock pins     21     1.982, 2.086, 2.114    0.832, 0.869, 0.903    2.171 / 0.914
+lane read registers         768    2.211, 2.257, 2.310    0.928, 0.946, 0.961    not reported
+link input registers        55     2.022, 2.072, 2.080    0.865, 0.892, 0.894    2.256 / 0.953
+link output registers       55     2.019, 2.056, 2.086    0.865, 0.884, 0.897    2.238 / 0.947
+strobe register             1      2.085                  0.889                  2.192 / 0.916
+``apb_clk`` registers       93     0.497, 0.499, 0.501    0.202, 0.203, 0.204    0.494 / 0.201
+==========================  =====  =====================  =====================  ======================
 
-These figures are from ``make clock-report`` on the layout that sign-off run
-S3 judged.
+The last column gives release 1.2's means. The lane read registers are
+clocked about 0.17 ns after their SRAMs on purpose, to give the SRAM read its
+time at 160 MHz (Converter bank specification, 160 MHz speed grade).
 
 The port budgets of the constraints count from the mean arrival at the
-registers. The link's edge registers sit on a branch balanced to that mean, so
-the solver's flops that launch into ``link_in_*`` and capture ``link_out_*``
-should see ``clk`` with the same latency as the bank's registers, about
-2.34 ns at the slow corner and 0.99 ns at the fast corner. The Liberty models give every port's arcs from
-the clock pin, so a top that balances its clock to the models' latency closes
-the link paths with the budgets of the specification.
+registers. The link's edge registers stand beside their pins and arrive within
+60 ps of that mean, so the solver's flops that launch into ``link_in_*`` and
+capture ``link_out_*`` should see ``clk`` with the same latency as the bank's
+registers, about 2.13 ns at the slow corner and 0.90 ns at the fast corner in
+release 1.3. That is 0.09 ns (slow) and 0.04 ns (fast) less than in release
+1.2, so a chip that balanced its clock to release 1.2 must take the new
+latency from the Liberty models, which carry each clock pin's insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The models give
+every port's arcs from the clock pin, so a top that balances its clock to the
+models' latency closes the link paths with the specification's budgets, at
+130 MHz and at 160 MHz. Nothing else in the abstract changed: size, pins,
+layers, shapes and taps equal release 1.2's (``make lef-compare``).
 
 Resets
 ------

@@ -266,6 +266,78 @@ The link leaves room for only an edge register between pin and logic, so
 every link port has one, placed by its pin. The edge registers sit on a clock
 branch balanced to the tree's mean arrival.
 
+160 MHz speed grade
+-------------------
+
+The grade runs the same block at 160 MHz (6.25 ns, setup uncertainty
+0.1875 ns), so that 2,600 cycles take 16.25 us. Every other target stays as
+above, and the layout of release 1.3 meets both clocks. It is a drop-in for
+release 1.2: die, core, pins with their layers and shapes, the ten supply taps
+and the SRAM places are read from release 1.2's routed layout
+(``flow/release_1_2_outline.tsv``), and the LEF view is compared with release
+1.2's in every build (``make lef-compare``). The cell growth of the faster
+clock is taken inside that core. Utilization rises from 62.9% to 64%.
+
+=======================  ===========  ===========================================
+Port or path             Budget       Left inside the block at 160 MHz
+=======================  ===========  ===========================================
+``link_*``               5.0 ns       6.25 - 5.0 - 0.1875 = 1.06 ns
+``step_strobe``          3.1 ns       6.25 - 3.1 - 0.1875 = 2.96 ns
+256x48 read, one cycle   5.32 ns      6.25 - 1.05 x 5.32 - 0.1875 = 0.48 ns
+512x32 read, two cycles  6.45 ns      12.5 - 1.05 x 6.45 - 0.1875 = 5.54 ns
+=======================  ===========  ===========================================
+
+The APB and scan budgets do not depend on the core clock.
+
+The solver link's budget leaves a window rather than a margin, because the
+same path must meet setup at the slow corner and hold at the fast one. With
+the link registers beside their pins and clocked near the mean arrival, the
+window for the delay between an input pin and its register is:
+
+====================  ==========================================================  =========
+Check                 Terms at sign-off (ns)                                      Delay
+====================  ==========================================================  =========
+setup, slow corner    6.25 - 0.1875 - 5.0 - 0.347 setup - 0.258 OCV of latency    <= 0.457
+hold, fast corner     0.05 - 0.094 hold + 0.091 OCV of latency                    >= 0.047
+====================  ==========================================================  =========
+
+The OCV terms are the 5% derates on the 2.1 ns (slow) and 0.9 ns (fast) of
+clock latency, which the port's reference register and the link register do
+not share. A delay cell of about 0.34 ns at the slow corner (0.08 ns fast) fits
+the window. Hold repair with a 0.15 ns margin on every path would overshoot it
+by about 0.2 ns, so repair keeps a 0.08 ns margin and the SRAMs' hold checks
+get their room from a derate of 1.55. A scan flip-flop without the scan
+multiplexer would not widen the window, because it trades setup for hold
+almost one for one. Outputs leave 6.25 - 0.1875 - 5.0 = 1.06 ns for
+clock-to-output (0.36 ns) and the path to the pin.
+
+The 256x48 SRAM's clock-to-output (5.58 ns with its load and derate) leaves
+too little for the setup of its read register (about 0.33 ns) at zero skew.
+The 768 read registers are therefore clocked late, behind one ``sg13g2_buf_2``
+on each of their clock leaves, and the products that follow them give up that
+time.
+
+=======  ===================  =====  =====  =====  =====
+Corner   Sinks of ``clk``     Count  Min    Mean   Max
+=======  ===================  =====  =====  =====  =====
+slow     registers            8,264  2.019  2.130  2.310
+slow     lane buffer SRAMs    16     1.982  2.082  2.114
+slow     lane read registers  768    2.211  2.257  2.310
+slow     link inputs          55     2.022  2.072  2.080
+slow     link outputs         55     2.019  2.056  2.086
+fast     registers            8,264  0.849  0.899  0.961
+fast     lane buffer SRAMs    16     0.832  0.859  0.875
+fast     lane read registers  768    0.928  0.946  0.961
+fast     link inputs          55     0.865  0.892  0.894
+fast     link outputs         55     0.865  0.884  0.897
+=======  ===================  =====  =====  =====  =====
+
+The arrivals are nominal, in ns, from ``make clock-report`` on the layout of
+commit ``60d2d37`` (run 021). The read registers arrive 0.175 ns after their
+SRAMs at the slow corner. Sign-off at 160 MHz then reads +0.149 ns on the
+SRAM read and +0.308 ns on the products after it, +0.116 ns setup and
++0.033 ns hold on the link inputs, and +0.195 ns on the link outputs.
+
 Floorplan
 ---------
 

@@ -685,6 +685,30 @@ The run shows one seed and one entry point. No capture cycle (a clock pulse
 with ``scan_en`` at 0) is given in test mode, APB, link and strobe inputs are
 held at 0 in it, and only the words of slot 0 are compared.
 
+The 160 MHz grade
+-----------------
+
+The testbench is the same for both grades, and the bench runs with each
+grade's design description, so the 160 MHz configuration runs every test with
+a 6.25 ns ``clk``. The full-load step takes 2,525 cycles in both. Three checks
+keep the grade a drop-in and a pure change of clock:
+
+* ``make grade-check`` compares the grade's design description, constraints
+  and sign-off configuration with the 130 MHz ones. The design descriptions may
+  differ only in the period and target of ``clk``, the constraints only in the
+  lines that set ``core_period`` and ``core_setup_uncertainty`` and in their
+  title, and the configurations only in their limits, design description and
+  mode constraints. Its self-test plants 12 differences in copies (a renamed
+  reset port, a changed seed, an extra constraint line, a dropped fault and
+  others), and each must fail.
+* ``make lef-compare`` compares the LEF view with release 1.2's outline table:
+  size, pin names, directions, layers, shapes and positions, and the supply
+  taps. Its self-test moves, renames, turns and re-layers a pin, moves and drops
+  a tap, widens the size and cuts the file, and each must fail. Release 1.2's
+  own LEF passes against the table (run 019).
+* The port windows are judged by sign-off timing of both configurations on the
+  one layout, and the specification gives them at sign-off's figures.
+
 Not checked
 -----------
 
