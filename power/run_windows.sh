@@ -19,9 +19,20 @@ for variable in CELL_LIB_TYP MACRO_LIBS_TYP CELL_LIB_SLOW MACRO_LIBS_SLOW CELL_L
   SUPPLY_VOLTS SUPPLY_VOLTS_SLOW SUPPLY_VOLTS_FAST SUPPLY_TAPS IR_LIMIT_PCT IR_LOAD_FACTOR; do
   [ -n "${!variable:-}" ] || fail "$variable is not set; run this through make power-modes"
 done
-for file in "$build/6_final.v" "$build/6_final.def" $CELL_LIB_TYP $MACRO_LIBS_TYP; do
+design=${DESIGN_JSON:-design.json}
+for file in "$build/6_final.v" "$build/6_final.def" $CELL_LIB_TYP $MACRO_LIBS_TYP "$design" "$FUNC_SDC" "$SHIFT_SDC"; do
   [ -s "$file" ] || fail "$file is missing"
 done
+
+# Check that the functional constraints clock the core at the design description's period,
+# since the bench takes its period from the description and the reports their clocks from
+# the constraints, and a grade's description paired with the other's constraints still runs.
+period=$(jq -r '.clocks[0].period_ns' "$design")
+sdc_period=$(awk '$1 == "set" && $2 == "core_period" { print $3 }' "$FUNC_SDC")
+[ -n "$sdc_period" ] || fail "$FUNC_SDC sets no core_period"
+awk -v a="$period" -v b="$sdc_period" 'BEGIN { exit !(a + 0 > 0 && a == b + 0) }' \
+  || fail "$design clocks the core at $period ns but $FUNC_SDC at $sdc_period ns"
+say "core clock $period ns from $design and $FUNC_SDC"
 
 # Snapshot the routed design, since the flow may rewrite it during the run. The flow
 # writes the netlist after the DEF, so a netlist older than its DEF is still to come.
@@ -40,9 +51,10 @@ for attempt in 1 2 3 4 5 6; do
 done
 read -r def_sum netlist_sum <<< "$after"
 commit=$(git rev-parse --short HEAD)
-[ -z "$(git status --porcelain -- rtl tb constraints flow tools power tests/scan_shift design.json)" ] || commit="$commit+changes"
+[ -z "$(git status --porcelain -- rtl tb constraints flow tools power tests/scan_shift "$design")" ] || commit="$commit+changes"
 {
   echo "commit $commit"
+  echo "design $design, core clock $period ns, constraints $FUNC_SDC $SHIFT_SDC"
   echo "netlist $build/6_final.v sha256 $netlist_sum"
   echo "def $build/6_final.def sha256 $def_sum"
   echo "flow key $(cat "$build/finish.key" 2>/dev/null || echo none)"
@@ -64,14 +76,14 @@ done
 sram_models="$sram_models $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
 # take the bench's files and the packages it imports from the design description
-packages=$(jq -r '.files[] | select(endswith("_pkg.sv"))' ${DESIGN_JSON:-design.json})
-bench_files=$(jq -r '.bench.files[]' ${DESIGN_JSON:-design.json})
-bench_dirs=$(jq -r '.bench.inc[] | "+incdir+" + .' ${DESIGN_JSON:-design.json})
-[ -n "$bench_files" ] || fail "design.json names no bench files"
+packages=$(jq -r '.files[] | select(endswith("_pkg.sv"))' "$design")
+bench_files=$(jq -r '.bench.files[]' "$design")
+bench_dirs=$(jq -r '.bench.inc[] | "+incdir+" + .' "$design")
+[ -n "$bench_files" ] || fail "$design names no bench files"
 
 # Build the bench around the netlist. The build is kept while the netlist and sources are the same.
 sources="$run/sim/cells.v power/clock_gate.v $sram_models $run/6_final.v $packages $bench_files power/power_main.cpp"
-build_key=$(cat $sources $(jq -r '.bench.inc[]' ${DESIGN_JSON:-design.json} | sed 's|$|/*|') 2>/dev/null | sha256sum | cut -c1-16)
+build_key=$(cat $sources $(jq -r '.bench.inc[]' "$design" | sed 's|$|/*|') 2>/dev/null | sha256sum | cut -c1-16)
 objects="$run/sim/obj"
 if [ "$(cat "$run/sim/build.key" 2>/dev/null)" != "$build_key" ]; then
   say "building the bench on the netlist with $verilate (log $run/sim/build.log)"
@@ -86,7 +98,6 @@ if [ "$(cat "$run/sim/build.key" 2>/dev/null)" != "$build_key" ]; then
   say "built in $(( $(date +%s) - start )) s"
 fi
 bench="$objects/dpb_power"
-period=$(jq -r '.clocks[0].period_ns' ${DESIGN_JSON:-design.json})
 plusargs="+test=workload +period_ns=$period"
 
 # Run the workload once for its window times.
