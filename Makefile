@@ -212,7 +212,7 @@ four-state:
 	$(FOUR_STATE_CMD)
 
 # The project's own checks of the targets that sign-off does not measure
-checks: flow-gate floorplan-check scan-shift sram-rule four-state gating power-modes clock-report equiv
+checks: flow-gate floorplan-check scan-shift sram-rule four-state gating power-modes-130 power-modes-160 clock-report equiv
 
 # Whole sign-off of a clean build in both speed grades, side by side, each line marked with its
 # configuration

@@ -13,12 +13,27 @@ IR_LIMIT_PCT := 2.0
 IR_LOAD_FACTOR := 1.25
 export POWER_DIR VERILATE_CMD SIMULATOR SUPPLY_VOLTS SUPPLY_VOLTS_SLOW SUPPLY_VOLTS_FAST SUPPLY_TAPS IR_LIMIT_PCT IR_LOAD_FACTOR
 
-.PHONY: power-windows power-modes gating
+# speed grades, each with its own design description and constraints
+POWER_GRADES := 130 160
+POWER_JSON_130 := design.json
+POWER_FUNC_SDC_130 := constraints/dpb.func.sdc
+POWER_SHIFT_SDC_130 := constraints/dpb.shift.sdc
+POWER_JSON_160 := design_160.json
+POWER_FUNC_SDC_160 := constraints/dpb_160.func.sdc
+POWER_SHIFT_SDC_160 := constraints/dpb_160.shift.sdc
+POWER_GRADE_TARGETS := $(addprefix power-modes-,$(POWER_GRADES))
+
+.PHONY: power-windows power-modes $(POWER_GRADE_TARGETS) gating
 
 # Simulate the workload and the scan shift on the routed netlist, and report power
-# and IR drop in the full-load, fundamental-only, idle and scan shift modes.
-power-windows power-modes: $(BUILD_DIR)/6_final.odb
-	bash power/run_windows.sh
+# and IR drop in the full-load, fundamental-only, idle and scan shift modes, at each
+# grade's clock in a folder of its own (power-130, power-160). Give a grade's files to
+# the script alone and never to make, because the stage keys read FUNC_SDC and SHIFT_SDC.
+power-windows power-modes: $(POWER_GRADE_TARGETS)
+
+$(POWER_GRADE_TARGETS): power-modes-%: $(BUILD_DIR)/6_final.odb
+	DESIGN_JSON=$(POWER_JSON_$*) FUNC_SDC=$(POWER_FUNC_SDC_$*) SHIFT_SDC=$(POWER_SHIFT_SDC_$*) \
+	  POWER_DIR=$(BUILD_DIR)/power-$* bash power/run_windows.sh
 
 # Count the registers behind clock gates, then check that a netlist with every gate
 # bypassed fails, and one whose tied-off spare flip-flops lose their spare names.
