@@ -285,8 +285,8 @@ change's own build folder.
    * - ``views/dpb_func.sdc``, ``dpb_shift.sdc``
      - stand-alone constraints of each mode
      - ``make views``
-   * - ``power/modes.txt``, ``power/modes.csv``
-     - power and IR drop of each mode
+   * - ``power-130/modes.txt``, ``power-160/modes.txt`` and their ``modes.csv``
+     - power and IR drop of each mode at 130 and 160 MHz
      - ``make power-modes``
    * - ``reports/clock_slow.rpt``, ``clock_fast.rpt``
      - insertion delay and skew of both clocks

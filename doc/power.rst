@@ -28,27 +28,46 @@ Running the checks
 ------------------
 
 Both checks work on the final layout of a build folder (``build/dpb`` unless you give
-``BUILD_DIR``), and make builds that layout first where it is out of date.
+``BUILD_DIR``), and make builds that layout first where it is out of date. The one layout is
+signed off at both speed grades, so the power is measured at each grade's clock, with that
+grade's design description and constraints, in a folder of its own:
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Time
-     - Writes (under ``build/dpb/power/``)
+     - Design description and constraints
+     - Writes under ``build/dpb/``
    * - ``make gating``
-     - seconds
-     - ``gating.rpt``, the fan-out of every gate at the top of a clock
-   * - ``make power-modes`` (or ``make power-windows``)
-     - about 12 minutes on four threads
-     - ``power_MODE.rpt``, ``power_MODE_srams.rpt``, ``power_MODE_instances.rpt``,
-       ``MODE.annotation`` and ``ir/MODE_VDD.rpt``, ``ir/MODE_VSS.rpt`` for each mode,
-       ``ir/taps.csv``, ``summary.txt``, ``modes.csv``, ``modes.txt``, ``run.txt``
+     - none (netlist only)
+     - ``power/gating.rpt``, the fan-out of every gate at the top of a clock
+   * - ``make power-modes-130``
+     - ``design.json``, ``constraints/dpb.func.sdc``, ``constraints/dpb.shift.sdc``
+     - ``power-130/``
+   * - ``make power-modes-160``
+     - ``design_160.json``, ``constraints/dpb_160.func.sdc``, ``constraints/dpb_160.shift.sdc``
+     - ``power-160/``
+
+``make power-modes`` (or ``make power-windows``) runs both grades, and ``make checks`` judges
+the targets at both. Each grade takes about 21 minutes on three threads, and the two can run
+side by side. A grade's folder holds ``power_MODE.rpt``, ``power_MODE_srams.rpt``,
+``power_MODE_instances.rpt``, ``MODE.annotation`` and ``ir/MODE_VDD.rpt``, ``ir/MODE_VSS.rpt``
+for each mode, and ``ir/taps.csv``, ``summary.txt``, ``modes.csv``, ``modes.txt`` and
+``run.txt``. Pass a grade's files to ``power/run_windows.sh`` in its environment, as these
+targets do, and never as make variables, because the flow's stage keys read ``FUNC_SDC`` and
+``SHIFT_SDC`` and make would then build the layout again.
 
 Each prints a PASS or FAIL line for every target, and exits with an error on a miss or on any
 step that could not run. A missing file, a report that cannot be read, a workload that does not
 pass on the netlist, or activity for fewer than 95% of the pins is a failure and never a pass.
-``run.txt`` names the commit, and the checksums of the netlist and DEF, that a run measured.
+The power script also fails before it simulates when the core period of the design description
+(its first clock) differs from ``core_period`` in the functional constraints, which it does with
+the 130 MHz description and the 160 MHz constraints::
+
+    power windows: FAIL: design.json clocks the core at 7.692 ns but constraints/dpb_160.func.sdc at 6.25 ns
+
+``run.txt`` names the commit, the design description, its core period and the constraints, and
+the checksums of the netlist and DEF, that a run measured.
 
 Workload windows
 ----------------
@@ -79,8 +98,9 @@ uses.
 Activity
 --------
 
-``power/run_windows.sh`` simulates the testbench of ``design.json`` around the routed netlist
-``6_final.v``, with the fill cells taken out. The standard cells are modelled from the typical
+``power/run_windows.sh`` simulates the testbench of the grade's design description around the
+routed netlist ``6_final.v``, with the fill cells taken out, at the period of the description's
+first clock. The standard cells are modelled from the typical
 Liberty, except the clock gate ``sg13g2_slgcp_1``, whose Liberty is a state table and which
 ``power/clock_gate.v`` models. The SRAMs use the kit's behavioural models. Every register
 starts at zero, and the reset then acts as in the testbench. The simulator is the one that
@@ -151,8 +171,65 @@ Every run of the checks also feeds them a bad input, which must fail:
 Results
 -------
 
-Release 1.2
+Release 1.3
 ~~~~~~~~~~~
+
+Release 1.3 has one layout, closed at 160 MHz and signed off at 130 and 160 MHz. Run P8
+(130 MHz) and run P9 (160 MHz) are ``make power-modes-130`` and ``make power-modes-160`` of
+commit ``b5a59d3``, run side by side on a copy of the clean build of commit ``60d2d37`` (DEF
+checksum ``510552141183``, netlist checksum ``56b38033b12e``). That commit's layout and flow are
+those of the release, and the two commits after it change only the power scripts' make targets
+and checks. Both workloads passed on the netlist, and every pin was annotated in every mode.
+Power is at the typical corner, and SRAM power is an estimate.
+
+=====================  =========  =========  =========  =========  =========  =========
+Mode                   P8 cells   P8 SRAMs   P8 total   P9 cells   P9 SRAMs   P9 total
+                       (mW)       (mW)       (mW)       (mW)       (mW)       (mW)
+=====================  =========  =========  =========  =========  =========  =========
+full load              107.2      22.7       129.9      131.5      27.9       159.4
+fundamental only       22.0       0.23       22.2       27.0       0.28       27.3
+idle                   8.0        0.003      8.0        9.7        0.003      9.7
+scan shift, 25 MHz     37.9       3.2        41.2       37.9       3.2        41.2
+=====================  =========  =========  =========  =========  =========  =========
+
+The standard-cell figures here include the clock network (24.4 mW at full load in P8, 29.9 mW
+in P9). Power in the functional modes scales with the clock, since the workload takes the same
+number of cycles at both, and P9 draws 1.23 times P8 in each of them. Scan shift runs at 25 MHz
+in both, so its figures are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - P8, 130 MHz
+     - P9, 160 MHz
+   * - Idle standard-cell power
+     - 15%
+     - 7.5%, PASS
+     - 7.4%, PASS
+   * - Fundamental-only standard-cell power
+     - 25%
+     - 20.5%, PASS
+     - 20.5%, PASS
+   * - Fundamental-only SRAM power
+     - 25%
+     - 8.0% (1.0% by power), PASS
+     - 8.0% (1.0% by power), PASS
+   * - Static drop at 1.25 times full-load power, VDD and VSS
+     - 2% of 1.2 V
+     - 0.72%, 0.70%, PASS
+     - 0.89%, 0.87%, PASS
+   * - Registers behind a clock gate
+     - 90%
+     - 91.0% (7,632 of 8,391), PASS
+     - same netlist
+
+At 1.25 times full load, 160 MHz draws 199.3 mW. At the fast corner full load draws 163.3 mW
+with a worst drop of 0.60% at 130 MHz, and 200.5 mW with 0.74% at 160 MHz, so size the chip's
+supply for 200 mW a bank when it runs the 160 MHz grade. At 130 MHz the layout draws 1.8 mW
+(1.4%) more at full load than release 1.2's (run P7), and it carries 5,348 more placed cells
+for the faster clock. The shares and drops are within 0.6 points of P7's.
 
 The figures of release 1.2 come from two runs of ``make power-modes`` within
 the clean build R4 (commit ``45733b7``): run P6 on the base layout with its
@@ -261,16 +338,16 @@ so one run also judges the targets above.
      - Length
    * - ``full``
      - workload, full window (SAIF)
-     - ``clk`` 7.692 ns, ``apb_clk`` 20 ns
-     - 40 us
+     - ``clk`` 7.692 ns (6.25 ns at 160 MHz), ``apb_clk`` 20 ns
+     - 40 us (32.5 us)
    * - ``fund``
      - workload, fundamental-only window (SAIF)
      - as ``full``
-     - 40 us
+     - 40 us (32.5 us)
    * - ``idle``
      - workload, idle window (SAIF)
      - as ``full``
-     - 10 us
+     - 10 us (8.1 us)
    * - ``shift``
      - scan shift test, all eight chains (VCD)
      - both 40 ns, one waveform
