@@ -169,3 +169,11 @@ cells and SRAMs.
      - 0
      - 0
      - 2.92
+   * - `020 <020-power-both-clocks.rst>`_
+     - final at 160 MHz, power at 130 and 160 MHz
+     - 0.075
+     - 0
+     - 0.054
+     - not read
+     - 0
+     - 2.97
