@@ -177,3 +177,11 @@ cells and SRAMs.
      - not read
      - 0
      - 2.97
+   * - `021 <021-grade-160-closure.rst>`_
+     - final at 160 MHz, G1 and G2 of the grade's closure (G2's figures)
+     - 0.075
+     - 0
+     - 0.054
+     - 1
+     - 0
+     - 2.97
