@@ -159,10 +159,22 @@ proc at_mean_arrival {clock} {
   list -clock $clock -reference_pin $::reference($clock)
 }
 
-# The copy leaves out the helper, whose procs are already loaded, and keeps every line in place.
-set file [open $source_sdc]
-set lines [split [read $file] \n]
-close $file
+# Put the body that a grade's file sources in place of its source line, so that its commands and
+# comments are copied too. The helper stays out, because its procs are already loaded.
+proc sdc_lines {path} {
+  set file [open $path]
+  set lines {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced] && ![string match $::env(SIGNOFF_SDC_DIR)/* $sourced]} {
+      lappend lines {*}[sdc_lines $sourced]
+    } else {
+      lappend lines $line
+    }
+  }
+  close $file
+  return $lines
+}
+set lines [sdc_lines $source_sdc]
 set copy $views/${top}_$mode.sdc.source
 set file [open $copy w]
 puts -nonewline $file [join [lmap line $lines { expr {[regexp {^\s*source\s} $line] ? "" : $line} }] \n]
