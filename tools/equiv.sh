@@ -152,15 +152,18 @@ case $code in
 esac
 [ $self_test = 1 ] || exit 0
 
-# check that a netlist with one gate's function changed is refused: the buffer to link_out_valid becomes an inverter
+# check that a netlist with one gate's function changed is refused: the buffer or delay cell to
+# link_out_valid becomes an inverter
 python3 - "$in/net.v" "$in/bad.v" <<'EOF' || fail "cannot make the bad netlist"
 import re, sys
 text = open(sys.argv[1]).read()
-m = re.search(r'sg13g2_buf_\d+( +(\S+) *\(\.A\([^)]*\)\s*,\s*)\.X(\(link_out_valid\)\);)', text)
+cell = r'sg13g2_(?:buf_\d+|dlygate\w+)'
+m = re.search(cell + r' +(\S+) *\((?:\.A\([^)]*\)\s*,\s*\.X\(link_out_valid\)|\.X\(link_out_valid\)\s*,\s*\.A\([^)]*\))\);', text)
 if not m:
-    sys.exit('no buffer drives link_out_valid')
-print('equiv: bad netlist: buffer %s to link_out_valid made an inverter' % m.group(2))
-open(sys.argv[2], 'w').write(text[:m.start()] + 'sg13g2_inv_1' + m.group(1) + '.Y' + m.group(3) + text[m.end():])
+    sys.exit('no buffer or delay cell drives link_out_valid')
+print('equiv: bad netlist: %s to link_out_valid made an inverter' % m.group(1))
+instance = re.sub(r'^' + cell, 'sg13g2_inv_1', m.group(0)).replace('.X(link_out_valid)', '.Y(link_out_valid)')
+open(sys.argv[2], 'w').write(text[:m.start()] + instance + text[m.end():])
 EOF
 write_job bad in/bad.v
 run_check bad
