@@ -8,12 +8,12 @@ tells you how to place, power, clock, reset and test a bank, and which files
 describe it. The behaviour at the ports and the register map are in the
 interface specification (Converter bank interface).
 
-Figures on this page are from the signed-off layout of release 1.2 (commit
-``45733b7``) unless a table names its own run. That layout is the base layout,
-which carries spare cells, with the change ``sram_scan_hold`` made in metal
-only: every SRAM is held disabled while ``scan_mode`` is 1. The hold is now
-part of the RTL, so every layout built from the current sources has it from
-synthesis.
+Figures on this page are from the layout of release 1.3 (routed DEF checksum
+``510552141183``), which is closed at the 160 MHz grade and signed off at
+130 MHz and at 160 MHz, unless a table names its own run. It is a drop-in for
+release 1.2 (commit ``45733b7``): size, pins, layers, shapes and supply taps
+are the same, and only the clock insertion delay moved (see Clocks). The SRAM
+hold in test mode, which release 1.2 made in metal only, is part of the RTL.
 
 Outline and orientation
 -----------------------
@@ -70,33 +70,37 @@ below for the block's share.
 Power and IR drop by mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power run P7 (typical corner, 1.2 V, 25 C, activity from the testbench on the
-released layout's routed netlist with its parasitics, see Converter bank
-power) gives:
+Power runs P8 (130 MHz) and P9 (160 MHz), at the typical corner, 1.2 V and
+25 C, with activity from the testbench on the routed netlist of release 1.3
+and its parasitics (see Converter bank power), give:
 
-=====================  ==========  ==========  ==========  ==========  ===========
-Mode                   Cells (mW)  Clock (mW)  SRAMs (mW)  Total (mW)  Worst drop
-=====================  ==========  ==========  ==========  ==========  ===========
-full load              80.5        24.9        22.7        128.1       0.56%
-full load x 1.25       100.6       31.1        28.4        160.1       0.70%
-fundamental only       14.3        8.0         0.23        22.5        0.16%
-idle                   4.9         3.4         0.003       8.3         0.12%
-scan shift, 25 MHz     30.2        6.9         3.2         40.3        0.17%
-=====================  ==========  ==========  ==========  ==========  ===========
+=====================  ===========================  ===========================
+Mode                   130 MHz: cells, clock,       160 MHz: cells, clock,
+                       SRAMs, total (mW), drop      SRAMs, total (mW), drop
+=====================  ===========================  ===========================
+full load              82.8, 24.4, 22.7, 129.9      101.6, 30.0, 27.9, 159.4
+                       0.58%                        0.71%
+full load x 1.25       162.3, 0.72%                 199.3, 0.89%
+fundamental only       14.5, 7.6, 0.23, 22.2        17.7, 9.3, 0.28, 27.3
+idle                   4.9, 3.1, 0.003, 8.0         6.0, 3.7, 0.003, 9.7
+scan shift, 25 MHz     31.0, 6.9, 3.2, 41.2         31.0, 6.9, 3.2, 41.2
+=====================  ===========================  ===========================
 
 SRAM figures are estimates, because the SRAM Liberty gives one fixed energy
-for each access. The drop is the block's own, from its five taps a rail to the worst cell, at
-that power. At 1.25 times full load the block takes 0.70% (8.4 mV) of the
-specification's 2%, which leaves about 15.6 mV for the chip's TopMetal2 straps,
-bumps and package above the taps.
+for each access. The drop is the block's own, from its five taps a rail to the
+worst cell, at that power, on the worse rail. At 1.25 times full load at
+160 MHz the block takes 0.89% (10.6 mV) of the specification's 2%, which
+leaves about 13.4 mV for the chip's TopMetal2 straps, bumps and package above
+the taps.
 
-At the fast corner (1.32 V, -40 C) full load draws 161.1 mW with a worst drop
-of 0.58% of that supply, and at the slow corner (1.08 V, 125 C) 104.4 mW
-(same run and activity). Size each bank's share of the chip's supply for
-161 mW.
+At the fast corner (1.32 V, -40 C) full load draws 163.3 mW at 130 MHz and
+200.5 mW at 160 MHz, with a worst drop of 0.60% and 0.74% of that supply, and
+at the slow corner (1.08 V, 125 C) 105.7 and 129.8 mW (same runs and
+activity). Size each bank's share of the chip's supply for 164 mW at 130 MHz
+or 201 mW at 160 MHz.
 
-Scan shift with random data in all eight chains draws about 40 mW, 31% of full
-load, or about 34 mA from 1.2 V. Before the change ``sram_scan_hold`` it drew
+Scan shift with random data in all eight chains draws about 41 mW, 32% of full
+load at 130 MHz, or about 34 mA from 1.2 V. Before the change ``sram_scan_hold`` it drew
 57.9 mW, 20.9 mW of it in the SRAMs, whose enables then followed the scan
 flip-flops (power run P4). The SRAMs now draw 3.2 mW in scan shift, for their
 clock and the pins that still toggle. Budget the tester's supply for this
