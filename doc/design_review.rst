@@ -438,7 +438,9 @@ project as it stood at release 1.2, before the job was started.
        buffer read closes by clocking its registers late, not by a new
        stage. No RTL was changed for speed.
      - ``bench`` and ``mutants`` in both configurations with the locked
-       testbench
+       testbench. At 160 MHz mutant 18 of the peer reset survives, because the
+       faster core takes a request before the resets run's rule applies, so
+       that draw caught 25 of 30 and is pending (Verification, Mutants).
    * - G3
      - The change's three faults patched files of the copy that its make
        rules made under ``build/``, which the fold removes, and the SRAM hold

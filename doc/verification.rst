@@ -532,8 +532,29 @@ controller nor its counter, and the base's proof showed that the mutant
 changes no output, so no test of the functional ports is expected to catch it
 and none was added. Mutant 15 of the change's draw, ``scan_mode`` stuck at 0
 in the coefficient SRAM wrapper's hold of ``A_BIST_MEN``, was caught by the
-loader run (clean build R4). The mutants have not been drawn again from the
-current sources, which contain the hold.
+loader run (clean build R4).
+
+The clean build R5 of release 1.3 drew the mutants from the current sources,
+which contain the hold, in both configurations. At 130 MHz the draw over all
+modules caught 26 of 30 (survivors 3, 12, 13 and 17, as above) and the control
+draw 16 of 20 (survivor 97, as above). At 160 MHz the same mutants were drawn
+and mutant 18 survived as well, so that draw caught 25 of 30 against the 26
+required. It is listed in ``signoff/pending``.
+
+Mutant 18 holds ``scan_mode`` at 1 in the crossing clear of
+``u_core_peer_reset`` (``dpb_peer_reset.sv`` line 35), so ``apb_rst_n`` clears
+the core's crossing flops at once instead of one ``clk`` edge after
+``peer_up`` falls. At 7.692 ns the resets runs catch it. Run 12 fails with
+"APB reset in cycle 5 of a counter clear: request sampled 41.9 ns before the
+reset was not carried out", and seeds 10, 13, 14 and 17 to 21 fail the same
+way in the sign-off's own compiled testbench with the mutant switched on.
+At 6.25 ns the core takes a request within the three ``apb_clk`` edges before
+the reset that the interface leaves open, and the resets run passed with the
+mutant for every seed from 12 to 85. The testbench is locked for the grade,
+and the interface defines no outcome for a request that the reset meets inside
+the core's synchronizer, so no run of it catches the mutant at 160 MHz. A test
+that did would drop ``apb_rst_n`` while a request toggle is inside that
+synchronizer and check that the request is carried out once or not at all.
 
 SRAM hold in test mode
 ----------------------
