@@ -185,3 +185,11 @@ cells and SRAMs.
      - 1
      - 0
      - 2.97
+   * - `022 <022-clean-build-r5.rst>`_
+     - final, clean build R5, 130 MHz signed off, 160 MHz open on mutants
+     - 0.075
+     - 0
+     - 0.054
+     - 1
+     - 0
+     - 2.97
