@@ -401,7 +401,7 @@ runs now, with the release's own checks where they ended with the change.
 Review of the 160 MHz speed grade
 ---------------------------------
 
-The job of release 1.3, a 160 MHz grade of the block in release 1.2's outline
+The job of the 160 MHz grade, a faster grade of the block in release 1.2's outline
 with the SRAM hold in the RTL, was reviewed against the requirements and the
 project as it stood at release 1.2, before the job was started.
 

@@ -62,7 +62,7 @@ layout with both sets. ``SCAN=0`` leaves scan insertion and the shift mode out.
 Floorplan
 ---------
 
-Release 1.3 keeps release 1.2's outline as a drop-in. ``OUTLINE_TABLE`` names
+The 160 MHz grade keeps release 1.2's outline as a drop-in. ``OUTLINE_TABLE`` names
 ``flow/release_1_2_outline.tsv``, which ``flow/outline_table.py`` generated from release 1.2's
 routed DEF: die, core, every pin's layer, shape and place, the ten supply taps and the 21 SRAM
 places. The floorplan places all of them as the table has them and stops if a port, tap or SRAM

@@ -8,9 +8,10 @@ tells you how to place, power, clock, reset and test a bank, and which files
 describe it. The behaviour at the ports and the register map are in the
 interface specification (Converter bank interface).
 
-Figures on this page are from the layout of release 1.3 (routed DEF checksum
-``510552141183``), which is closed at the 160 MHz grade and signed off at
-130 MHz and at 160 MHz, unless a table names its own run. It is a drop-in for
+Figures on this page are from the layout of the clean build R5 (commit
+``f3f4864``, routed DEF checksum ``510552141183``), which is closed at the
+160 MHz grade, signed off at 130 MHz and open at 160 MHz on one verification
+item (the mutant draw), unless a table names its own run. It is a drop-in for
 release 1.2 (commit ``45733b7``): size, pins, layers, shapes and supply taps
 are the same, and only the clock insertion delay moved (see Clocks). The SRAM
 hold in test mode, which release 1.2 made in metal only, is part of the RTL.
@@ -71,7 +72,7 @@ Power and IR drop by mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Power runs P8 (130 MHz) and P9 (160 MHz), at the typical corner, 1.2 V and
-25 C, with activity from the testbench on the routed netlist of release 1.3
+25 C, with activity from the testbench on the routed netlist of R5's layout
 and its parasitics (see Converter bank power), give:
 
 =====================  ===========================  ===========================
@@ -129,7 +130,7 @@ The clocks are asynchronous to each other. Both must run while either reset is
 low. In scan shift both are driven with the same 40 ns waveform.
 
 The insertion delay of the block's trees, from the clock pin, in ns without
-derates, of release 1.3 (``make clock-report`` on the layout of commit
+derates, of R5's layout (``make clock-report`` on the layout of commit
 ``60d2d37``) beside release 1.2's (the released layout of commit ``45733b7``):
 
 ==========================  =====  =====================  =====================  ======================
@@ -153,7 +154,7 @@ registers. The link's edge registers stand beside their pins and arrive within
 60 ps of that mean, so the solver's flops that launch into ``link_in_*`` and
 capture ``link_out_*`` should see ``clk`` with the same latency as the bank's
 registers, about 2.13 ns at the slow corner and 0.90 ns at the fast corner in
-release 1.3. That is 0.09 ns (slow) and 0.04 ns (fast) less than in release
+R5's layout. That is 0.09 ns (slow) and 0.04 ns (fast) less than in release
 1.2, so a chip that balanced its clock to release 1.2 must take the new
 latency from the Liberty models, which carry each clock pin's insertion as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The models give

@@ -271,7 +271,7 @@ branch balanced to the tree's mean arrival.
 
 The grade runs the same block at 160 MHz (6.25 ns, setup uncertainty
 0.1875 ns), so that 2,600 cycles take 16.25 us. Every other target stays as
-above, and the layout of release 1.3 meets both clocks. It is a drop-in for
+above, and one layout meets both clocks. It is a drop-in for
 release 1.2: die, core, pins with their layers and shapes, the ten supply taps
 and the SRAM places are read from release 1.2's routed layout
 (``flow/release_1_2_outline.tsv``), and the LEF view is compared with release

@@ -171,10 +171,10 @@ Every run of the checks also feeds them a bad input, which must fail:
 Results
 -------
 
-Release 1.3
-~~~~~~~~~~~
+160 MHz grade
+~~~~~~~~~~~~~
 
-Release 1.3 has one layout, closed at 160 MHz and signed off at 130 and 160 MHz. Run P8
+The layout of the 160 MHz grade is closed at 160 MHz and judged at 130 and 160 MHz. Run P8
 (130 MHz) and run P9 (160 MHz) are ``make power-modes-130`` and ``make power-modes-160`` of
 commit ``b5a59d3``, run side by side on a copy of the clean build of commit ``60d2d37`` (DEF
 checksum ``510552141183``, netlist checksum ``56b38033b12e``). That commit's layout and flow are

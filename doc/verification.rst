@@ -534,7 +534,7 @@ and none was added. Mutant 15 of the change's draw, ``scan_mode`` stuck at 0
 in the coefficient SRAM wrapper's hold of ``A_BIST_MEN``, was caught by the
 loader run (clean build R4).
 
-The clean build R5 of release 1.3 drew the mutants from the current sources,
+The clean build R5 of the 160 MHz grade drew the mutants from the current sources,
 which contain the hold, in both configurations. At 130 MHz the draw over all
 modules caught 26 of 30 (survivors 3, 12, 13 and 17, as above) and the control
 draw 16 of 20 (survivor 97, as above). At 160 MHz the same mutants were drawn

@@ -1,8 +1,8 @@
 020: power at both clocks
 =========================
 
-Release 1.3 has one layout, closed at the 160 MHz grade's constraints and signed
-off at 130 and 160 MHz. ``make power-modes`` still read its period from
+The 160 MHz grade has one layout, closed at the grade's constraints and judged
+at 130 and 160 MHz. ``make power-modes`` still read its period from
 ``design.json`` (130 MHz) and its constraints from the flow's settings, which
 now name the 160 MHz files, so one run mixed the two grades. It now runs once
 for each grade, in a folder of its own with that grade's design description
@@ -29,7 +29,7 @@ floorplan check and synthesis report of its rebuild (run record 019). Power is
 at the typical corner, and the SRAM part of it is an estimate.
 
 =======================================  =================  =================  ============
-Figure                                   1.2, 130 MHz       1.3, 130 MHz       1.3, 160 MHz
+Figure                                   1.2, 130 MHz       R5, 130 MHz        R5, 160 MHz 
 =======================================  =================  =================  ============
 cells synthesized, 21 SRAMs among them   79,901             82,273             same
 registers synthesized                    8,357              8,357              same
