@@ -55,7 +55,19 @@ core takes an APB request before the point from which the resets runs expect
 it to be carried out (Verification, Mutants). It was run with seeds 12 to 85
 of the resets run at 6.25 ns in the sign-off's compiled testbench, and none
 caught it. The testbench is locked for the grade, so the draw is listed in
-``signoff/pending`` and no release is named from R5.
+``signoff/pending`` and no release is named from R5. A run of the check alone
+with that row in place (``signoff run signoff/dpb_160.toml --only mutants``,
+commit ``444ef78``) drew the same mutants with the same survivors::
+
+    OPEN  mutants      1 of 2 items passed, 282 s
+    SIGNOFF PARTIAL dpb_160 (not signed off): 0 passed; open: mutants; ...
+
+The interface promises that a request whose setup phase was sampled 3 or more
+``apb_clk`` edges before ``apb_rst_n`` fell is carried out exactly once, and
+leaves one sampled at the last two edges open. No seed from 12 to 85 showed the
+mutant breaking that promise at 6.25 ns, so only one kind of attempt (74
+landing points of the reset) was possible within the locked testbench, and
+none caught it.
 
 Other lines of the 160 MHz report::
 
