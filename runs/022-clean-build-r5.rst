@@ -40,7 +40,16 @@ verdict                                 PASS          PASS          FAIL, mutant
 ======================================  ============  ============  ============
 
 The 130 MHz configuration ended in SIGNOFF PASS with 31 checks, the kit's
-main and extra DRC rules among them (0 markers). The 160 MHz configuration
+main and extra DRC rules among them (0 markers). Its release run on R5's build
+(``signoff run signoff/dpb.toml --release``, 27 minutes, the extra DRC rules
+left out by the command at this size) ended the same way::
+
+    PASS  drc          3 of 3 items passed, 1182 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS dpb: 31 passed; not applicable: frozen, rebuilt, levels
+
+No release run of the 160 MHz configuration was made, because its mutant draw
+is open and the release bars allow nothing open. The 160 MHz configuration
 passed every check but one and ended in SIGNOFF FAIL on the mutant draw::
 
     [dpb] SIGNOFF PASS dpb: 31 passed; not applicable: frozen, rebuilt, levels
