@@ -146,16 +146,24 @@ What the sequence leaves at the ports:
 * After ``apb_rst_n`` alone, a request that has already reached ``accept``
   still completes in the registers, its answer is dropped (``owed`` is clear),
   and the next request waits until it is done (``outstanding``). A request
-  that the core had not yet accepted is never taken. With the two extra
-  receiving registers a request loads ``accept`` at the fifth ``clk`` edge
-  after its toggle flips, or the sixth if the synchronizer's first stage goes
-  metastable, so within 46.2 ns. The core's ``peer_up`` falls at the second
-  ``clk`` edge after ``apb_rst_n`` falls, more than 7.7 ns after the fall,
-  and ``accept`` can still load at that edge. A setup phase sampled 3 or more
-  ``apb_clk`` edges before the fall, 40 ns or more before it, is therefore
-  carried out exactly once. A fall between 20 and 40 ns after the setup edge
-  can come before ``accept`` loads, so a setup phase sampled at one of the
-  last two edges is carried out once or not at all.
+  that the core had not yet accepted is never taken. Number the rising
+  ``clk`` edges after the ``apb_clk`` edge that flips the request toggle c1,
+  c2 and so on, and let f1 be the first ``clk`` edge after ``apb_rst_n``
+  falls. The synchronizer samples the toggle at c1 and passes it on at c2,
+  ``request_seen`` follows at c3 and ``request_stable`` at c4, and ``accept``
+  loads at c5 if ``peer_up`` was still high after c4. The core's ``peer_up``
+  falls at the next edge after f1 (one edge later if its first stage goes
+  metastable), and
+  ``crossing_live`` clears ``accept`` one edge after that, when ``req_valid``
+  has already taken it. The request is therefore carried out when c4 is no
+  later than f1, that is when c1 to c3 all lie before the fall, and with a
+  late synchronizer when c1 to c4 do. The interface specification (Converter
+  bank interface, Resets) promises exactly once from four edges between the
+  setup edge and the fall, and once or not at all below that. At zero delay,
+  as in simulation, the request is carried out from three edges on. Counted in
+  ``apb_clk`` edges, a setup phase sampled at the third edge before the fall
+  or earlier lies more than 40 ns before it, which holds at least five
+  ``clk`` edges at 7.692 ns and six at 6.25 ns.
 
 The race that this structure removes, a clear of two flops of one pair on
 either side of an edge, is a matter of wire delays of about 0.2 ns. The bench

@@ -502,12 +502,30 @@ Reset          Must be held low for at least               Reason
   link input sampled at that edge or earlier is dropped uncounted, and one
   sampled at a later edge is handled normally.
 * ``apb_rst_n`` clears the APB side. An access in flight is abandoned without
-  a response. Its request is carried out exactly once if its setup phase was
-  sampled 3 or more ``apb_clk`` edges before ``apb_rst_n`` fell, once or not
-  at all if it was sampled at one of the last two edges before the fall, and
-  never otherwise. The core registers are kept, and a BIST that is running
-  goes on to its end. Its result reads in ``STATUS`` and ``BIST_RESULT`` once
-  the core-ready flag is set again.
+  a response. The core registers are kept, and a BIST that is running goes on
+  to its end. Its result reads in ``STATUS`` and ``BIST_RESULT`` once the
+  core-ready flag is set again.
+
+Whether the request of an access cut by ``apb_rst_n`` is carried out depends on
+the number of rising edges of ``clk`` that lie strictly between the ``apb_clk``
+edge that samples its setup phase and the fall of ``apb_rst_n``:
+
+=======================================  ====================================
+Rising ``clk`` edges between             Request
+=======================================  ====================================
+4 or more                                carried out exactly once
+0 to 3                                   carried out once or not at all
+setup phase after the fall               never carried out
+=======================================  ====================================
+
+A write that is carried out takes effect as if its access had completed, so a
+load stores its word and increments its address register. The count of four allows one edge for the request's synchronizer to resolve
+late. If you see only the APB side, count ``apb_clk`` edges instead. A setup
+phase sampled at the third ``apb_clk`` edge before the fall, or earlier, lies
+more than 40 ns before it. That holds at least five ``clk`` edges at 7.692 ns
+and six at 6.25 ns, so the request is carried out exactly once at either core
+clock. A setup phase sampled at one of the last two edges before the fall is
+carried out once or not at all.
 
 An APB access that is in flight when ``rst_n`` falls either completes normally,
 with ``apb_ready`` sampled at 1 no later than the fifth rising edge of
