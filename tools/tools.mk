@@ -23,6 +23,7 @@ export PNR_HOOKS
 # simulation of netlists: the scan shift test and the power windows
 SIM_TOOL := poppy
 SIMULATOR = $(SIM_TOOL) sim
+SIM_RANDOM_START = --two-state=random:{seed} --two-state-module dut
 VERILATE_CMD = $(SIM_TOOL) verilate
 FOUR_STATE_CMD = bash tools/four_state.sh
 
