@@ -169,7 +169,7 @@ picture-%: $(BUILD_DIR)/%.odb $(FLOW_DIR)/picture.tcl
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/dpb.toml
 
-.PHONY: bench bench-160 early flow-gate floorplan-check scan-shift scan-hold-fault sram-rule four-state checks signoff ci
+.PHONY: bench bench-160 early flow-gate floorplan-check scan-shift scan-hold-fault reset-sweep sram-rule four-state checks signoff ci
 
 # Testbench on the RTL, its coverage and mutants, with the lock and the design description
 bench:
@@ -209,6 +209,13 @@ scan-hold-fault: $(BUILD_DIR)/6_final.odb
 	SIMULATOR="$(SIMULATOR)" python3 tests/scan_shift/scan_shift.py $(SCAN_HOLD_FAULT_DIR)/6_final.v --work $(SCAN_HOLD_FAULT_DIR) \
 	  --hold fail --hold-only
 
+# The APB reset sweep on the synthesized and routed netlists at both core clocks, and a copy of the
+# routed netlist with the core's crossing clear in its test-mode bypass, which must fail
+RESET_SWEEP_DIR ?= build/reset_sweep
+reset-sweep: $(BUILD_DIR)/6_final.odb
+	SIMULATOR="$(SIMULATOR)" SIM_RANDOM_START="$(SIM_RANDOM_START)" python3 tests/reset_sweep/netlist_sweep.py \
+	  synth=$(SYNTH_NETLIST) final=$(BUILD_DIR)/6_final.v --work $(RESET_SWEEP_DIR) --plant final
+
 # The SRAM wrappers' A_BIST_EN rule: fires at an edge, skips a cut between edges
 sram-rule:
 	SIMULATOR="$(SIMULATOR)" bash tests/sram_rule/run.sh build/sram_rule
@@ -218,7 +225,7 @@ four-state:
 	$(FOUR_STATE_CMD)
 
 # The project's own checks of the targets that sign-off does not measure
-checks: flow-gate floorplan-check scan-shift sram-rule four-state gating power-modes-130 power-modes-160 clock-report equiv
+checks: flow-gate floorplan-check scan-shift reset-sweep sram-rule four-state gating power-modes-130 power-modes-160 clock-report equiv
 
 # Whole sign-off of a clean build in both speed grades, side by side, each line marked with its
 # configuration
@@ -231,4 +238,4 @@ $(addprefix signoff-,$(SIGNOFF_GRADES)): signoff-%:
 	@set -o pipefail; $(SIGNOFF) run signoff/$*.toml --out build/signoff-$* 2>&1 | sed -u 's/^/[$*] /'
 
 # Continuous integration: bench, full flow, layout gates, equivalence, early sign-off, hand-off views
-ci: bench bench-160 flow-gate floorplan-check early equiv scan-shift scan-hold-fault sram-rule four-state views lef-compare grade-check
+ci: bench bench-160 flow-gate floorplan-check early equiv scan-shift scan-hold-fault reset-sweep sram-rule four-state views lef-compare grade-check
