@@ -291,6 +291,10 @@ An access that starts in the first ``apb_clk`` cycle after ``apb_rst_n`` or
 resets are high. When ``apb_rst_n`` rises while ``rst_n`` stays high, an access
 whose setup phase is sampled at one of the first five rising edges of
 ``apb_clk`` after the release fails, and from the sixth edge on the flag is set.
+While ``apb_rst_n`` is low, ``apb_ready`` is 0 and no access is answered. An
+access whose setup phase comes in the first two ``apb_clk`` cycles after
+``apb_rst_n`` rises may get wait states before it fails, because the APB side
+is still leaving reset.
 
 Registers
 ---------
@@ -407,9 +411,10 @@ two auto-incrementing address registers.
 
 A write to ``COEF_DATA`` stores coefficient (t, i, n) at the address in
 ``COEF_ADDR`` and then increments n, wrapping from 19 to 0 with a carry into i,
-and from i = 15 to 0 with a carry into t. So 320 writes after setting
-``COEF_ADDR`` to {t, 0, 0} load every coefficient of type t in row-major
-order.
+and from i = 15 to 0 with a carry into t, which wraps from 7 to 0. So 320
+writes after setting ``COEF_ADDR`` to {t, 0, 0} load every coefficient of type
+t in row-major order. With n from 20 to 31, a write stores nothing and moves
+the address to n = 0 of the next row.
 
 A write to ``STATE_IM`` stores the word {``STATE_RE``, ``apb_wdata[21:0]``},
 with parity added, at word 32s + n of both buffers of the lane in
@@ -519,7 +524,8 @@ setup phase after the fall               never carried out
 =======================================  ====================================
 
 A write that is carried out takes effect as if its access had completed, so a
-load stores its word and increments its address register. The count of four allows one edge for the request's synchronizer to resolve
+load stores its word and increments its address register. It takes effect
+before any access that starts after the reset. The count of four allows one edge for the request's synchronizer to resolve
 late. If you see only the APB side, count ``apb_clk`` edges instead. A setup
 phase sampled at the third ``apb_clk`` edge before the fall, or earlier, lies
 more than 40 ns before it. That holds at least five ``clk`` edges at 7.692 ns
