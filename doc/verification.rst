@@ -1,9 +1,10 @@
 Verification
 ============
 
-The converter bank is verified at its ports by one self-checking testbench,
-``dpb_tb``. The testbench and its reference model were written from the
-specification, Converter bank interface, alone and without the RTL. Every current
+The converter bank is verified at its ports by the self-checking testbench
+``dpb_tb`` and by the APB reset sweep ``dpb_reset_sweep_tb``. Both, and the
+reference model, were written from the specification, Converter bank
+interface, alone and without the RTL. Every current
 that leaves the bank and every register that is read is compared with the
 model, and a run passes only when its last line is ``BENCH PASS``.
 
@@ -537,24 +538,122 @@ loader run (clean build R4).
 The clean build R5 of the 160 MHz grade drew the mutants from the current sources,
 which contain the hold, in both configurations. At 130 MHz the draw over all
 modules caught 26 of 30 (survivors 3, 12, 13 and 17, as above) and the control
-draw 16 of 20 (survivor 97, as above). At 160 MHz the same mutants were drawn
-and mutant 18 survived as well, so that draw caught 25 of 30 against the 26
-required. It is listed in ``signoff/pending``.
+draw 16 of 20 (survivors 97, 98, 99 and 103, as above). At 160 MHz the same
+mutants were drawn and mutant 18 survived as well, so that draw caught 25 of
+30 against the 26 required.
 
 Mutant 18 holds ``scan_mode`` at 1 in the crossing clear of
 ``u_core_peer_reset`` (``dpb_peer_reset.sv`` line 35), so ``apb_rst_n`` clears
 the core's crossing flops at once instead of one ``clk`` edge after
-``peer_up`` falls. At 7.692 ns the resets runs catch it. Run 12 fails with
-"APB reset in cycle 5 of a counter clear: request sampled 41.9 ns before the
-reset was not carried out", and seeds 10, 13, 14 and 17 to 21 fail the same
-way in the sign-off's own compiled testbench with the mutant switched on.
-At 6.25 ns the core takes a request within the three ``apb_clk`` edges before
-the reset that the interface leaves open, and the resets run passed with the
-mutant for every seed from 12 to 85. The testbench is locked for the grade,
-and the interface defines no outcome for a request that the reset meets inside
-the core's synchronizer, so no run of it catches the mutant at 160 MHz. A test
-that did would drop ``apb_rst_n`` while a request toggle is inside that
-synchronizer and check that the request is carried out once or not at all.
+``peer_up`` falls. A request is then carried out only if six ``clk`` edges,
+not three, lie between its setup edge and the fall. At 7.692 ns the resets
+runs of ``dpb_tb`` catch it (run 12: "APB reset in cycle 5 of a counter clear:
+request sampled 41.9 ns before the reset was not carried out"). At 6.25 ns
+three ``apb_clk`` edges hold six ``clk`` edges, so every request that the
+mutant loses lies within the last two ``apb_clk`` edges before the fall, and
+the resets run passed with the mutant for every seed from 12 to 85.
+
+The interface now states the outcome in ``clk`` edges (Converter bank
+interface, Resets), and the APB reset sweep checks it at both clocks (see
+below). With the sweep as an extra bench, the draws on R5's build (commit
+e4cabcf, ``signoff run ... --only mutants,coverage,bench,gatesim``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - All modules, with the sweep
+     - All modules, ``dpb_tb`` alone
+     - Control, with the sweep
+     - Control, ``dpb_tb`` alone
+   * - 130 MHz
+     - 26 of 30
+     - 26 of 30
+     - 16 of 20
+     - 16 of 20
+   * - 160 MHz
+     - 26 of 30
+     - 25 of 30
+     - 16 of 20
+     - 16 of 20
+
+At 160 MHz the sweep catches mutant 18 in its seed 2 run. Run alone from the
+sign-off's compiled benches, both seeds fail at both clocks, the first error
+of each being:
+
+.. code-block:: text
+
+   6.25 ns, seed 1:  load with the fall at 29229.243 ns, 4 clk edges after the setup edge at 29208.913 ns: not carried out
+   6.25 ns, seed 2:  load with the fall at 28534.707 ns, 4 clk edges after the setup edge at 28514.985 ns: not carried out
+   7.692 ns, seed 1: load with the fall at 32836.819 ns, 4 clk edges after the setup edge at 32808.913 ns: not carried out
+   7.692 ns, seed 2: load with the fall at 28518.296 ns, 4 clk edges after the setup edge at 28494.985 ns: not carried out
+
+With the mutant, loads at 0 to 5 edges were lost and every load from 6 edges
+on was carried out, in all four runs. The survivors of both draws are the
+same: 3, 12, 13 and 17 over all modules, and 97, 98, 99 and 103 in control
+logic, as described above.
+
+The sign-off command counts an extra bench for the coverage and mutant checks
+but not at a release, where only ``dpb_tb`` binds. The 160 MHz draw by
+``dpb_tb`` alone is 25 of 30, so a release run of the 160 MHz configuration
+fails its mutant check until ``dpb_tb`` carries the sweep. ``dpb_tb`` is kept
+as it is.
+
+APB reset sweep
+---------------
+
+``tb/dpb_reset_sweep_tb.sv`` (top ``dpb_reset_sweep_tb``) is a second
+self-checking testbench, written from the interface specification alone. It
+checks the outcome of a write cut by ``apb_rst_n`` against the table in
+Converter bank interface, Resets. Each trial writes ``COEF_DATA`` with the
+bank stopped, or a ``SLOT`` register, drops ``apb_rst_n`` at a chosen time
+after the ``apb_clk`` edge that samples the setup phase, counts the rising
+``clk`` edges in between from the clock it sees, holds the reset for 40 to
+80 ns, and reads the register back once accesses succeed again. A load that
+is carried out moves ``COEF_ADDR`` by exactly one, so a request carried out
+twice is seen too.
+
+The falls sweep 0 to 12 ``clk`` periods after the setup edge, with eight load
+phases and three ``SLOT`` writes in each period, and 12 more trials fall up to
+29.5 ns before the setup edge. Each run makes 167 trials and checks, after
+every release, that reads fail up to the fifth ``apb_clk`` edge and pass from
+the sixth. A part of the sweep that was never tried (an edge count from 1 to
+10, the before-setup trials, or one of the two ready edges) is an error. The
+configurations run it with ``+seed=1`` and ``+seed=2`` as an extra bench. At
+RTL each run takes under 0.3 s.
+
+On the RTL of commit e430dee every write at 3 or more edges was carried out,
+none at 2 or fewer, and none with the fall before its setup phase, at both
+clocks. Three edges at zero delay is one fewer than the interface promises,
+which allows one edge for the synchronizer. Planted errors in copies of the
+testbench (not kept) failed as they must: a table that expects exactly once
+from 2 edges, before-setup writes expected to be carried out, the ready edge
+set to 5, an extra load before each trial ("carried out twice"), a 20 us
+watchdog, and a sweep of 3 offsets ("no load at 4 clk edges").
+
+``make reset-sweep`` runs the sweep on the synthesized and routed netlists in
+the netlist simulator, at 7.692 ns and 6.25 ns, seeds 1 and 2, from X and
+from a random start: 16 runs, each about 30 s. It then plants mutant 18 into
+a copy of the routed netlist, by tying the select of the multiplexer that
+takes ``u_core_peer_reset.crossing_live`` to 1, and both clocks must fail
+with a lost request. On R5's netlists all 16 runs passed with loads carried
+out from 3 edges, and the planted copy failed at both clocks with loads lost
+at 0 to 5 edges:
+
+.. code-block:: text
+
+   reset sweep: planted-6.25-seed1-x: fails as it must, loads lost at edge counts 0,1,2,3,4,5
+     dpb_reset_sweep_tb: ERROR at 29607.311 ns: load with the fall at 28997.888 ns, 4 clk edges after the setup edge at 28977.311 ns: not carried out
+   reset sweep: PASS, 16 runs on 2 netlists, and the planted bypass fails at 2 periods
+
+The sign-off gatesim check runs ``dpb_tb`` alone, so these netlist runs are
+the project's own.
+
+The sweep runs at zero delay, so no synchronizer goes metastable, and the
+count of four, which allows for one, is checked only as "exactly once from
+four". A ``clk`` edge at exactly the time of the setup edge or the fall is
+not steered away from, and is left out of the count. The sweep keeps the bank
+stopped and ``rst_n`` high, and it does not cut reads.
 
 SRAM hold in test mode
 ----------------------
