@@ -167,5 +167,7 @@ What the sequence leaves at the ports:
 
 The race that this structure removes, a clear of two flops of one pair on
 either side of an edge, is a matter of wire delays of about 0.2 ns. The bench
-runs at zero delay and cannot show it. What the bench shows is the outcome of a
-reset alone in every cycle of a transfer.
+runs at zero delay and cannot show it. What the benches show is the outcome
+of a reset alone in every cycle of a transfer. The APB reset sweep drops
+``apb_rst_n`` in every ``clk`` period from the setup edge to 13 periods after
+it, at several phases, at both core clocks.

@@ -241,7 +241,9 @@ specification was then fixed for each finding below.
      - Under ``apb_rst_n`` "had already reached the core" could not be
        checked at the ports.
      - moderate
-     - The window is given in ``apb_clk`` edges before the fall.
+     - The outcome is given in ``clk`` edges between the setup edge and the
+       fall, with one edge for the synchronizer, and in ``apb_clk`` edges for
+       the APB side. The APB reset sweep checks it at both clocks.
    * - F8
      - ``rst_n`` clears the SRAM controls asynchronously, so the word in
        access, or BIST's contents, are not kept.
@@ -438,9 +440,12 @@ project as it stood at release 1.2, before the job was started.
        buffer read closes by clocking its registers late, not by a new
        stage. No RTL was changed for speed.
      - ``bench`` and ``mutants`` in both configurations with the locked
-       testbench. At 160 MHz mutant 18 of the peer reset survives, because the
-       faster core takes a request before the resets run's rule applies, so
-       that draw caught 25 of 30 and is pending (Verification, Mutants).
+       testbench, and the APB reset sweep as an extra bench. At 160 MHz
+       mutant 18 of the peer reset survives the locked testbench, because the
+       faster core takes a request before the resets run's rule applies. The
+       sweep catches it at both clocks, so the draw catches 26 of 30, and 25
+       of 30 by the locked testbench alone, which binds at a release
+       (Verification, Mutants).
    * - G3
      - The change's three faults patched files of the copy that its make
        rules made under ``build/``, which the fold removes, and the SRAM hold

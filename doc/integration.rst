@@ -177,8 +177,10 @@ Reset          Minimum low time             What a reset of this domain alone do
                                             contents are kept; APB accesses fail with
                                             ``apb_slverr`` until the core-ready flag rises
 ``apb_rst_n``  2 ``apb_clk`` cycles         clears the APB side; an access in flight is
-               (40 ns)                      abandoned without a response; the core keeps
-                                            its registers and never repeats a request
+               (40 ns)                      abandoned without a response; its request is
+                                            carried out exactly once from 4 ``clk`` edges
+                                            between its setup edge and the fall; the core
+                                            keeps its registers and never repeats a request
 =============  ===========================  ===============================================
 
 The lengths are derived in the clocking notes (Converter bank clocking,
