@@ -8,10 +8,10 @@ tells you how to place, power, clock, reset and test a bank, and which files
 describe it. The behaviour at the ports and the register map are in the
 interface specification (Converter bank interface).
 
-Figures on this page are from the layout of the clean build R5 (commit
-``f3f4864``, routed DEF checksum ``510552141183``), which is closed at the
-160 MHz grade, signed off at 130 MHz and open at 160 MHz on one verification
-item (the mutant draw), unless a table names its own run. It is a drop-in for
+Figures on this page are from the layout of release 1.3, the clean build R6
+(commit ``7b622d3``, routed DEF checksum ``510552141183``, the layout of R5),
+which is signed off and released at 130 MHz and at 160 MHz, unless a table
+names its own run. It is a drop-in for
 release 1.2 (commit ``45733b7``): size, pins, layers, shapes and supply taps
 are the same, and only the clock insertion delay moved (see Clocks). The SRAM
 hold in test mode, which release 1.2 made in metal only, is part of the RTL.

@@ -594,10 +594,16 @@ same: 3, 12, 13 and 17 over all modules, and 97, 98, 99 and 103 in control
 logic, as described above.
 
 The sign-off command counts an extra bench for the coverage and mutant checks
-but not at a release, where only ``dpb_tb`` binds. The 160 MHz draw by
-``dpb_tb`` alone is 25 of 30, so a release run of the 160 MHz configuration
-fails its mutant check until ``dpb_tb`` carries the sweep. ``dpb_tb`` is kept
-as it is.
+but not at a release, where only ``dpb_tb`` binds, and ``dpb_tb`` is kept as
+it is. The clean build R6 (commit ``7b622d3``) gave the same draws in both
+configurations' sign-off, with 25 of 30 by ``dpb_tb`` alone at 160 MHz. In
+the 160 MHz release run on R6's build the command set mutant 13, the inverted
+test pin of lane 2's MAC clock gate, aside by its rule for clock gate test
+pins, and ``dpb_tb`` alone caught 26 of 30 with survivors 3, 12, 17 and 18.
+In every other run mutant 13 stayed a survivor, as it does when the command's
+analysis does not finish. So the 160 MHz release verdict rests on that
+analysis, and mutant 18 is caught only by the sweep
+(``runs/023-apb-reset-sweep.rst``).
 
 APB reset sweep
 ---------------

@@ -193,3 +193,11 @@ cells and SRAMs.
      - 1
      - 0
      - 2.97
+   * - `023 <023-apb-reset-sweep.rst>`_
+     - final, clean build R6 (release 1.3), both clocks signed off and released
+     - 0.075
+     - 0
+     - 0.054
+     - 1
+     - 0
+     - 2.97
