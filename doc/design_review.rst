@@ -444,7 +444,9 @@ project as it stood at release 1.2, before the job was started.
        mutant 18 of the peer reset survives the locked testbench, because the
        faster core takes a request before the resets run's rule applies. The
        sweep catches it at both clocks, so the draw catches 26 of 30, and 25
-       of 30 by the locked testbench alone, which binds at a release
+       of 30 by the locked testbench alone, which binds at a release. The
+       160 MHz release run of R6 passed with 26 of 30 by the locked
+       testbench, because the command set mutant 13 aside in that run
        (Verification, Mutants).
    * - G3
      - The change's three faults patched files of the copy that its make
