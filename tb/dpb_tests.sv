@@ -35,6 +35,20 @@ package dpb_tests_pkg;
   localparam int CORE_TRIAL_CYCLES = 14;
   localparam int APB_TRIAL_CYCLES = 28;
 
+  // APB reset sweep: a request cut by apb_rst_n with SWEEP_SURE_EDGES or more rising
+  // clk edges between its setup edge and the fall is carried out exactly once
+  localparam int SWEEP_SURE_EDGES = 4;
+  localparam int SWEEP_READY_EDGE = 6;
+  localparam int SWEEP_POLL_LIMIT = 16;
+  localparam int SWEEP_OFFSETS = 13;
+  localparam int SWEEP_LOAD_PHASES = 8;
+  localparam int SWEEP_SLOT_PHASES = 3;
+  localparam int SWEEP_EARLY_LOADS = 8;
+  localparam int SWEEP_EARLY_SLOTS = 4;
+  localparam real SWEEP_EARLY_SPAN_NS = 29.0;
+  localparam int SWEEP_EDGES = 10;
+  localparam int SWEEP_ROWS = 20;
+
   // BIST makes its first SRAM access 43 cycles after the core takes START and
   // its last access to a lane buffer 9,769 cycles after. The core takes START
   // about 13 cycles before the write is answered, so a reset 64 to 9,700
@@ -61,6 +75,7 @@ package dpb_tests_pkg;
         "bist": test_bist();
         "resets": test_resets();
         "timing": test_timing();
+        "reset_sweep": test_reset_sweep();
         default: model.fail($sformatf("unknown test %s", test));
       endcase
     endtask
@@ -1708,6 +1723,9 @@ package dpb_tests_pkg;
       release_drops();
       ready_latency();
 
+      $display("dpb_tb: APB reset across loads and SLOT writes, in each clk cycle after the setup edge");
+      apb_reset_sweep();
+
       // BIST clears every SRAM, so these trials come last. Each started BIST runs
       // for 10,296 cycles, so seed 10 takes the odd and seed 12 the even cycles
       // of the APB reset.
@@ -1771,6 +1789,503 @@ package dpb_tests_pkg;
                                response.error));
         wait_ready();
       end
+    endtask
+
+    // ------------------------------------------------------------------ APB reset sweep
+
+    // edges recorded during a sweep trial
+    bit  sweep_watching;
+    bit  sweep_recording;
+    real sweep_clk_times [$];
+    real sweep_apb_times [$];
+    bit [7:0] sweep_slot [SLOTS];
+
+    // outcome table, row SWEEP_ROWS - 1 for a fall before the setup phase
+    int sweep_load_trials [SWEEP_ROWS];
+    int sweep_load_taken [SWEEP_ROWS];
+    int sweep_slot_trials [SWEEP_ROWS];
+    int sweep_slot_taken [SWEEP_ROWS];
+    int sweep_answered;
+    int group_loads;
+    int group_load_taken;
+    int group_slots;
+    int group_slot_taken;
+    int group_low;
+    int group_high;
+    int ready_failed;
+    int ready_passed;
+    int ready_fail_high;
+    int ready_pass_low;
+
+    task sweep_watch();
+      fork
+        forever begin
+          @(posedge io.clk);
+          if (sweep_recording)
+            sweep_clk_times.push_back($realtime);
+        end
+        forever begin
+          @(posedge io.apb_clk);
+          if (sweep_recording)
+            sweep_apb_times.push_back($realtime);
+        end
+      join_none
+    endtask
+
+    function int clk_edges_between(real after_ns, real before_ns);
+      int count = 0;
+      foreach (sweep_clk_times[index])
+        if (sweep_clk_times[index] > after_ns && sweep_clk_times[index] < before_ns)
+          count++;
+      return count;
+    endfunction
+
+    function int apb_edges_through(real after_ns, real until_ns);
+      int count = 0;
+      foreach (sweep_apb_times[index])
+        if (sweep_apb_times[index] > after_ns && sweep_apb_times[index] <= until_ns)
+          count++;
+      return count;
+    endfunction
+
+    function string access_kind(bit write);
+      return write ? "write" : "read";
+    endfunction
+
+    function bit [11:0] coef_next(bit [11:0] address);
+      bit [4:0] n = address[4:0];
+      bit [3:0] i = address[8:5];
+      bit [2:0] t = address[11:9];
+      if (n == 5'(OPERANDS - 1)) begin
+        n = 0;
+        i = i + 1;
+        if (i == 0)
+          t = t + 1;
+      end
+      else
+        n = n + 1;
+      return {t, i, n};
+    endfunction
+
+    // Draw an address that crosses a row or type boundary in about half the
+    // trials. The wrap of t past 7 is left out of the sweep.
+    function bit [11:0] coef_start();
+      bit [2:0] t = 3'($urandom_range(TYPES - 1));
+      bit [3:0] i = 4'($urandom_range(15));
+      bit [4:0] n = 5'($urandom_range(OPERANDS - 1));
+      if ($urandom_range(1))
+        n = 5'($urandom_range(OPERANDS - 1, OPERANDS - 2));
+      if (t == 3'(TYPES - 1) && i == 4'd15 && n >= 5'(OPERANDS - 2))
+        t = 3'($urandom_range(TYPES - 2));
+      return {t, i, n};
+    endfunction
+
+    function int table_row(bit early, int edges);
+      if (early)
+        return SWEEP_ROWS - 1;
+      return edges < SWEEP_ROWS - 2 ? edges : SWEEP_ROWS - 2;
+    endfunction
+
+    // Run one transfer from the next falling apb_clk edge. The bus stays as it
+    // is after the answer, so polls can follow back to back.
+    task sweep_access(input bit write, input bit [11:0] addr, input bit [31:0] data,
+                      output bit error, output bit [31:0] rdata, output real setup_ns);
+      int waits = 0;
+      @(negedge io.apb_clk);
+      io.apb_sel = 1;
+      io.apb_enable = 0;
+      io.apb_write = write;
+      io.apb_addr = addr;
+      io.apb_wdata = write ? data : $urandom;
+      @(posedge io.apb_clk);
+      setup_ns = $realtime;
+      @(negedge io.apb_clk);
+      io.apb_enable = 1;
+      forever begin
+        @(posedge io.apb_clk);
+        if (out.apb_ready === 1'b1)
+          break;
+        waits++;
+        if (waits > APB_TIMEOUT) begin
+          model.fail($sformatf("sweep: %s %03x got no answer", access_kind(write), addr));
+          break;
+        end
+      end
+      error = (out.apb_slverr !== 1'b0);
+      rdata = out.apb_rdata;
+      if (error && rdata !== '0)
+        model.fail($sformatf("sweep: failed %s %03x read %08x", access_kind(write), addr, rdata));
+    endtask
+
+    task sweep_idle();
+      @(negedge io.apb_clk);
+      io.apb_sel = 0;
+      io.apb_enable = 0;
+    endtask
+
+    task sweep_write(bit [11:0] addr, bit [31:0] data);
+      bit error;
+      bit [31:0] rdata;
+      real setup_ns;
+      sweep_access(1, addr, data, error, rdata, setup_ns);
+      if (error)
+        model.fail($sformatf("sweep: write %03x failed", addr));
+      else
+        model.apply_write(addr, data);
+    endtask
+
+    task sweep_read(input bit [11:0] addr, output bit [31:0] rdata);
+      bit error;
+      real setup_ns;
+      sweep_access(0, addr, 0, error, rdata, setup_ns);
+      if (error)
+        model.fail($sformatf("sweep: read %03x failed", addr));
+    endtask
+
+    // Poll until the core-ready flag lets an access through, with up to two
+    // idle cycles before each read so that the setup phases land on every edge.
+    // An access whose setup phase is sampled at one of the first five apb_clk
+    // edges after release_ns must fail, and one from the sixth edge on must not.
+    task sweep_poll(input bit [11:0] addr, input real release_ns, output bit [31:0] rdata);
+      bit error = 1;
+      real setup_ns;
+      int polls = 0;
+      int number;
+      while (error && polls < SWEEP_POLL_LIMIT) begin
+        repeat ($urandom_range(2))
+          sweep_idle();
+        sweep_access(0, addr, 0, error, rdata, setup_ns);
+        polls++;
+        number = apb_edges_through(release_ns, setup_ns);
+        if (number < SWEEP_READY_EDGE && !error)
+          model.fail($sformatf("sweep: read %03x at apb_clk edge %0d after the release succeeded", addr, number));
+        if (number >= SWEEP_READY_EDGE && error)
+          model.fail($sformatf("sweep: read %03x at apb_clk edge %0d after the release failed", addr, number));
+        if (error) begin
+          ready_failed++;
+          if (number > ready_fail_high)
+            ready_fail_high = number;
+        end
+        else begin
+          ready_passed++;
+          if (number < ready_pass_low)
+            ready_pass_low = number;
+        end
+      end
+      if (error)
+        model.fail($sformatf("sweep: read %03x still failing after %0d polls", addr, polls));
+    endtask
+
+    // Write COEF_DATA or SLOT[s] with the fall of apb_rst_n offset_ns after the
+    // apb_clk edge that samples the setup phase (before it when negative). The
+    // rising clk edges in between are counted from the recorded clock.
+    task sweep_trial(input bit load, input real offset_ns);
+      bit [11:0] start_address;
+      bit [11:0] addr;
+      bit [31:0] data;
+      bit [31:0] rdata;
+      bit [31:0] again;
+      bit [7:0]  old_slot;
+      bit [7:0]  new_slot;
+      int        s = 0;
+      real       drive_ns;
+      real       setup_ns = 0.0;
+      real       fall_ns = 0.0;
+      real       release_ns;
+      real       hold_ns;
+      bit        answered = 0;
+      bit        answer_error = 0;
+      bit        taken = 0;
+      bit        early;
+      int        edges;
+      int        row;
+      string     name;
+
+      // set the known state
+      if (load) begin
+        start_address = coef_start();
+        sweep_write(A_COEF_ADDR, {20'b0, start_address});
+        addr = A_COEF_DATA;
+        data = $urandom;
+      end
+      else begin
+        s = $urandom_range(SLOTS - 1);
+        old_slot = sweep_slot[s];
+        new_slot = 8'($urandom);
+        if (new_slot == old_slot)
+          new_slot = ~old_slot;
+        addr = A_SLOT + 12'(4 * s);
+        data = {24'($urandom), new_slot};
+      end
+      sweep_idle();
+      sweep_clk_times.delete();
+      sweep_apb_times.delete();
+      sweep_recording = 1;
+
+      // drive the write and drop apb_rst_n at its time
+      @(negedge io.apb_clk);
+      drive_ns = $realtime + APB_PERIOD_NS;
+      fork
+        begin
+          int waits = 0;
+          @(negedge io.apb_clk);
+          io.apb_sel = 1;
+          io.apb_enable = 0;
+          io.apb_write = 1;
+          io.apb_addr = addr;
+          io.apb_wdata = data;
+          @(posedge io.apb_clk);
+          setup_ns = $realtime;
+          if (io.apb_rst_n === 1'b1) begin
+            @(negedge io.apb_clk or negedge io.apb_rst_n);
+            if (io.apb_rst_n === 1'b1) begin
+              io.apb_enable = 1;
+              forever begin
+                @(posedge io.apb_clk or negedge io.apb_rst_n);
+                if (io.apb_rst_n !== 1'b1)
+                  break;
+                if (out.apb_ready === 1'b1) begin
+                  answered = 1;
+                  answer_error = (out.apb_slverr !== 1'b0);
+                  break;
+                end
+                waits++;
+                if (waits > APB_TIMEOUT) begin
+                  model.fail("sweep: cut write got no answer before the reset");
+                  break;
+                end
+              end
+            end
+          end
+          else
+            @(negedge io.apb_clk);
+          if (answered)
+            @(negedge io.apb_clk);
+          io.apb_sel = 0;
+          io.apb_enable = 0;
+        end
+        begin
+          #(drive_ns + APB_PERIOD_NS / 2.0 + offset_ns - $realtime);
+          assert_resets(0, 1);
+          fall_ns = $realtime;
+        end
+      join
+
+      // hold the reset for a varied length, then release it between apb_clk edges
+      hold_ns = APB_RESET_MIN_NS + $urandom_range(40_000) / 1000.0;
+      if (fall_ns + hold_ns > $realtime)
+        #(fall_ns + hold_ns - $realtime);
+      @(posedge io.apb_clk);
+      #($urandom_range(19_500, 500) / 1000.0);
+      release_resets(0, 1);
+      release_ns = $realtime;
+
+      // read the register back once the core-ready flag is set, and again
+      sweep_poll(load ? A_COEF_ADDR : addr, release_ns, rdata);
+      sweep_read(load ? A_COEF_ADDR : addr, again);
+      sweep_idle();
+      sweep_recording = 0;
+
+      // count the clk edges between the setup edge and the fall
+      early = (fall_ns < setup_ns);
+      edges = early ? 0 : clk_edges_between(setup_ns, fall_ns);
+      if (load)
+        name = "load";
+      else
+        name = $sformatf("SLOT[%0d] write", s);
+      if (early)
+        name = $sformatf("%s with the fall at %0.3f ns before the setup edge at %0.3f ns", name, fall_ns, setup_ns);
+      else
+        name = $sformatf("%s with the fall at %0.3f ns, %0d clk edges after the setup edge at %0.3f ns", name,
+                         fall_ns, edges, setup_ns);
+      if (again !== rdata)
+        model.fail($sformatf("sweep: %s: read %08x, then %08x", name, rdata, again));
+
+      // find whether the write was carried out, and tell the model
+      if (load) begin
+        if (rdata == {20'b0, start_address})
+          taken = 0;
+        else if (rdata == {20'b0, coef_next(start_address)})
+          taken = 1;
+        else if (rdata == {20'b0, coef_next(coef_next(start_address))}) begin
+          taken = 1;
+          model.fail($sformatf("sweep: %s: COEF_ADDR %03x went to %03x, carried out twice", name, start_address,
+                               rdata));
+        end
+        else
+          model.fail($sformatf("sweep: %s: COEF_ADDR %03x went to %08x", name, start_address, rdata));
+        if (taken)
+          model.apply_write(addr, data);
+        model.coef_addr = rdata[11:0];
+      end
+      else begin
+        if (rdata == {24'b0, old_slot})
+          taken = 0;
+        else if (rdata == {24'b0, new_slot})
+          taken = 1;
+        else
+          model.fail($sformatf("sweep: %s: read %08x, expected %02x or %02x", name, rdata, old_slot, new_slot));
+        sweep_slot[s] = rdata[7:0];
+        model.slot[s] = rdata[7:0];
+      end
+
+      // judge the outcome by the edge count
+      if (answered) begin
+        sweep_answered++;
+        if (answer_error)
+          model.fail($sformatf("sweep: %s: write answered with an error before the reset", name));
+        if (!taken)
+          model.fail($sformatf("sweep: %s: write answered before the reset but not carried out", name));
+      end
+      else if (early && taken)
+        model.fail($sformatf("sweep: %s: carried out although the reset fell before its setup phase", name));
+      else if (!early && edges >= SWEEP_SURE_EDGES && !taken)
+        model.fail($sformatf("sweep: %s: not carried out", name));
+
+      // tally
+      row = table_row(early, edges);
+      if (load) begin
+        sweep_load_trials[row]++;
+        sweep_load_taken[row] += taken;
+        group_loads++;
+        group_load_taken += taken;
+      end
+      else begin
+        sweep_slot_trials[row]++;
+        sweep_slot_taken[row] += taken;
+        group_slots++;
+        group_slot_taken += taken;
+      end
+      if (!early) begin
+        if (edges < group_low)
+          group_low = edges;
+        if (edges > group_high)
+          group_high = edges;
+      end
+    endtask
+
+    function void group_start();
+      group_loads = 0;
+      group_load_taken = 0;
+      group_slots = 0;
+      group_slot_taken = 0;
+      group_low = 1_000;
+      group_high = -1;
+    endfunction
+
+    // Sweep the fall of apb_rst_n across COEF_DATA loads and SLOT writes with
+    // the bank stopped, and restore the slots afterwards.
+    task apb_reset_sweep();
+      bit [7:0] slots_before [SLOTS];
+      real fraction;
+      real offset_ns;
+      int swept;
+
+      // clear the sweep's state and watch both clocks
+      sweep_recording = 0;
+      sweep_answered = 0;
+      ready_failed = 0;
+      ready_passed = 0;
+      ready_fail_high = 0;
+      ready_pass_low = 1_000;
+      sweep_clk_times.delete();
+      sweep_apb_times.delete();
+      for (int row = 0; row < SWEEP_ROWS; row++) begin
+        sweep_load_trials[row] = 0;
+        sweep_load_taken[row] = 0;
+        sweep_slot_trials[row] = 0;
+        sweep_slot_taken[row] = 0;
+      end
+      if (!sweep_watching)
+        sweep_watch();
+      sweep_watching = 1;
+
+      // take the bus from the idle driver, and start from the model's slots
+      if (!model.stopped())
+        model.fail("sweep: the bank is not stopped");
+      apb_claim = 1;
+      for (int index = 0; index < SLOTS; index++) begin
+        slots_before[index] = model.slot[index];
+        sweep_slot[index] = model.slot[index];
+      end
+      $display("dpb_tb: APB reset sweep at clk %0.3f ns", period_ns);
+
+      // sweep the fall over offsets and phases after the setup edge
+      for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+        group_start();
+        fraction = $urandom_range(999, 1) / 1000.0;
+        for (int phase = 0; phase < SWEEP_LOAD_PHASES; phase++) begin
+          offset_ns = (offset + (phase + fraction) / SWEEP_LOAD_PHASES) * period_ns;
+          sweep_trial(1, offset_ns);
+        end
+        for (int phase = 0; phase < SWEEP_SLOT_PHASES; phase++) begin
+          offset_ns = (offset + $urandom_range(999, 1) / 1000.0) * period_ns;
+          sweep_trial(0, offset_ns);
+        end
+        $display("dpb_tb: sweep offset %2d: %0d to %0d clk edges, loads %0d of %0d carried out, SLOT writes %0d of %0d",
+                 offset, group_low, group_high, group_load_taken, group_loads, group_slot_taken, group_slots);
+      end
+
+      // drop the reset before the setup phase is sampled
+      group_start();
+      fraction = $urandom_range(999, 1) / 1000.0;
+      for (int index = 0; index < SWEEP_EARLY_LOADS; index++)
+        sweep_trial(1, -(0.5 + (index + fraction) * SWEEP_EARLY_SPAN_NS / SWEEP_EARLY_LOADS));
+      for (int index = 0; index < SWEEP_EARLY_SLOTS; index++)
+        sweep_trial(0, -(0.5 + (index + fraction) * SWEEP_EARLY_SPAN_NS / SWEEP_EARLY_SLOTS));
+      $display("dpb_tb: sweep before the setup edge: loads %0d of %0d carried out, SLOT writes %0d of %0d",
+               group_load_taken, group_loads, group_slot_taken, group_slots);
+
+      // print the outcome per edge count
+      $display("dpb_tb: sweep %-9s %6s %12s %5s %12s %12s %5s", "clk edges", "loads", "carried out", "not",
+               "SLOT writes", "carried out", "not");
+      for (int row = 0; row < SWEEP_ROWS; row++)
+        if (sweep_load_trials[row] + sweep_slot_trials[row] > 0)
+          $display("dpb_tb: sweep %-9s %6d %12d %5d %12d %12d %5d",
+                   row == SWEEP_ROWS - 1 ? "before" : (row == SWEEP_ROWS - 2 ? $sformatf("%0d+", row) :
+                                                       $sformatf("%0d", row)),
+                   sweep_load_trials[row], sweep_load_taken[row], sweep_load_trials[row] - sweep_load_taken[row],
+                   sweep_slot_trials[row], sweep_slot_taken[row], sweep_slot_trials[row] - sweep_slot_taken[row]);
+      $display("dpb_tb: sweep: after each release %0d reads failed up to apb_clk edge %0d, %0d passed from edge %0d",
+               ready_failed, ready_fail_high, ready_passed, ready_pass_low);
+      if (sweep_answered > 0)
+        $display("dpb_tb: sweep: %0d writes were answered before the reset fell", sweep_answered);
+
+      // check that every part of the table was tried
+      swept = 0;
+      for (int row = 0; row < SWEEP_SURE_EDGES; row++)
+        swept += sweep_slot_trials[row];
+      if (swept == 0)
+        model.fail("sweep: no SLOT write at 0 to 3 clk edges");
+      swept = 0;
+      for (int row = SWEEP_SURE_EDGES; row < SWEEP_ROWS - 1; row++)
+        swept += sweep_slot_trials[row];
+      if (swept == 0)
+        model.fail("sweep: no SLOT write at 4 or more clk edges");
+      if (sweep_slot_trials[SWEEP_ROWS - 1] == 0)
+        model.fail("sweep: no SLOT write with the fall before the setup phase");
+      for (int row = 1; row <= SWEEP_EDGES; row++)
+        if (sweep_load_trials[row] == 0)
+          model.fail($sformatf("sweep: no load at %0d clk edges", row));
+      if (sweep_load_trials[SWEEP_ROWS - 1] == 0)
+        model.fail("sweep: no load with the fall before the setup phase");
+      if (ready_fail_high != SWEEP_READY_EDGE - 1 || ready_pass_low != SWEEP_READY_EDGE)
+        model.fail($sformatf("sweep: reads after the release reached edges %0d (failing) and %0d (passing), not %0d and %0d",
+                             ready_fail_high, ready_pass_low, SWEEP_READY_EDGE - 1, SWEEP_READY_EDGE));
+
+      // hand the bus back and restore the slots
+      apb_claim = 0;
+      for (int index = 0; index < SLOTS; index++)
+        if (model.slot[index] != slots_before[index])
+          write_reg(A_SLOT + 4 * index, {24'b0, slots_before[index]});
+      check_reg(A_COEF_ADDR);
+    endtask
+
+    task test_reset_sweep();
+      start_bench();
+      stop_bank();
+      apb_reset_sweep();
+      check_all_registers();
     endtask
 
     // ------------------------------------------------------------------ voltage timing
