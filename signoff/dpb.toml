@@ -18,14 +18,6 @@ model = ["tb/dpb_sram_plan_pkg.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/v
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/dpb_sram_plan_pkg.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/dpb_sram_models.sv"]
 
-# The APB reset sweep has its own top. The SRAM models import the defect
-# plan, so the package is listed ahead of the testbench.
-[[extra_bench]]
-top = "dpb_reset_sweep_tb"
-files = ["tb/dpb_sram_plan_pkg.sv", "tb/dpb_reset_sweep_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+seed=1", "+seed=2"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/dpb.func.sdc"]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""APB reset sweep on netlists"""
+"""APB reset sweep of the testbench on netlists"""
 
 import argparse
 import os
@@ -10,8 +10,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-SRAMS = ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
-BENCH_TOP = "dpb_reset_sweep_tb"
+BENCH_TOP = "dpb_tb"
+BENCH_FILES = ["dpb_model.sv", "dpb_tb_if.sv", "dpb_bench.sv", "dpb_tests.sv", "dpb_tb.sv"]
 
 # the crossing clear's test-mode select in the core's peer reset
 PEER_MUX = re.compile(r"(sg13g2_mux2_\w+\s+\S+\s*\(\s*\.A0\(\\u_core_peer_reset\.crossing_live \),"
@@ -46,10 +46,12 @@ def file_list(work, label, netlist):
         "+define+FUNCTIONAL",
         str(work / "cells.v"),
         str(ROOT / "tests" / "scan_shift" / "clock_gates.v"),
+        str(ROOT / "tb" / "dpb_sram_plan_pkg.sv"),
         str(pdk / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+        str(ROOT / "tb" / "dpb_sram_models.sv"),
     ]
-    entries += [str(pdk / "sg13g2_sram" / "verilog" / f"{sram}.v") for sram in SRAMS]
-    entries += [str(ROOT / "rtl" / "dpb_pkg.sv"), str(Path(netlist).resolve()), str(ROOT / "tb" / "dpb_reset_sweep_tb.sv")]
+    entries += [str(ROOT / "rtl" / "dpb_pkg.sv"), str(Path(netlist).resolve())]
+    entries += [str(ROOT / "tb" / name) for name in BENCH_FILES]
     path = work / f"{label}.f"
     path.write_text("\n".join(entries) + "\n")
     return path
@@ -57,7 +59,8 @@ def file_list(work, label, netlist):
 
 def run(simulator, work, files, name, options, seed, period, timeout):
     """Run one sweep; return (passed, log text)."""
-    command = simulator + ["-f", str(files), "--top", BENCH_TOP] + options + [f"+seed={seed}", f"+period_ns={period}"]
+    command = simulator + ["-f", str(files), "--top", BENCH_TOP] + options + ["+test=reset_sweep", f"+seed={seed}",
+                                                                             f"+period_ns={period}"]
     log = work / f"{name}.log"
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=timeout, cwd=work)
@@ -76,7 +79,7 @@ def table(text):
     """Edge counts at which loads were carried out, from the bench's summary."""
     taken = []
     lost = []
-    for edges, loads, carried in re.findall(r"^dpb_reset_sweep_tb: (\d+\+?)\s+(\d+)\s+(\d+)\s+\d+\s+\d+\s+\d+\s+\d+\s*$",
+    for edges, loads, carried in re.findall(r"^dpb_tb: sweep (\d+\+?)\s+(\d+)\s+(\d+)\s+\d+\s+\d+\s+\d+\s+\d+\s*$",
                                             text, re.M):
         if int(carried) > 0:
             taken.append(edges)
