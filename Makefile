@@ -131,7 +131,8 @@ $(VIEW_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/6_final.gds $(VIEW_SPEF_slow) $(VIEW
 lef-compare: $(VIEW_DIR)/$(DESIGN_TOP).lef
 	python3 tests/lef_compare.py $(VIEW_DIR)/$(DESIGN_TOP).lef --reference $(OUTLINE_TABLE) --self-test
 
-# The 160 MHz grade against the 130 MHz design: only the core clock's period may differ
+# The 160 MHz grade against the 130 MHz design: only the core clock's period and the files that
+# set it may differ
 .PHONY: grade-check
 grade-check:
 	python3 tests/grade_check.py --self-test

@@ -821,12 +821,16 @@ keep the grade a drop-in and a pure change of clock:
 
 * ``make grade-check`` compares the grade's design description, constraints
   and sign-off configuration with the 130 MHz ones. The design descriptions may
-  differ only in the period and target of ``clk``, the constraints only in the
-  lines that set ``core_period`` and ``core_setup_uncertainty`` and in their
-  title, and the configurations only in their limits, design description and
-  mode constraints. Its self-test plants 12 differences in copies (a renamed
-  reset port, a changed seed, an extra constraint line, a dropped fault and
-  others), and each must fail.
+  differ only in the period and target of ``clk`` and in the constraint files
+  they give the flow, where the grade must name the grade's file for each of
+  the 130 MHz ones (``constraints/dpb_160.func.sdc`` for
+  ``constraints/dpb.func.sdc``). The constraints may differ only in the lines
+  that set ``core_period`` and ``core_setup_uncertainty`` and in their title,
+  and the configurations only in their limits, design description and mode
+  constraints. Its self-test plants 18 differences in copies (a renamed reset
+  port, a changed seed, the grade's design description on the 130 MHz
+  constraints, on a missing file or with an extra file, an extra constraint
+  line, a dropped fault and others), and each must fail.
 * ``make lef-compare`` compares the LEF view with release 1.2's outline table:
   size, pin names, directions, layers, shapes and positions, and the supply
   taps. Its self-test moves, renames, turns and re-layers a pin, moves and drops

@@ -84,9 +84,16 @@ def sdc_skeleton(root, path):
     return skeleton, settings
 
 
+def design_sdc(design):
+    """Constraint files that a design description gives the flow, or an empty list."""
+    flow = design.get("flow")
+    files = flow.get("sdc") if isinstance(flow, dict) else None
+    return files if isinstance(files, list) else []
+
+
 def grade_path(path):
     """The grade's file for one of the base's constraint files."""
-    found = re.fullmatch(r"constraints/dpb\.(\w+)\.sdc", path)
+    found = re.fullmatch(r"constraints/dpb\.(\w+)\.sdc", path) if isinstance(path, str) else None
     return f"constraints/dpb_160.{found.group(1)}.sdc" if found else None
 
 
@@ -96,7 +103,7 @@ def check(root, quiet=False):
 
     def item(name, ok, detail):
         if not ok:
-            failed.append(name)
+            failed.append(f"{name} ({detail})")
         if not quiet:
             print(f"  {'PASS' if ok else 'FAIL'} {name}: {detail}")
 
@@ -140,11 +147,22 @@ def check(root, quiet=False):
     ok = grade_clock.get("period_ns") == GRADE_PERIOD and grade_clock.get("target_ns") == GRADE_PERIOD
     item("design clock", ok, f"{CLOCK} period {grade_clock.get('period_ns')} ns, target {grade_clock.get('target_ns')} ns, "
          f"base {base_clock.get('period_ns')} and {base_clock.get('target_ns')} ns")
+    base_sdc, grade_sdc = design_sdc(base_design), design_sdc(grade_design)
+    expected_sdc = [grade_path(path) for path in base_sdc]
+    missing = [path for path in grade_sdc if not isinstance(path, str) or not (root / path).is_file()]
+    ok = bool(grade_sdc) and grade_sdc == expected_sdc and not missing
+    item("design sdc", ok, f"flow.sdc {grade_sdc}" + (f", expected {expected_sdc}" if grade_sdc != expected_sdc else "")
+         + (f", missing {missing}" if missing else "") + f", base {base_sdc}")
+    if ok:
+        pairs += [(a, b) for a, b in zip(base_sdc, grade_sdc) if (a, b) not in pairs]
+
     expected = json.loads(json.dumps(base_design))
     clock(expected, base_config["design"]).update(period_ns=grade_clock.get("period_ns"), target_ns=grade_clock.get("target_ns"))
+    if isinstance(expected.get("flow"), dict) and "sdc" in expected["flow"] and grade_sdc:
+        expected["flow"]["sdc"] = grade_sdc
     found = differences(expected, grade_design)
     item("design rest", not found, f"{len(found)} differences, first {found[0]}" if found else
-         f"{grade_config['design']} equals {base_config['design']} but for {CLOCK}'s period and target")
+         f"{grade_config['design']} equals {base_config['design']} but for {CLOCK}'s period and target and flow.sdc")
 
     # constraints
     for base_file, grade_file in pairs:
@@ -186,6 +204,18 @@ PLANTED = [
     ("clk target left at 7.692 ns in the grade's design", "design_160.json",
      lambda t: t.replace('"target_ns": 6.25', '"target_ns": 7.692', 1), True),
     ("grade's design cut short", "design_160.json", lambda t: t[:len(t) // 2], True),
+    ("the grade's design on the base's functional constraints", "design_160.json",
+     lambda t: t.replace('"constraints/dpb_160.func.sdc"', '"constraints/dpb.func.sdc"', 1), True),
+    ("the grade's design on the grade's shift constraints", "design_160.json",
+     lambda t: t.replace('"constraints/dpb_160.func.sdc"', '"constraints/dpb_160.shift.sdc"', 1), True),
+    ("the grade's design on a missing file", "design_160.json",
+     lambda t: t.replace('"constraints/dpb_160.func.sdc"', '"constraints/dpb_160.function.sdc"', 1), True),
+    ("an extra file in the grade's design", "design_160.json",
+     lambda t: t.replace('"constraints/dpb_160.func.sdc"', '"constraints/dpb_160.func.sdc",\n      "constraints/dpb_160.shift.sdc"', 1), True),
+    ("no constraints in the grade's design", "design_160.json",
+     lambda t: re.sub(r'"sdc": \[[^\]]*\]', '"sdc": []', t, count=1), True),
+    ("the base's design on the grade's constraints", "design.json",
+     lambda t: t.replace('"constraints/dpb.func.sdc"', '"constraints/dpb_160.func.sdc"', 1), True),
     ("an extra line in the grade's functional constraints", "constraints/dpb_160.func.sdc",
      lambda t: t + "set_max_fanout 16 [current_design]\n", True),
     ("the period line dropped from the grade's functional constraints", "constraints/dpb_160.func.sdc",
@@ -211,6 +241,8 @@ def copy_sources(root, folder):
     base = tomllib.loads((root / BASE_CONFIG).read_text())
     files = {BASE_CONFIG, GRADE_CONFIG, config["design"], base["design"], config["include"]}
     files |= {path for settings in (base, config) for mode in settings["mode"] for path in mode["sdc"]}
+    files |= {path for design in (config["design"], base["design"])
+              for path in design_sdc(json.loads((root / design).read_text()))}
     for path in files:
         (folder / path).parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(root / path, folder / path)
