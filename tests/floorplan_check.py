@@ -20,6 +20,10 @@ BUFFER_NAME = re.compile(r"g_lane\[(\d+)\]\.u_lane\.u_buf_([ab])\.")
 COEF_NAME = re.compile(r"u_coef_store\.g_sram\[(\d+)\]\.")
 GATE_NAME = "u_scan_out.g_chain[{}].u_gate"
 
+# A grid point that fell on a macro moved within its cell, so a free point beside the macro may lie
+# a fifth beyond SPARE_REACH from every grid cluster.
+REACH_ALLOWANCE = 1.2
+
 
 def plain(name):
     return name.replace("\\", "")
@@ -342,31 +346,20 @@ def check_pins(design, settings):
     return failures
 
 
-def check_spares(design, settings):
-    """Spare cells: their share, a grid cluster near every free point of the rows, a cluster beside
-    each SRAM's enable pins, and a few dozen flip-flops outside the SRAM clusters. A grid point that
-    fell on a macro moved within its cell, so a point beside the macro may lie a fifth beyond the
-    reach."""
-    failures = []
-    cells = [entry for entry in design.components.values()
-             if entry["placed"] and not entry["class"].startswith(("BLOCK", "CORE SPACER"))]
-    spares = {name: entry for name, entry in design.components.items() if name.startswith("spare_")}
-    share = 100.0 * len(spares) / max(1, len(cells))
-    if not 1.0 <= share <= 2.0:
-        failures.append(f"{len(spares)} spare cells are {share:.2f}% of the placed cells, outside 1 to 2%")
+def cluster_centres(design):
+    """Middle of each cluster of placed spare cells, keyed by cluster (g for grid, s for SRAM)."""
     clusters = defaultdict(list)
-    for name, entry in spares.items():
-        if not entry["placed"]:
-            failures.append(f"{name} is not placed")
-            continue
-        box = entry["box"]
-        clusters[re.match(r"spare_([gs][0-9_]*?)_(tie)?\d+$", name).group(1)].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
-    centres = {key: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-               for key, points in clusters.items()}
-    grid = [centre for key, centre in centres.items() if key.startswith("g")]
+    for name, entry in design.components.items():
+        if name.startswith("spare_") and entry["placed"]:
+            box = entry["box"]
+            clusters[re.match(r"spare_([gs][0-9_]*?)_(tie)?\d+$", name).group(1)].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    return {key: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+            for key, points in clusters.items()}
 
-    # the farthest free point of the core from a grid cluster, along x plus along y
-    reach = float(settings["SPARE_REACH"])
+
+def farthest_free_point(design, settings, grid):
+    """The point of the rows outside every macro's halo that lies farthest from a grid cluster, along
+    x plus along y, on a 10 um raster, and its distance."""
     halo_x, halo_y = float(settings["MACRO_HALO_X"]), float(settings["MACRO_HALO_Y"])
     macros = [entry["box"] for entry in design.components.values() if entry["class"].startswith("BLOCK")]
     x0, y0, x1, y1 = design.core
@@ -382,11 +375,33 @@ def check_spares(design, settings):
                     farthest, where = distance, (x, y)
             x += step
         y += step
+    return farthest, where
+
+
+def check_spares(design, settings):
+    """Spare cells: their share, a grid cluster near every free point of the rows, a cluster beside
+    each SRAM's enable pins, and a few dozen flip-flops outside the SRAM clusters."""
+    failures = []
+    cells = [entry for entry in design.components.values()
+             if entry["placed"] and not entry["class"].startswith(("BLOCK", "CORE SPACER"))]
+    spares = {name: entry for name, entry in design.components.items() if name.startswith("spare_")}
+    share = 100.0 * len(spares) / max(1, len(cells))
+    if not 1.0 <= share <= 2.0:
+        failures.append(f"{len(spares)} spare cells are {share:.2f}% of the placed cells, outside 1 to 2%")
+    failures += [f"{name} is not placed" for name, entry in spares.items() if not entry["placed"]]
+    centres = cluster_centres(design)
+    grid = [centre for key, centre in centres.items() if key.startswith("g")]
+
+    # farthest free point of the core from a grid cluster
+    reach = float(settings["SPARE_REACH"])
+    limit = REACH_ALLOWANCE * reach
+    bar = f"{limit:.0f} um ({REACH_ALLOWANCE:g} times the {reach:.0f} um reach)"
+    farthest, where = farthest_free_point(design, settings, grid)
     if not grid:
         failures.append("no grid clusters")
-    elif farthest > 1.2 * reach:
-        failures.append(f"the point {where[0]:.0f}, {where[1]:.0f} lies {farthest:.0f} um from the nearest grid cluster, "
-                        f"over 1.2 times the reach of {reach:.0f} um")
+    elif farthest > limit:
+        failures.append(f"the point {where[0]:.0f}, {where[1]:.0f} lies {farthest:.1f} um from the nearest grid cluster, "
+                        f"over the limit of {bar}")
 
     # one SRAM cluster beside each SRAM's enable pins, which face the rows
     sram = [centre for key, centre in centres.items() if key.startswith("s")]
@@ -404,7 +419,7 @@ def check_spares(design, settings):
     if any(name.startswith("spare_s") for name in flops):
         failures.append("a spare flip-flop stands in an SRAM cluster")
     print(f"  {len(spares)} spare cells ({share:.2f}% of {len(cells)} placed cells) in {len(grid)} grid and {len(sram)} SRAM "
-          f"clusters, {len(flops)} flip-flops, farthest free point {farthest:.0f} um from a grid cluster (reach {reach:.0f} um)")
+          f"clusters, {len(flops)} flip-flops, farthest free point {farthest:.1f} um from a grid cluster, limit {bar}")
     return failures
 
 
@@ -546,7 +561,8 @@ CHECKS = [
 
 
 def run_checks(design, settings, tolerance, quiet=False):
-    failed = []
+    """Failures of each check that fails, keyed by check."""
+    failed = {}
     for name, check in CHECKS:
         if not quiet:
             print(f"floorplan check: {name}", flush=True)
@@ -555,7 +571,7 @@ def run_checks(design, settings, tolerance, quiet=False):
             if not quiet:
                 print(f"  FAIL {failure}")
         if failures:
-            failed.append(name)
+            failed[name] = failures
         elif not quiet:
             print("  PASS")
     return failed
@@ -564,18 +580,19 @@ def run_checks(design, settings, tolerance, quiet=False):
 # bad inputs
 
 def mutations(design, settings):
-    """Copies of the design or settings, each with one fault, and the check that must catch it."""
+    """Copies of the design or settings, each with one edit, the check that judges it and whether
+    that check must fail."""
     buffers, _ = lane_buffers(design, settings)
 
     def flip_buffer(d, s):
         name, _ = buffers[(0, "a")]
         d.components[name]["orient"] = "FS"
-    yield "lane 0 buffer A mirrored", "macros", flip_buffer
+    yield "lane 0 buffer A mirrored", "macros", flip_buffer, True
 
     def move_pin(d, s):
         x1 = d.die[2]
         d.pins["apb_sel"] = (x1, d.pins["apb_sel"][1])
-    yield "apb_sel on the east edge", "pins", move_pin
+    yield "apb_sel on the east edge", "pins", move_pin, True
 
     def crowd_macro(d, s):
         name, entry = buffers[(1, "a")]
@@ -584,20 +601,20 @@ def mutations(design, settings):
         width, height = box[2] - box[0], box[3] - box[1]
         x, y = entry["box"][0] - 1.0 - width, entry["box"][1]
         d.components[cell]["box"] = (x, y, x + width, y + height)
-    yield "a cell inside a macro's keep-out", "keepouts", crowd_macro
+    yield "a cell inside a macro's keep-out", "keepouts", crowd_macro, True
 
     def top_layer(d, s):
         s["MAX_ROUTING_LAYER"] = "TopMetal1"
-    yield "signals allowed on TopMetal1", "layers", top_layer
+    yield "signals allowed on TopMetal1", "layers", top_layer, True
 
     def top_wire(d, s):
         d.wire_layers["TopMetal1"].add(next(iter(d.loads)))
-    yield "a signal wire on TopMetal1", "layers", top_wire
+    yield "a signal wire on TopMetal1", "layers", top_wire, True
 
     def stretch_die(d, s):
         x0, y0, x1, y1 = d.die
         d.die = (x0, y0, x0 + 1.2 * (x1 - x0), y1)
-    yield "die 20% wider", "outline", stretch_die
+    yield "die 20% wider", "outline", stretch_die, True
 
     def bypass_flop(d, s):
         _, lengths = trace_chains(d)
@@ -611,7 +628,7 @@ def mutations(design, settings):
                 d.pin_net[(inst, pin)] = net
         d.loads[net].remove((flop, "SCD"))
         del d.pin_net[(flop, "SCD")]
-    yield "one flop left out of its chain", "chains", bypass_flop
+    yield "one flop left out of its chain", "chains", bypass_flop, True
 
     def crowd_spares(d, s):
         x0, y0, x1, y1 = d.core
@@ -620,7 +637,34 @@ def mutations(design, settings):
             if box[0] < (x0 + x1) / 2 and box[1] < (y0 + y1) / 2:
                 d.components[name]["box"] = (box[0] + (x1 - x0) / 2, box[1] + (y1 - y0) / 2,
                                              box[2] + (x1 - x0) / 2, box[3] + (y1 - y0) / 2)
-    yield "the south-west quarter's spare cells moved north-east", "spares", crowd_spares
+    yield "the south-west quarter's spare cells moved north-east", "spares", crowd_spares, True
+
+    def shift_grid(low, high):
+        def plant(d, s):
+            grid = [centre for key, centre in cluster_centres(d).items() if key.startswith("g")]
+            farthest, where = farthest_free_point(d, s, grid)
+            direction = 1.0 if where[0] < (d.core[0] + d.core[2]) / 2 else -1.0
+
+            # move the grid away from the farthest point until that point lies within low to high
+            shift, tries = 0.0, 0
+            while not low < farthest <= high:
+                tries += 1
+                if tries > 10:
+                    raise ValueError(f"farthest free point still {farthest:.1f} um after a shift of {shift:.1f} um")
+                shift += (low + high) / 2 - farthest
+                farthest, _ = farthest_free_point(d, s, [(x + direction * shift, y) for x, y in grid])
+
+            for name, entry in d.components.items():
+                if name.startswith("spare_g") and entry["placed"]:
+                    box = entry["box"]
+                    entry["box"] = (box[0] + direction * shift, box[1], box[2] + direction * shift, box[3])
+            return f"grid moved {direction * shift:+.1f} um in x, farthest free point {farthest:.1f} um"
+        return plant
+
+    reach = float(settings["SPARE_REACH"])
+    limit = REACH_ALLOWANCE * reach
+    yield f"farthest free point just over the {limit:.0f} um limit", "spares", shift_grid(limit, limit + 2.0), True
+    yield f"farthest free point between the {reach:.0f} um reach and the limit", "spares", shift_grid(limit - 4.0, limit - 2.0), False
 
 
 def main():
@@ -640,15 +684,24 @@ def main():
 
     missed = []
     if args.self_test:
-        for label, check, plant in mutations(design, settings):
+        for label, check, plant, must_fail in mutations(design, settings):
             bad_design, bad_settings = copy.deepcopy(design), dict(settings)
-            plant(bad_design, bad_settings)
+            try:
+                note = plant(bad_design, bad_settings)
+            except ValueError as error:
+                print(f"floorplan check: self-test: {label}: FAIL, the edit could not be made, {error}")
+                missed.append(label)
+                continue
             with contextlib.redirect_stdout(io.StringIO()):
                 caught = run_checks(bad_design, bad_settings, args.utilization_tolerance, quiet=True)
-            if check in caught:
-                print(f"floorplan check: self-test: {label}: caught by {check}")
+            label += f" ({note})" if note else ""
+            if must_fail and check in caught:
+                print(f"floorplan check: self-test: {label}: caught by {check}, {caught[check][0]}")
+            elif not must_fail and check not in caught:
+                print(f"floorplan check: self-test: {label}: passed by {check} as it should")
             else:
-                print(f"floorplan check: self-test: {label}: MISSED by {check}")
+                print(f"floorplan check: self-test: {label}: {'MISSED' if must_fail else 'WRONGLY FAILED'} by {check}"
+                      + (f", {caught[check][0]}" if check in caught else ""))
                 missed.append(label)
 
     passed = len(CHECKS) - len(failed)
