@@ -217,9 +217,11 @@ reset-sweep: $(BUILD_DIR)/6_final.odb
 	SIMULATOR="$(SIMULATOR)" SIM_RANDOM_START="$(SIM_RANDOM_START)" python3 tests/reset_sweep/netlist_sweep.py \
 	  synth=$(SYNTH_NETLIST) final=$(BUILD_DIR)/6_final.v --work $(RESET_SWEEP_DIR) --plant final
 
-# The SRAM wrappers' A_BIST_EN rule: fires at an edge, skips a cut between edges
+# The SRAM wrappers' A_BIST_EN rule, which fires at an edge and skips a cut between edges, and
+# their enables held in scan mode, on both wrappers and on copies with one enable not held
+SRAM_RULE_DIR ?= build/sram_rule
 sram-rule:
-	SIMULATOR="$(SIMULATOR)" bash tests/sram_rule/run.sh build/sram_rule
+	SIMULATOR="$(SIMULATOR)" bash tests/sram_rule/run.sh $(SRAM_RULE_DIR)
 
 # No control output unknown after reset, in four-state simulation
 four-state:

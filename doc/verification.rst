@@ -735,11 +735,16 @@ test mode is not tried. Entering test mode under reset and shifting under
 reset are not tried, and there is one entry point for the one seed of the run.
 Nothing is compared in test mode (``scan_out``, the step's currents and the
 BIST result are undefined there). A hold that failed only for words that the
-two steps do not read would not show, although every SRAM is read. The SRAM
-wrappers' ``A_BIST_EN`` rule (``make sram-rule``) is simulated on the lane
-buffers' wrapper only, with ``scan_mode`` at 0, and the coefficient wrapper's
-assertion runs only inside the testbench at RTL. On the netlists the scan hold
-run below checks the held enables at the SRAM pins, in its one sequence.
+two steps do not read would not show, although every SRAM is read. The
+wrappers' hold is checked on its own by the unit bench of ``make sram-rule``.
+It runs both wrappers with ``scan_mode`` at 1 for 400 cycles in which the
+functional and BIST inputs change at random, and requires ``A_MEN`` and
+``A_BIST_MEN`` at the macro to be 0 at every clock edge. A copy of the
+256x48 wrapper without the hold on ``A_MEN``, and one of the 512x32 wrapper
+without it on ``A_BIST_MEN``, must fail there. The same bench runs the
+``A_BIST_EN`` rule's cases on both wrappers with ``scan_mode`` at 0. On the
+netlists the scan hold run below checks the held enables at the SRAM pins, in
+its one sequence.
 
 Scan test on the netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~
