@@ -243,7 +243,8 @@ specification was then fixed for each finding below.
      - moderate
      - The outcome is given in ``clk`` edges between the setup edge and the
        fall, with one edge for the synchronizer, and in ``apb_clk`` edges for
-       the APB side. The APB reset sweep checks it at both clocks.
+       the APB side. The APB reset sweep of the resets runs of ``dpb_tb``
+       checks it at both clocks.
    * - F8
      - ``rst_n`` clears the SRAM controls asynchronously, so the word in
        access, or BIST's contents, are not kept.
@@ -439,15 +440,16 @@ project as it stood at release 1.2, before the job was started.
      - Closure by synthesis, floorplan, clock scheduling and repair. The lane
        buffer read closes by clocking its registers late, not by a new
        stage. No RTL was changed for speed.
-     - ``bench`` and ``mutants`` in both configurations with the locked
-       testbench, and the APB reset sweep as an extra bench. At 160 MHz
-       mutant 18 of the peer reset survives the locked testbench, because the
-       faster core takes a request before the resets run's rule applies. The
-       sweep catches it at both clocks, so the draw catches 26 of 30, and 25
-       of 30 by the locked testbench alone, which binds at a release. The
-       160 MHz release run of R6 passed with 26 of 30 by the locked
-       testbench, because the command set mutant 13 aside in that run
-       (Verification, Mutants).
+     - ``bench`` and ``mutants`` in both configurations. At 160 MHz mutant
+       18 of the peer reset survived the locked testbench, because the faster
+       core takes a request before the resets run's older rule applies, and
+       the 160 MHz release run of R6 passed with 26 of 30 only because the
+       command set mutant 13 aside in that run. The APB reset sweep now runs
+       inside both resets runs of ``dpb_tb`` and catches mutant 18 at both
+       clocks, so ``dpb_tb`` alone catches 26 of 30 in both configurations
+       with mutant 13 counted as a survivor (run 024). The locked testbench
+       is still the one without the sweep, so the ``lock`` check fails until
+       it is renewed (Verification, Mutants).
    * - G3
      - The change's three faults patched files of the copy that its make
        rules made under ``build/``, which the fold removes, and the SRAM hold

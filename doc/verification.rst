@@ -2,9 +2,8 @@ Verification
 ============
 
 The converter bank is verified at its ports by the self-checking testbench
-``dpb_tb`` and by the APB reset sweep ``dpb_reset_sweep_tb``. Both, and the
-reference model, were written from the specification, Converter bank
-interface, alone and without the RTL. Every current
+``dpb_tb``. The testbench and its reference model were written from the
+specification, Converter bank interface, alone and without the RTL. Every current
 that leaves the bank and every register that is read is compared with the
 model, and a run passes only when its last line is ``BENCH PASS``.
 
@@ -27,7 +26,8 @@ The testbench has five parts.
      - APB master and judge, solver link driver, strobe, reset, loading and
        BIST procedures
    * - ``tb/dpb_tests.sv``
-     - The test sequences, one for each run
+     - The test sequences, one for each run, and the APB reset sweep of the
+       resets runs
    * - ``tb/dpb_sram_plan_pkg.sv``
      - The SRAM defect plan, pure functions that give the defect of each SRAM
        in each BIST session from the seed
@@ -594,66 +594,123 @@ same: 3, 12, 13 and 17 over all modules, and 97, 98, 99 and 103 in control
 logic, as described above.
 
 The sign-off command counts an extra bench for the coverage and mutant checks
-but not at a release, where only ``dpb_tb`` binds, and ``dpb_tb`` is kept as
-it is. The clean build R6 (commit ``7b622d3``) gave the same draws in both
+but not at a release, where only ``dpb_tb`` binds, and ``dpb_tb`` was then
+kept as locked. The clean build R6 (commit ``7b622d3``) gave the same draws in both
 configurations' sign-off, with 25 of 30 by ``dpb_tb`` alone at 160 MHz. In
 the 160 MHz release run on R6's build the command set mutant 13, the inverted
 test pin of lane 2's MAC clock gate, aside by its rule for clock gate test
 pins, and ``dpb_tb`` alone caught 26 of 30 with survivors 3, 12, 17 and 18.
 In every other run mutant 13 stayed a survivor, as it does when the command's
-analysis does not finish. So the 160 MHz release verdict rests on that
-analysis, and mutant 18 is caught only by the sweep
+analysis does not finish. So the 160 MHz release verdict of release 1.3 rests
+on that analysis, and there mutant 18 is caught only by the sweep
 (``runs/023-apb-reset-sweep.rst``).
+
+The sweep has since moved into ``dpb_tb`` (commit ``22cbac5``), and the extra
+bench is gone. The draws on R6's build with commit ``1f9abb6``
+(``runs/024-sweep-in-testbench.rst``) counted ``dpb_tb`` alone and left
+mutant 13 a survivor in both configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - All modules
+     - Control
+     - Mutant 18 caught by
+   * - 130 MHz
+     - 26 of 30
+     - 16 of 20
+     - resets run, seed 10
+   * - 160 MHz
+     - 26 of 30
+     - 16 of 20
+     - resets run, seed 12
+
+Run alone from the compiled mutant bench with ``+signoff_mutant=18``, both
+resets runs fail at both clocks in the sweep, the first sweep error of each
+being:
+
+.. code-block:: text
+
+   6.25 ns, seed 10:  sweep: load with the fall at 565153.949 ns, 4 clk edges after the setup edge at 565133.519 ns: not carried out
+   6.25 ns, seed 12:  sweep: load with the fall at 563084.455 ns, 4 clk edges after the setup edge at 563064.260 ns: not carried out
+   7.692 ns, seed 10: sweep: load with the fall at 580958.144 ns, 4 clk edges after the setup edge at 580933.519 ns: not carried out
+   7.692 ns, seed 12: sweep: load with the fall at 584891.190 ns, 4 clk edges after the setup edge at 584864.260 ns: not carried out
+
+At 7.692 ns seed 12 fails first in the older APB reset trials ("APB reset in
+cycle 5 of a counter clear: request sampled 41.9 ns before the reset was not
+carried out"). The survivors are those described above: 3, 12, 13 and 17 over
+all modules, and 97, 98, 99 and 103 in control logic. Mutant 5 (an address
+bit of coefficient SRAM 1 stuck at 1) was set aside by the command's rule
+and redrawn in both draws.
 
 APB reset sweep
 ---------------
 
-``tb/dpb_reset_sweep_tb.sv`` (top ``dpb_reset_sweep_tb``) is a second
-self-checking testbench, written from the interface specification alone. It
-checks the outcome of a write cut by ``apb_rst_n`` against the table in
-Converter bank interface, Resets. Each trial writes ``COEF_DATA`` with the
-bank stopped, or a ``SLOT`` register, drops ``apb_rst_n`` at a chosen time
-after the ``apb_clk`` edge that samples the setup phase, counts the rising
-``clk`` edges in between from the clock it sees, holds the reset for 40 to
-80 ns, and reads the register back once accesses succeed again. A load that
-is carried out moves ``COEF_ADDR`` by exactly one, so a request carried out
+The sweep checks the outcome of a write cut by ``apb_rst_n`` against the
+table in Converter bank interface, Resets. It was written from the interface
+specification alone as a testbench of its own, and it now runs inside
+``dpb_tb`` (task ``apb_reset_sweep`` in ``tb/dpb_tests.sv``) with its trials
+and checks unchanged. Both resets runs (seeds 10 and 12) sweep once, with the
+bank stopped, after the exact release latencies and before the BIST trials,
+at the run's own ``+period_ns``. Each trial writes ``COEF_DATA`` or a
+``SLOT`` register, drops ``apb_rst_n`` at a chosen time after the
+``apb_clk`` edge that samples the setup phase, counts the rising ``clk``
+edges in between from the clock it sees, holds the reset for 40 to 80 ns,
+and reads the register back once accesses succeed again. A load that is
+carried out moves ``COEF_ADDR`` by exactly one, so a request carried out
 twice is seen too.
 
 The falls sweep 0 to 12 ``clk`` periods after the setup edge, with eight load
 phases and three ``SLOT`` writes in each period, and 12 more trials fall up to
-29.5 ns before the setup edge. Each run makes 167 trials and checks, after
+29.5 ns before the setup edge. Each sweep makes 167 trials and checks, after
 every release, that reads fail up to the fifth ``apb_clk`` edge and pass from
 the sixth. A part of the sweep that was never tried (an edge count from 1 to
 10, the before-setup trials, or one of the two ready edges) is an error. The
-configurations run it with ``+seed=1`` and ``+seed=2`` as an extra bench. At
-RTL each run takes under 0.3 s.
+model is told of every write that was carried out, and the slots are written
+back to their earlier values at the end, so the rest of the run is judged as
+before. The sweep alone takes about 0.3 s at RTL. The twelve runs took 20.9 s
+together at 7.692 ns and 14.7 s at 6.25 ns with it (commit ``22cbac5``),
+against 18.6 s and 16.7 s before, once each on an otherwise idle machine. The
+sweep draws from the run's random sequence, so the later trials of a resets
+run differ from those before it.
 
-On the RTL of commit e430dee every write at 3 or more edges was carried out,
-none at 2 or fewer, and none with the fall before its setup phase, at both
-clocks. Three edges at zero delay is one fewer than the interface promises,
-which allows one edge for the synchronizer. Planted errors in copies of the
-testbench (not kept) failed as they must: a table that expects exactly once
-from 2 edges, before-setup writes expected to be carried out, the ready edge
-set to 5, an extra load before each trial ("carried out twice"), a 20 us
-watchdog, and a sweep of 3 offsets ("no load at 4 clk edges").
+The test name ``reset_sweep`` runs the sweep alone after the power-up
+sequence, followed by a read of every register. It is not one of the
+testbench's twelve runs and serves the netlist runs below.
 
-``make reset-sweep`` runs the sweep on the synthesized and routed netlists in
-the netlist simulator, at 7.692 ns and 6.25 ns, seeds 1 and 2, from X and
-from a random start: 16 runs, each about 30 s. It then plants mutant 18 into
-a copy of the routed netlist, by tying the select of the multiplexer that
-takes ``u_core_peer_reset.crossing_live`` to 1, and both clocks must fail
-with a lost request. On R5's netlists all 16 runs passed with loads carried
-out from 3 edges, and the planted copy failed at both clocks with loads lost
-at 0 to 5 edges:
+On the RTL every write at 3 or more edges was carried out, none at 2 or fewer,
+and none with the fall before its setup phase, at both clocks. Three edges at
+zero delay is one fewer than the interface promises, which allows one edge
+for the synchronizer. Planted errors in copies of ``tb/dpb_tests.sv`` (not
+kept) failed at both clocks in the ``reset_sweep`` run, each with:
+
+.. code-block:: text
+
+   table exactly once from 2 edges:  sweep: load with the fall at 12659.532 ns, 2 clk edges after the setup edge at 12648.913 ns: not carried out
+   before-setup writes expected:     sweep: load with the fall at 124605.234 ns before the setup edge at 124608.913 ns: carried out although the reset fell before its setup phase
+   ready edge 5:                     sweep: read 080 at apb_clk edge 5 after the release failed
+   a second load after a taken one:  sweep: load ... 3 clk edges after the setup edge ...: COEF_ADDR 8d3 went to 8e1, carried out twice
+   watchdog of 3,000 cycles:         watchdog expired at cycle 3001
+   3 offsets instead of 13:          sweep: no SLOT write at 4 or more clk edges
+
+``make reset-sweep`` runs the ``reset_sweep`` test of ``dpb_tb`` on the
+synthesized and routed netlists in the netlist simulator, at 7.692 ns and
+6.25 ns, seeds 1 and 2, from X and from a random start: 16 runs. It then
+plants mutant 18 into a copy of the routed netlist, by tying the select of
+the multiplexer that takes ``u_core_peer_reset.crossing_live`` to 1, and both
+clocks must fail with a lost request. On R6's netlists all 16 runs passed with
+loads carried out from 3 edges, and the planted copy failed at both clocks
+with loads lost at 0 to 5 edges, in 76 s for the whole target:
 
 .. code-block:: text
 
    reset sweep: planted-6.25-seed1-x: fails as it must, loads lost at edge counts 0,1,2,3,4,5
-     dpb_reset_sweep_tb: ERROR at 29607.311 ns: load with the fall at 28997.888 ns, 4 clk edges after the setup edge at 28977.311 ns: not carried out
+     BENCH FAIL: cycle 4753: sweep: load with the fall at 29097.888 ns, 4 clk edges after the setup edge at 29077.311 ns: not carried out
    reset sweep: PASS, 16 runs on 2 netlists, and the planted bypass fails at 2 periods
 
-The sign-off gatesim check runs ``dpb_tb`` alone, so these netlist runs are
-the project's own.
+The sign-off gatesim check runs every run of ``dpb_tb`` on both netlists, the
+resets runs and their sweeps included.
 
 The sweep runs at zero delay, so no synchronizer goes metastable, and the
 count of four, which allows for one, is checked only as "exactly once from
