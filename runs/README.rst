@@ -201,3 +201,11 @@ cells and SRAMs.
      - 1
      - 0
      - 2.97
+   * - `024 <024-sweep-in-testbench.rst>`_
+     - verification on R6's layout, APB reset sweep inside the testbench
+     - 0.075
+     - 0
+     - 0.054
+     - 1
+     - 0
+     - 2.97
