@@ -89,5 +89,10 @@ renewed from the project's::
 The command takes no pending row for it ("SIGNOFF ERROR: signoff/pending:
 dpb:lock: the lock can't be left open"), so there is no ``signoff/pending``,
 ``make bench`` and ``make bench-160`` leave the lock out until the renewal,
-and ``make lock`` runs it. Release 1.4 (a clean build and release runs of
+and ``make lock`` runs it. The early run (``make early``) always includes the
+lock and takes no ``--only``, so CI failed there on commit ``1f9abb6``
+("FAIL lock ... tb/dpb_tests.sv", while ``constrained``, ``sdc`` and
+``exceptions`` passed). Until the renewal ``make ci`` runs ``make sdc-check``
+in its place: the same three checks as a whole run on the routed layout, in
+both grades (293 s each on R6's build, all three passing at 130 MHz). Release 1.4 (a clean build and release runs of
 both configurations) follows the renewed lock.
