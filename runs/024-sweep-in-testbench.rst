@@ -77,6 +77,25 @@ a taken one, a 3,000-cycle watchdog, 3 offsets) each failed the
 loads carried out from 3 edges, and the planted crossing-clear bypass failed
 at both clocks with loads lost at 0 to 5 edges, in 76 s.
 
+Three checks
+------------
+
+From CI's log on commit ``a92a119``:
+
+.. code-block:: text
+
+   PASS design sdc: flow.sdc ['constraints/dpb_160.func.sdc'], base ['constraints/dpb.func.sdc']
+     1740 spare cells (1.72% of 101197 placed cells) in 119 grid and 21 SRAM clusters, 30 flip-flops, farthest free point 225.7 um from a grid cluster, limit 240 um (1.2 times the 200 um reach)
+   sram rule: 256x48_scan_fault_port_men exited 1 as expected: ERROR: .../sram_rule_tb.sv:70: SRAM enabled in scan mode at 23.076 ns: A_MEN 1, A_BIST_MEN 0
+   sram rule: 512x32_scan_fault_port_bist_men exited 1 as expected: ERROR: .../sram_rule_tb.sv:70: SRAM enabled in scan mode at 15.384 ns: A_MEN 0, A_BIST_MEN 1
+
+The grade check's self-test now plants 18 differences, six of them in the
+grade's constraint files, and each fails. The floorplan check's self-test
+fails a farthest free point of 241 um and passes one of 237 um. The SRAM rule
+bench runs five cases on each wrapper, the scan case with ``scan_mode`` at 1
+for 400 cycles of random functional and BIST inputs, and the two planted
+copies fail.
+
 What stays open
 ---------------
 
@@ -96,3 +115,6 @@ lock and takes no ``--only``, so CI failed there on commit ``1f9abb6``
 in its place: the same three checks as a whole run on the routed layout, in
 both grades (293 s each on R6's build, all three passing at 130 MHz). Release 1.4 (a clean build and release runs of
 both configurations) follows the renewed lock.
+
+CI passed on commit ``a92a119`` in a fresh clone with an empty HOME, in 1,299
+s, with ``make sdc-check`` in place of the early run.
