@@ -172,16 +172,14 @@ SIGNOFF_CONFIG := signoff/dpb.toml
 
 .PHONY: bench bench-160 lock early sdc-check flow-gate floorplan-check scan-shift scan-hold-fault reset-sweep sram-rule four-state checks signoff ci
 
-# Testbench on the RTL, its coverage and mutants, with the design description. The lock is
-# left out until the locked testbench is renewed from tb/dpb_tests.sv, which carries the APB
-# reset sweep; the sign-off command takes no pending row for the lock, so `make lock` shows it.
+# Testbench on the RTL, its coverage and mutants, with the lock and the design description
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only design,bench,coverage,mutants --out build/ci/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/bench
 
-# The 160 MHz grade's design description and testbench
+# The 160 MHz grade's lock, design description and testbench
 GRADE_CONFIG := signoff/dpb_160.toml
 bench-160:
-	$(SIGNOFF) run $(GRADE_CONFIG) --only design,bench --out build/ci/bench-160
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out build/ci/bench-160
 
 # Project files against the locked ones, in both grades
 lock:
@@ -193,9 +191,7 @@ early: $(BUILD_DIR)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/ci/early
 	$(SIGNOFF) run $(GRADE_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/ci/early-160
 
-# The early run's constraint checks, on the routed layout in both grades. CI runs these in place
-# of `make early` until the locked testbench is renewed, because an early run always includes the
-# lock and so fails until then.
+# The early run's constraint checks, on the routed layout in both grades, without the lock
 sdc-check: $(BUILD_DIR)/6_final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only sdc,constrained,exceptions --out build/ci/sdc
 	$(SIGNOFF) run $(GRADE_CONFIG) --only sdc,constrained,exceptions --out build/ci/sdc-160
@@ -255,4 +251,4 @@ $(addprefix signoff-,$(SIGNOFF_GRADES)): signoff-%:
 	@set -o pipefail; $(SIGNOFF) run signoff/$*.toml --out build/signoff-$* 2>&1 | sed -u 's/^/[$*] /'
 
 # Continuous integration: bench, full flow, layout gates, equivalence, early sign-off, hand-off views
-ci: bench bench-160 flow-gate floorplan-check sdc-check equiv scan-shift scan-hold-fault reset-sweep sram-rule four-state views lef-compare grade-check
+ci: bench bench-160 flow-gate floorplan-check early equiv scan-shift scan-hold-fault reset-sweep sram-rule four-state views lef-compare grade-check
