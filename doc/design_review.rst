@@ -448,8 +448,11 @@ project as it stood at release 1.2, before the job was started.
        inside both resets runs of ``dpb_tb`` and catches mutant 18 at both
        clocks, so ``dpb_tb`` alone catches 26 of 30 in both configurations
        with mutant 13 counted as a survivor (run 024). The locked testbench
-       is still the one without the sweep, so the ``lock`` check fails until
-       it is renewed (Verification, Mutants).
+       now carries the sweep. The release runs on the clean build R7 (run
+       025) passed at both clocks with 27 of 30 and 16 of 20 by ``dpb_tb``
+       alone, mutants 5 and 13 set aside by the command; counted as
+       survivors, the two give 25 of 30, one short of 26, so release 1.4 is
+       not made (Verification, Mutants).
    * - G3
      - The change's three faults patched files of the copy that its make
        rules made under ``build/``, which the fold removes, and the SRAM hold

@@ -644,6 +644,41 @@ all modules, and 97, 98, 99 and 103 in control logic. Mutant 5 (an address
 bit of coefficient SRAM 1 stuck at 1) was set aside by the command's rule
 and redrawn in both draws.
 
+The locked testbench now carries the sweep. The clean build R7 (commit
+``0060977``, ``runs/025-clean-build-r7.rst``) drew the same mutants, and its
+release runs, which count ``dpb_tb`` alone, gave at both clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release run on R7
+     - All modules
+     - Set aside and redrawn
+     - All modules, set-aside counted as survivors
+     - Control
+   * - 130 MHz
+     - 27 of 30 (survivors 3, 12, 17)
+     - 5, 13
+     - 25 of 30
+     - 16 of 20 (survivors 97, 98, 99, 103; 104 equivalent)
+   * - 160 MHz
+     - 27 of 30 (survivors 3, 12, 17)
+     - 5, 13
+     - 25 of 30
+     - 16 of 20 (survivors 97, 98, 99, 103; 104 equivalent)
+
+Both release runs ended in SIGNOFF PASS. Counted with its set-aside mutants
+as survivors, as the project's release bar counts them, each draw over all
+modules is one short of the 26 that 85% of 30 needs, so release 1.4 is not
+made. Mutant 5 sets SRAM 1's address bit 5 to 1 only in the address
+register's hold, in cycles without an access; all 24 runs of ``dpb_tb`` pass
+with it, and a copy of the RTL with the same bit forced in the read address
+fails 22 of them. By reading the RTL, no test at the ports catches mutants 3,
+5 or 12, which change idle clock enables, idle SRAM pins and a gate enable in
+reset; mutants 13 and 17 change scan paths that exist only on a stitched
+netlist (run 025 gives the test that would catch each). No proof was made
+for any of the five.
+
 APB reset sweep
 ---------------
 

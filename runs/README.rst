@@ -209,3 +209,11 @@ cells and SRAMs.
      - 1
      - 0
      - 2.97
+   * - `025 <025-clean-build-r7.rst>`_
+     - final, clean build R7 with the renewed lock, both clocks SIGNOFF PASS, release 1.4 not made
+     - 0.075
+     - 0
+     - 0.054
+     - 1
+     - 0
+     - 2.97
