@@ -673,9 +673,9 @@ modules is one short of the 26 that 85% of 30 needs, so release 1.4 is not
 made. Mutant 5 sets SRAM 1's address bit 5 to 1 only in the address
 register's hold, in cycles without an access; all 24 runs of ``dpb_tb`` pass
 with it, and a copy of the RTL with the same bit forced in the read address
-fails 22 of them. By reading the RTL, no test at the ports catches mutants 3,
-5 or 12, which change idle clock enables, idle SRAM pins and a gate enable in
-reset; mutants 13 and 17 change scan paths that exist only on a stitched
+fails 22 of them. Reading the RTL found no test at the ports that would
+catch mutants 3, 5 or 12, which change idle clock enables, idle SRAM pins and
+a gate enable in reset; mutants 13 and 17 change scan paths that exist only on a stitched
 netlist (run 025 gives the test that would catch each). No proof was made
 for any of the five.
 

@@ -151,9 +151,8 @@ The survivors over all modules, read from the RTL:
        the fall of ``rst_n`` would catch it.
    * - 13: lane 2's MAC clock gate test pin inverted (``dpb_clock_gate.sv``
        line 10)
-     - In functional mode the gate is always open, which changes power only
-       (``dpb_tb`` passes in all its runs). In scan shift it closes with the
-       MAC enable.
+     - In functional mode the gate is always open, which no run of
+       ``dpb_tb`` sees. In scan shift it closes with the MAC enable.
      - The scan shift check on a stitched netlist with the mutant; the RTL has
        no chains.
    * - 17: ``scan_mode`` stuck at 1 at the ``scan_out`` gate of chain 7
@@ -163,8 +162,8 @@ The survivors over all modules, read from the RTL:
        stitched netlist with the mutant.
 
 So no test of ``dpb_tb`` at the RTL's ports is known that would catch any of
-the five, and with this draw the bar as counted here is not reached by
-strengthening ``dpb_tb``. These are readings of the RTL; only mutant 5 was
+the five, and with this draw the bar as counted here is not reached by any
+known strengthening of ``dpb_tb``. These are readings of the RTL; only mutant 5 was
 also simulated, as follows.
 
 Mutant 5, simulated
