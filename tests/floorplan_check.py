@@ -202,7 +202,7 @@ def check_outline(design, settings):
     return failures
 
 
-def check_utilization(design, settings, tolerance):
+def placed_area(design):
     core = design.core
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = 0.0
@@ -211,6 +211,11 @@ def check_utilization(design, settings, tolerance):
             continue
         box = entry["box"]
         area += (box[2] - box[0]) * (box[3] - box[1])
+    return area, core_area
+
+
+def check_utilization(design, settings, tolerance):
+    area, core_area = placed_area(design)
     utilization = 100.0 * area / core_area
     print(f"  utilization {utilization:.1f}% ({area / 1e6:.3f} of {core_area / 1e6:.3f} mm2), target 62% within {tolerance} points")
     if abs(utilization - 62.0) > tolerance:
@@ -611,6 +616,29 @@ def mutations(design, settings):
         d.wire_layers["TopMetal1"].add(next(iter(d.loads)))
     yield "a signal wire on TopMetal1", "layers", top_wire, True
 
+    def utilization_at(target):
+        def plant(d, s):
+            area, core_area = placed_area(d)
+            extra = (target - 62.0) * core_area / 100.0 - (area - 0.62 * core_area)
+            if extra > 0:
+                side = extra ** 0.5
+                d.components["planted_block"] = {"master": "planted", "class": "BLOCK", "placed": True,
+                                                 "box": (d.core[0], d.core[1], d.core[0] + side, d.core[1] + side)}
+            else:
+                cells = [e for e in d.components.values() if e["placed"] and e["class"].startswith("CORE") and not e["class"].startswith("CORE SPACER")]
+                for entry in cells:
+                    if extra >= 0:
+                        break
+                    box = entry["box"]
+                    extra += (box[2] - box[0]) * (box[3] - box[1])
+                    entry["placed"] = False
+            area, core_area = placed_area(d)
+            return f"utilization {100.0 * area / core_area:.2f}%"
+        return plant
+    yield "cells placed to 62.6% of the core", "utilization", utilization_at(62.6), True
+    yield "cells placed to 61.4% of the core", "utilization", utilization_at(61.4), True
+    yield "cells placed to 62.4% of the core", "utilization", utilization_at(62.4), False
+
     def stretch_die(d, s):
         x0, y0, x1, y1 = d.die
         d.die = (x0, y0, x0 + 1.2 * (x1 - x0), y1)
@@ -667,12 +695,29 @@ def mutations(design, settings):
     yield f"farthest free point between the {reach:.0f} um reach and the limit", "spares", shift_grid(limit - 4.0, limit - 2.0), False
 
 
+def pending_rows(path):
+    """Rows of the open-items list whose key has no colon, which are the project's own."""
+    rows = {}
+    if not os.path.exists(path):
+        return rows
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        if ":" not in key:
+            rows[key] = reason.strip()
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed or routed DEF of the block")
     parser.add_argument("--settings", default="flow/settings.mk")
-    parser.add_argument("--utilization-tolerance", type=float, default=5.0,
+    parser.add_argument("--utilization-tolerance", type=float, default=0.5,
                         help="points of utilization that the placed design may lie from 62%%")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="open items; a row keyed by a check's name lets that check fail without failing the run")
     parser.add_argument("--self-test", action="store_true", help="also plant one fault at a time and expect each to fail")
     args = parser.parse_args()
 
@@ -681,6 +726,20 @@ def main():
     print(f"floorplan check: reading {args.def_file}", flush=True)
     design = Design(args.def_file, sizes, classes)
     failed = run_checks(design, settings, args.utilization_tolerance)
+
+    # a check listed as open may fail, and a listed check that passes is an error
+    pending = pending_rows(args.pending)
+    open_items = []
+    for name, _ in CHECKS:
+        if name not in pending:
+            continue
+        if name in failed:
+            print(f"floorplan check: {name} is open in {args.pending}: {pending[name]}")
+            open_items.append(name)
+            del failed[name]
+        else:
+            print(f"floorplan check: FAIL {name} passes, but {args.pending} still lists it as open")
+            failed[name] = ["listed as open but passes"]
 
     missed = []
     if args.self_test:
@@ -704,8 +763,8 @@ def main():
                       + (f", {caught[check][0]}" if check in caught else ""))
                 missed.append(label)
 
-    passed = len(CHECKS) - len(failed)
-    print(f"floorplan check: {passed} passed, {len(failed) + len(missed)} failed")
+    passed = len(CHECKS) - len(failed) - len(open_items)
+    print(f"floorplan check: {passed} passed, {len(open_items)} open, {len(failed) + len(missed)} failed")
     sys.exit(1 if failed or missed else 0)
 
 
