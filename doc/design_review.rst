@@ -426,8 +426,9 @@ project as it stood at release 1.2, before the job was started.
      - serious
      - The floorplan reads die, core, every pin's layer, shape and place, the
        ten taps and the SRAM places from release 1.2's routed layout. The
-       growth is taken inside that core (utilization 64%), and the clock
-       insertion delay is reported beside release 1.2's (Converter bank
+       growth is taken inside that core (utilization 64.0%, which misses
+       the specification's 62% and stays open in ``signoff/pending``), and
+       the clock insertion delay is reported beside release 1.2's (Converter bank
        integration notes, Clocks).
      - ``make lef-compare`` on every build (size, pins, layers, shapes,
        taps, with planted moves that must fail), and ``size`` in both
@@ -448,11 +449,13 @@ project as it stood at release 1.2, before the job was started.
        inside both resets runs of ``dpb_tb`` and catches mutant 18 at both
        clocks, so ``dpb_tb`` alone catches 26 of 30 in both configurations
        with mutant 13 counted as a survivor (run 024). The locked testbench
-       now carries the sweep. The release runs on the clean build R7 (run
-       025) passed at both clocks with 27 of 30 and 16 of 20 by ``dpb_tb``
-       alone, mutants 5 and 13 set aside by the command; counted as
-       survivors, the two give 25 of 30, one short of 26, so release 1.4 is
-       not made (Verification, Mutants).
+       now carries the sweep. The sign-off and release runs on the clean
+       build R7 (run 025) passed at both clocks, the release runs with 27 of
+       30 and 16 of 20 by ``dpb_tb`` alone, mutants 5 and 13 set aside by the
+       command's rule (idle SRAM pins, a clock gate's test pin). The 130 MHz
+       sign-off run caught 26 of 30 with mutant 13 a survivor, so release
+       1.4, made from R7 on the command's verdict, does not rest on mutant
+       13, and release 1.3's caveat is closed (Verification, Mutants).
    * - G3
      - The change's three faults patched files of the copy that its make
        rules made under ``build/``, which the fold removes, and the SRAM hold

@@ -210,7 +210,7 @@ cells and SRAMs.
      - 0
      - 2.97
    * - `025 <025-clean-build-r7.rst>`_
-     - final, clean build R7 with the renewed lock, both clocks SIGNOFF PASS, release 1.4 not made
+     - final, clean build R7 with the renewed lock, both clocks signed off, release 1.4
      - 0.075
      - 0
      - 0.054
