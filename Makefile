@@ -62,7 +62,7 @@ define run_stage
 endef
 
 # Implementation flow
-.PHONY: all synth floorplan place cts route finish gds pictures views clock-report eco pnr-script
+.PHONY: all synth floorplan place cts route finish gds pictures views clock-report area-report eco pnr-script
 
 all: gds pictures
 
@@ -145,6 +145,12 @@ clock-report: $(BUILD_DIR)/6_final.gds $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(FLO
 	  echo "# corner clock    sinks                    count     min    mean     max    skew"; \
 	  cat $(REPORT_DIR)/clock_slow.rpt $(REPORT_DIR)/clock_fast.rpt; } > $(REPORT_DIR)/clocks.rpt
 	@cat $(REPORT_DIR)/clocks.rpt
+
+# Standard-cell area by class and by stage, with the utilization of the final layout, as
+# reports/area.rpt
+AREA_REPORT ?= $(REPORT_DIR)/area.rpt
+area-report: $(BUILD_DIR)/6_final.odb
+	python3 $(FLOW_DIR)/area_report.py $(BUILD_DIR) --report $(AREA_REPORT)
 
 # Engineering change on the final database, as make eco ECO_EDITS=fix.tcl; with no edits it
 # runs a round of timing repair on the extracted wires
