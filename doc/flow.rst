@@ -320,3 +320,15 @@ if any of them passes.
 ``make clock-report`` writes ``reports/clocks.rpt``, the insertion delay and skew of ``clk`` and
 ``apb_clk`` at the slow and fast corners, for all sinks and for the link and strobe edge
 registers.
+
+Area report
+-----------
+
+``make area-report`` shows where the standard-cell area of a build goes. It reads the synthesized
+netlist and the DEF of every stage, and prints the utilization of ``6_final.def`` as the
+specification counts it (fill excluded), the final cells by class (spare cells, ties, clock tree,
+hold, port and repair buffers, rebuilt logic, scan flip-flops and the rest) with their main masters,
+and the cells that each stage added, removed and resized, matched by instance name. A cell is
+classed by its name only if synthesis did not make it, because some registers carry names such as
+``load_word`` that the flow also uses. The tables are also written to ``reports/area.rpt``, or to
+``AREA_REPORT`` if you set it. Its utilization must agree with ``make floorplan-check``.
