@@ -38,7 +38,7 @@ SYNTH_KEY := $(call checksum,$(RTL_FILES) $(FUNC_SDC) $(SDC_BODIES) tools/synth.
 FLOORPLAN_KEY := $(call checksum,$(FLOW_DIR)/setup.tcl $(PNR_HOOKS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl $(OUTLINE_TABLE) $(SCAN_FILES),$(SYNTH_KEY) $(call values,$(FLOORPLAN_VARS)))
 PLACE_KEY := $(call checksum,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl,$(FLOORPLAN_KEY) $(call values,$(PLACE_VARS)))
 CTS_KEY := $(call checksum,$(FLOW_DIR)/cts.tcl,$(PLACE_KEY) $(call values,$(CTS_VARS)))
-ROUTE_KEY := $(call checksum,$(FLOW_DIR)/route.tcl,$(CTS_KEY) $(call values,$(ROUTE_VARS)))
+ROUTE_KEY := $(call checksum,$(FLOW_DIR)/route.tcl $(FLOW_DIR)/ties.tcl,$(CTS_KEY) $(call values,$(ROUTE_VARS)))
 FINISH_KEY := $(call checksum,$(FLOW_DIR)/finish.tcl,$(ROUTE_KEY) $(call values,$(FINISH_VARS)))
 GDS_KEY := $(call checksum,$(FLOW_DIR)/gds.py,$(FINISH_KEY))
 

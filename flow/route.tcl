@@ -17,6 +17,7 @@ report_stage 5_global_route
 # repair on global routes, rerouting only what the repairs touch
 global_route -start_incremental
 repair_design
+source $::env(FLOW_DIR)/ties.tcl
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
