@@ -76,8 +76,9 @@ MACRO_M5_PITCH := 12.6
 MACRO_M5_OFFSET := 3
 TAP_OFFSET := 15
 TAP_LENGTH := 20
-# factor on the SRAMs' timing checks in the flow, for the hold that sign-off reads tighter
-SRAM_CHECK_DERATE := 1.55
+# Factor on the SRAMs' timing checks in the flow, for the hold that sign-off reads tighter.
+# At 1.55 sign-off left the SRAM pins 0.119 ns of hold, more than they need.
+SRAM_CHECK_DERATE := 1.4
 FLOORPLAN_VARS := OUTLINE_TABLE SRAM_CHECK_DERATE CORE_UTILIZATION CELL_AREA_GROWTH DIE_ASPECT CORE_MARGIN CHANNEL_MIN COEF_GAP_MIN MACRO_HALO_X MACRO_HALO_Y \
   EAST_PINS WEST_PINS PIN_INSET PIN_LAYER_H PIN_LAYER_V ROOT_GATES PNR_DONT_USE RAIL_WIDTH \
   M5_SPREAD_WIDTH M5_SPREAD_ROWS TM1_STRAP_WIDTH TM1_STRAP_PITCH TM1_STRAP_OFFSET \
@@ -85,9 +86,10 @@ FLOORPLAN_VARS := OUTLINE_TABLE SRAM_CHECK_DERATE CORE_UTILIZATION CELL_AREA_GRO
 
 # placement
 PLACE_DENSITY := 0.70
-# Sign-off read the multipliers' paths about 0.1 ns slower than the flow, so
-# repair aims at 0.8 ns of setup slack, which cost 0.24% of cell area.
-SETUP_MARGIN := 0.8
+# Sign-off reads the 160 MHz setup about 0.04 ns better than the flow's final timing
+# (R7: +0.116 against +0.075 ns), so repair keeps 0.15 ns in hand. The 0.8 ns of earlier
+# releases cost about 30,000 um2 of cells, and 1,583 ends never reached it.
+SETUP_MARGIN := 0.15
 # Spare cells, about 1.8% of the placed cells: a grid cluster within SPARE_REACH um of every
 # point of the rows along x and along y, a flip-flop in every fourth grid cluster, and one
 # cluster beside each SRAM's enable pins (doc/plan.rst, Spare cells)
@@ -106,7 +108,9 @@ PLACE_VARS := PORT_FLOP_PORTS PORT_FLOP_INSET PLACE_DENSITY SETUP_MARGIN SPARE_R
 
 # clock tree
 CTS_CLUSTER_SIZE := 8
-CTS_CLUSTER_DIAMETER := 60
+# Leaves span up to 80 um, so that they fill towards eight sinks. Wider leaves saved more
+# buffers but moved the link registers' clock later than the chip's budget allows.
+CTS_CLUSTER_DIAMETER := 80
 CTS_MAX_SKEW := 0.15
 CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
 HOLD_MARGIN := 0.08
