@@ -154,13 +154,17 @@ Clock tree and timing repair
 ----------------------------
 
 Trees are built from buffers of drive 8 and 16, with leaves of at most eight sinks, the library's
-fanout limit, and a skew limit of 150 ps. Then each clock leaf of the lane buffers' 768 read
+fanout limit, that span up to 80 um, and a skew limit of 150 ps. Leaves of 60 um served five sinks
+on average. Wider leaves or buffers of drive 4 saved more cells but moved the registers' mean
+clock arrival, which the chip balances to, by more than 0.02 ns at the fast corner
+(``runs/026-area-recovery.rst``). Then each clock leaf of the lane buffers' 768 read
 registers (``READ_SKEW_REGS``) gets one ``sg13g2_buf_2`` in front of those registers, which
 clocks them about 0.17 ns after their SRAMs at the slow corner, so that the SRAM read meets
 160 MHz. The constraints are then read again so that port delays count from the tree's mean
-arrival. Setup is repaired with ``SETUP_MARGIN`` in hand and hold with 0.08 ns. The SRAMs ask up
-to 0.33 ns of hold at the fast corner, and their hold checks are derated by 1.55
-(``SRAM_CHECK_DERATE``), which keeps them about 0.1 ns clear at sign-off. Release 1.2 repaired
+arrival. Setup is repaired with ``SETUP_MARGIN`` (0.15 ns) in hand, because sign-off reads the
+160 MHz grade about 0.04 ns better than the flow's final timing, and hold with 0.08 ns. The SRAMs
+ask up to 0.33 ns of hold at the fast corner at the slews they see, and their hold checks are
+derated by 1.4 (``SRAM_CHECK_DERATE``), which keeps them about 0.12 ns clear at sign-off. Release 1.2 repaired
 hold with 0.15 ns on every path, which padded the link inputs with 0.4 to 0.8 ns of delay that
 the 160 MHz window cannot take.
 
@@ -169,7 +173,10 @@ Routing
 
 Signals and clocks route on Metal2 to Metal5. Global routing keeps 25% of the tracks on Metal2
 and Metal3 and 10% above in reserve for the detailed router, repairs timing on its routes, and
-cures antenna violations before detailed routing. Fill cells without decap fill the rows before
+cures antenna violations before detailed routing. Repair gives every tied SRAM pin a tie cell of its
+own, so after routing's last repair_design ``flow/ties.tcl`` joins the ties of neighbouring pins of
+one SRAM, up to ``TIE_SHARE`` (8) pins a tie cell, and marks the joined nets so that later repairs
+leave them. Fill cells without decap fill the rows before
 detailed routing.
 
 ECO
