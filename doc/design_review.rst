@@ -487,3 +487,48 @@ project as it stood at release 1.2, before the job was started.
        stand beside their pins, near the mean arrival, with no offset listed.
      - ``slack``, ``clocks`` and ``sdc`` of ``signoff/dpb_160.toml``
        (setup +0.116 ns, hold +0.033 ns on the link inputs)
+
+Review of the area recovery
+---------------------------
+
+Three cases were worked through before the area recovery of release 1.5
+(``runs/026-area-recovery.rst``), which cuts repair, clock and hold cells in
+release 1.4's outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A hold margin of 0 fails the flow's gate (about -0.026 ns after
+       routing) and sign-off (about -0.047 ns) for about 5,000 um2 of cells.
+     - serious
+     - Hold repair keeps 0.08 ns in hand after each repair at the clock tree
+       and global route stages, and the SRAM checks' derate falls only to
+       1.4, which left the SRAM pins 0.120 ns of hold at sign-off.
+     - ``make flow-gate`` on the final slack, and ``slack`` in both
+       configurations (hold +0.062 ns at the fast corner, run 026)
+   * - A2
+     - A rebuilt tree moves the insertion delay. With the fast mean 0.04 ns
+       later, the link input hold at the chip falls to about -0.007 ns.
+     - serious
+     - Leaves grow from 60 to 80 um only. Wider leaves (100 and 120 um) and
+       smaller tree buffers moved the registers' or the link registers'
+       clock beyond 0.02 ns fast or 0.05 ns slow and were dropped.
+     - ``make clock-report`` against R7's table (registers 0.888 and 2.099 ns,
+       link inputs 0.900 and 2.057 ns, fast and slow), and ``slack`` and
+       ``clocks`` in both configurations
+   * - A3
+     - Ties shared before routing's repair_design are split again, and the
+       spare cells' ties are at the fanout limit already.
+     - minor
+     - Ties are shared after the last repair_design, eight pins a tie cell,
+       and their nets are marked so that later repairs leave them. The spare
+       cells' ties stay as ``flow/spares.tcl`` makes them.
+     - ``electrical`` in sign-off (fanout 8 of 8), ``make floorplan-check``
+       and the equivalence proof (``make equiv``)

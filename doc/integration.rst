@@ -8,13 +8,14 @@ tells you how to place, power, clock, reset and test a bank, and which files
 describe it. The behaviour at the ports and the register map are in the
 interface specification (Converter bank interface).
 
-Figures on this page are from the layout of release 1.3, the clean build R6
-(commit ``7b622d3``, routed DEF checksum ``510552141183``, the layout of R5),
-which is signed off and released at 130 MHz and at 160 MHz, unless a table
-names its own run. It is a drop-in for
-release 1.2 (commit ``45733b7``): size, pins, layers, shapes and supply taps
-are the same, and only the clock insertion delay moved (see Clocks). The SRAM
-hold in test mode, which release 1.2 made in metal only, is part of the RTL.
+Figures on this page are from the layout of release 1.5, the clean build R8
+(commit ``a71ed5d``, routed DEF checksum ``fcaaabda6846``), which is signed off
+and released at 130 MHz and at 160 MHz, unless a table names its own run. It
+is a drop-in for release 1.2 (commit ``45733b7``) and for releases 1.3 and
+1.4: size, pins, layers, shapes and supply taps are the same, and the clock
+insertion delay, the power and the pins' antenna figures moved (see Clocks and
+Power). The SRAM hold in test mode, which release 1.2 made in metal only, is
+part of the RTL.
 
 Outline and orientation
 -----------------------
@@ -71,36 +72,36 @@ below for the block's share.
 Power and IR drop by mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power runs P8 (130 MHz) and P9 (160 MHz), at the typical corner, 1.2 V and
-25 C, with activity from the testbench on the routed netlist of R5's layout
+Power runs P10 (130 MHz) and P11 (160 MHz), at the typical corner, 1.2 V and
+25 C, with activity from the testbench on the routed netlist of R8's layout
 and its parasitics (see Converter bank power), give:
 
 =====================  ===========================  ===========================
 Mode                   130 MHz: cells, clock,       160 MHz: cells, clock,
                        SRAMs, total (mW), drop      SRAMs, total (mW), drop
 =====================  ===========================  ===========================
-full load              82.8, 24.4, 22.7, 129.9      101.6, 30.0, 27.9, 159.4
-                       0.58%                        0.71%
-full load x 1.25       162.3, 0.72%                 199.3, 0.89%
-fundamental only       14.5, 7.6, 0.23, 22.2        17.7, 9.3, 0.28, 27.3
-idle                   4.9, 3.1, 0.003, 8.0         6.0, 3.7, 0.003, 9.7
-scan shift, 25 MHz     31.0, 6.9, 3.2, 41.2         31.0, 6.9, 3.2, 41.2
+full load              81.1, 22.1, 22.7, 125.9      99.5, 27.2, 27.9, 154.6
+                       0.55%                        0.68%
+full load x 1.25       157.4, 0.69%                 193.3, 0.85%
+fundamental only       14.4, 7.0, 0.23, 21.6        17.7, 8.6, 0.28, 26.6
+idle                   5.0, 2.8, 0.003, 7.8         6.1, 3.4, 0.003, 9.6
+scan shift, 25 MHz     30.5, 6.3, 3.2, 40.0         30.5, 6.3, 3.2, 40.0
 =====================  ===========================  ===========================
 
 SRAM figures are estimates, because the SRAM Liberty gives one fixed energy
 for each access. The drop is the block's own, from its five taps a rail to the
 worst cell, at that power, on the worse rail. At 1.25 times full load at
-160 MHz the block takes 0.89% (10.6 mV) of the specification's 2%, which
-leaves about 13.4 mV for the chip's TopMetal2 straps, bumps and package above
+160 MHz the block takes 0.85% (10.2 mV) of the specification's 2%, which
+leaves about 13.8 mV for the chip's TopMetal2 straps, bumps and package above
 the taps.
 
-At the fast corner (1.32 V, -40 C) full load draws 163.3 mW at 130 MHz and
-200.5 mW at 160 MHz, with a worst drop of 0.60% and 0.74% of that supply, and
-at the slow corner (1.08 V, 125 C) 105.7 and 129.8 mW (same runs and
-activity). Size each bank's share of the chip's supply for 164 mW at 130 MHz
-or 201 mW at 160 MHz.
+At the fast corner (1.32 V, -40 C) full load draws 158.3 mW at 130 MHz and
+194.4 mW at 160 MHz, with a worst drop of 0.57% and 0.70% of that supply, and
+at the slow corner (1.08 V, 125 C) 102.7 and 126.1 mW (same runs and
+activity). Size each bank's share of the chip's supply for 159 mW at 130 MHz
+or 195 mW at 160 MHz.
 
-Scan shift with random data in all eight chains draws about 41 mW, 32% of full
+Scan shift with random data in all eight chains draws about 40 mW, 32% of full
 load at 130 MHz, or about 34 mA from 1.2 V. Before the change ``sram_scan_hold`` it drew
 57.9 mW, 20.9 mW of it in the SRAMs, whose enables then followed the scan
 flip-flops (power run P4). The SRAMs now draw 3.2 mW in scan shift, for their
@@ -130,38 +131,40 @@ The clocks are asynchronous to each other. Both must run while either reset is
 low. In scan shift both are driven with the same 40 ns waveform.
 
 The insertion delay of the block's trees, from the clock pin, in ns without
-derates, of R5's layout (``make clock-report`` on the layout of commit
-``60d2d37``) beside release 1.2's (the released layout of commit ``45733b7``):
+derates, of R8's layout (``make clock-report``) beside release 1.4's (R7, the
+layout of releases 1.3 and 1.4):
 
 ==========================  =====  =====================  =====================  ======================
-Sinks                       Count  Slow: min, mean, max   Fast: min, mean, max   Release 1.2, slow/fast
+Sinks                       Count  Slow: min, mean, max   Fast: min, mean, max   Release 1.4, slow/fast
 ==========================  =====  =====================  =====================  ======================
-``clk`` registers           8,264  2.019, 2.130, 2.310    0.849, 0.899, 0.961    2.221 / 0.938
-``clk`` SRAM clock pins     21     1.982, 2.086, 2.114    0.832, 0.869, 0.903    2.171 / 0.914
-lane read registers         768    2.211, 2.257, 2.310    0.928, 0.946, 0.961    not reported
-link input registers        55     2.022, 2.072, 2.080    0.865, 0.892, 0.894    2.256 / 0.953
-link output registers       55     2.019, 2.056, 2.086    0.865, 0.884, 0.897    2.238 / 0.947
-strobe register             1      2.085                  0.889                  2.192 / 0.916
-``apb_clk`` registers       93     0.497, 0.499, 0.501    0.202, 0.203, 0.204    0.494 / 0.201
+``clk`` registers           8,264  2.004, 2.099, 2.293    0.818, 0.888, 0.982    2.130 / 0.899
+``clk`` SRAM clock pins     21     1.988, 2.028, 2.079    0.815, 0.853, 0.896    2.086 / 0.869
+lane read registers         768    2.189, 2.231, 2.293    0.916, 0.941, 0.982    2.257 / 0.946
+link input registers        55     2.054, 2.057, 2.081    0.898, 0.900, 0.901    2.072 / 0.892
+link output registers       55     2.054, 2.058, 2.081    0.876, 0.899, 0.901    2.056 / 0.884
+strobe register             1      2.071                  0.888                  2.085 / 0.889
+``apb_clk`` registers       93     0.509, 0.511, 0.514    0.206, 0.207, 0.208    0.499 / 0.203
 ==========================  =====  =====================  =====================  ======================
 
-The last column gives release 1.2's means. The lane read registers are
-clocked about 0.17 ns after their SRAMs on purpose, to give the SRAM read its
+The last column gives release 1.4's means. The lane read registers are
+clocked about 0.2 ns after their SRAMs on purpose, to give the SRAM read its
 time at 160 MHz (Converter bank specification, 160 MHz speed grade).
 
 The port budgets of the constraints count from the mean arrival at the
 registers. The link's edge registers stand beside their pins and arrive within
 60 ps of that mean, so the solver's flops that launch into ``link_in_*`` and
 capture ``link_out_*`` should see ``clk`` with the same latency as the bank's
-registers, about 2.13 ns at the slow corner and 0.90 ns at the fast corner in
-R5's layout. That is 0.09 ns (slow) and 0.04 ns (fast) less than in release
-1.2, so a chip that balanced its clock to release 1.2 must take the new
-latency from the Liberty models, which carry each clock pin's insertion as
+registers, about 2.10 ns at the slow corner and 0.89 ns at the fast corner in
+R8's layout. That is 0.03 ns (slow) and 0.01 ns (fast) less than in releases
+1.3 and 1.4, and 0.12 ns and 0.05 ns less than in release 1.2, so a chip that
+balanced its clock to an earlier release must take the new latency from the
+Liberty models, which carry each clock pin's insertion as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The models give
 every port's arcs from the clock pin, so a top that balances its clock to the
 models' latency closes the link paths with the specification's budgets, at
-130 MHz and at 160 MHz. Nothing else in the abstract changed: size, pins,
-layers, shapes and taps equal release 1.2's (``make lef-compare``).
+130 MHz and at 160 MHz. Nothing else in the abstract changed but the pins'
+antenna figures: size, pins, layers, shapes and taps equal release 1.2's
+(``make lef-compare``).
 
 Resets
 ------

@@ -276,7 +276,9 @@ release 1.2: die, core, pins with their layers and shapes, the ten supply taps
 and the SRAM places are read from release 1.2's routed layout
 (``flow/release_1_2_outline.tsv``), and the LEF view is compared with release
 1.2's in every build (``make lef-compare``). The cell growth of the faster
-clock is taken inside that core. Utilization rises from 62.9% to 64%.
+clock is taken inside that core. Utilization rose from 62.9% to 64.0% in
+releases 1.3 and 1.4, and release 1.5 brings it back to 62.8%, still over the
+62% target (``runs/026-area-recovery.rst``).
 
 =======================  ===========  ===========================================
 Port or path             Budget       Left inside the block at 160 MHz
@@ -306,7 +308,7 @@ clock latency, which the port's reference register and the link register do
 not share. A delay cell of about 0.34 ns at the slow corner (0.08 ns fast) fits
 the window. Hold repair with a 0.15 ns margin on every path would overshoot it
 by about 0.2 ns, so repair keeps a 0.08 ns margin and the SRAMs' hold checks
-get their room from a derate of 1.55. A scan flip-flop without the scan
+get their room from a derate of their checks (1.4 since release 1.5). A scan flip-flop without the scan
 multiplexer would not widen the window, because it trades setup for hold
 almost one for one. Outputs leave 6.25 - 0.1875 - 5.0 = 1.06 ns for
 clock-to-output (0.36 ns) and the path to the pin.

@@ -171,6 +171,35 @@ Every run of the checks also feeds them a bad input, which must fail:
 Results
 -------
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 keeps the layout's outline and netlist function and recovers
+standard-cell area (``runs/026-area-recovery.rst``). Run P10 (130 MHz) and run
+P11 (160 MHz) are ``make power-modes-130`` and ``make power-modes-160`` within
+the clean build R8 (commit ``a71ed5d``, DEF checksum ``fcaaabda6846``). Against
+P8 and P9 on release 1.4's layout, in mW at the typical corner:
+
+=====================  =======  =======  ======  =======  =======  ======
+Mode                   P8       P10      change  P9       P11      change
+=====================  =======  =======  ======  =======  =======  ======
+full load              129.9    125.9    -3.9    159.4    154.6    -4.8
+  of it clock          24.4     22.1     -2.2    30.0     27.2     -2.7
+fundamental only       22.2     21.6     -0.6    27.3     26.6     -0.7
+idle                   8.0      7.8      -0.2    9.7      9.6      -0.2
+scan shift, 25 MHz     41.2     40.0     -1.2    41.2     40.0     -1.2
+full load, slow        105.7    102.7    -3.0    129.8    126.1    -3.7
+full load, fast        163.3    158.3    -4.9    200.5    194.4    -6.1
+=====================  =======  =======  ======  =======  =======  ======
+
+The clock network gave 2.2 of the 3.9 mW at full load at 130 MHz, because the
+tree has 1,827 buffers instead of 2,146, and the other standard cells 1.7 mW,
+among which the flow now adds about 47,000 um2 fewer repair buffers, ties, hold
+cells and rebuilt cells (power was not split by class). SRAM power is unchanged. The targets hold:
+idle 7.6% and 7.5% of full load (limit 15%), fundamental only 20.7% and
+20.7% (25%), the SRAMs' fundamental share 8.0% (25%), and the static drop
+at 1.25 times full load 0.69% and 0.85% (2%).
+
 160 MHz grade
 ~~~~~~~~~~~~~
 

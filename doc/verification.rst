@@ -696,6 +696,17 @@ collars' idle clock enable, a four-state check of the enable at the fall of
 design (run 025 gives the test that would catch each). No proof was made for
 any of them.
 
+The clean build R8 of release 1.5 (commit ``a71ed5d``,
+``runs/026-area-recovery.rst``) drew the same mutants. Its two sign-off runs
+and two release runs all caught 26 of 30 over all modules, with mutant 5 set
+aside and redrawn and survivors 3, 12, 13 and 17, and 16 of 20 in control
+logic, with survivors 97, 98, 99 and 103 and mutant 104 proved equivalent.
+All four ended in SIGNOFF PASS, and release 1.5 is made from R8 on that
+verdict. Mutant 13, which R7's release runs set aside, is a survivor in each
+of them; it shows only when its clock gate's test pin rises, which only a
+scan shift through that gate on a stitched netlist would do, and it stays a
+weakness of the testbench beside 3, 12 and 17.
+
 APB reset sweep
 ---------------
 

@@ -217,3 +217,11 @@ cells and SRAMs.
      - 1
      - 0
      - 2.97
+   * - `026 <026-area-recovery.rst>`_
+     - final, area recovery in release 1.4's outline, clean build R8, both clocks signed off, release 1.5
+     - 0.019
+     - 0
+     - 0.071
+     - 1
+     - 0
+     - 2.92
