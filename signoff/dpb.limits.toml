@@ -81,9 +81,10 @@ load_ff = 15.0
 figure = "bench_step_cycles"
 max = 2600
 
-# outline at 62% utilization, aspect 1.5:1: 2.87 mm2 of cells and SRAMs
-# placed at RTL freeze needs a 4.63 mm2 core and a die of about 4.76 mm2;
-# the bound leaves about 1% for fixes after the freeze
+# outline at 62% utilization, aspect 1.5:1: 2.92 mm2 of cells and SRAMs
+# placed in release 1.5 (spare cells and the 160 MHz grade's repair in)
+# needs a 4.70 mm2 core and a die of about 4.84 mm2; the bound admits
+# utilization down to about 61.5%
 [[goal]]
 figure = "die_area_um2"
-max = 4800000
+max = 4890000
