@@ -233,8 +233,10 @@ earlier than the next ``clk`` edge. Leave it in this order:
 #. Lower ``scan_mode`` while both resets are low.
 #. Release both resets, each after its minimum length (80 ns and 40 ns).
 
-The bank then starts as after any reset, with the SRAM words of before test
-mode, so coefficients and states need not be loaded again. Input words read
+The bank then starts as after any reset, with the SRAM words and the step
+record of before test mode, so coefficients and states need not be loaded
+again, and the first step goes on from the states that the last step before
+test mode wrote. Input words read
 as missing until the link or a load writes them again, as after any core
 reset (Converter bank interface, SRAMs in test mode). The project's scan shift
 simulation runs this sequence on the routed netlist of every build, with random

@@ -166,10 +166,10 @@ same word of the next buffer. A copied row reads no input and no coefficient,
 is checked for parity like any row, and returns no current. Its word is written
 with correct parity, or with both parity bits inverted if the read had a
 parity error. Other inactive rows are neither read nor written. The previous
-step is the last step started since ``rst_n``, so the first step after a reset
-copies nothing. From the first step after ``rst_n`` or after a load, the state
-of an inactive row is therefore the last one computed, in both buffers, however
-many steps the row stays inactive.
+step is the last step that ran to its end; resets and test mode do not change
+it (see Buffers). The state of an inactive row is therefore the last one
+computed or loaded, in both buffers, however many steps the row stays inactive
+and whatever resets come between.
 
 Buffers
 -------
@@ -178,8 +178,27 @@ Each lane has two buffers, A and B, of 256 words. Slot s, operand index n
 (states 0 to 15, inputs 16 to 19) is word 32s + n. In a step one buffer is
 current, from which states and inputs are read, and the other is next, which
 takes the step's write-backs and the link's voltages. The buffers swap roles at
-the start of every step. After ``rst_n``, A is current and B is next, so the
-first step reads B.
+the start of every step.
+
+A step record keeps which buffer the last step wrote and which rows it made
+active. Its registers have no reset, are on no scan chain and hold their value
+while ``scan_mode`` is 1, so they keep the record through ``rst_n`` and through
+test mode. After ``rst_n``, with or without test mode, the buffers take the
+roles that they had before the reset, and the first step reads the states that
+the last step wrote and copies the rows that it made active and are inactive
+now, as if no reset had come. A step cut by ``rst_n`` counts as not run: the
+first step after the reset reads the states that the cut step read, and also
+copies each row that the cut step made active and is inactive now, so that
+such a row holds its state of before the cut step in both buffers.
+
+The record is written at the second rising edge of ``clk`` after the edge that
+samples the strobe's rising edge, and at the edge after the one at which the
+step ends (``STATUS.BUSY`` falls). If ``rst_n`` falls in the ``clk`` cycle
+before one of these edges, the record may keep its earlier content or fail
+its check. The record carries a complement of itself as its check. A record
+that fails it, as one left by power-up does with a probability of about
+1 - 2\ :sup:`-33`, leaves A current and B next after ``rst_n``, so that the
+first step reads B and copies nothing.
 
 Every input word of every buffer has a received flag. The flags of a buffer
 are cleared when it becomes next, and a flag is set when a voltage is written
@@ -322,7 +341,7 @@ Addresses are byte offsets. Reserved bits read 0 and ignore writes.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
+     - 0 but CURRENT, which the step record sets
      - [0] BUSY (step running), [1] BIST_BUSY, [2] BIST_DONE, [3] BIST_FAIL (any SRAM), [4] CURRENT (0: A is current, 1: B)
    * - 0x00C
      - ``BIST_CTRL``
@@ -496,7 +515,8 @@ Reset          Must be held low for at least               Reason
 =============  ==========================================  ====================
 
 * ``rst_n`` clears the core: the registers, the counters, the slot table, the
-  queue, the sequencer (to idle, A current) and BIST (to idle, results
+  queue, the sequencer (to idle, with the buffers' roles taken from the step
+  record, see Buffers) and BIST (to idle, results
   cleared), and every received flag of both buffers. SRAM contents are kept,
   except the word accessed in the cycle in which ``rst_n`` falls, and every
   word if ``rst_n`` falls while BIST runs. Input words loaded before a reset
@@ -574,7 +594,9 @@ cycles, so that no SRAM access is in flight when ``scan_mode`` rises. Raise
 #. Release both resets, each after at least its minimum length (Resets).
 
 The core and the APB side then start as after any reset, and every SRAM
-holds the words that it held when test mode was entered. The words that
+holds the words that it held when test mode was entered. The step record is
+kept as well, so the first step goes on from the states that the last step
+before test mode wrote (Buffers). The words that
 ``rst_n`` can cost (the word accessed in the cycle of its fall, and every word
 in mid-BIST) are not lost while ``scan_mode`` is 1, because no SRAM is enabled
 then. As after any ``rst_n``, every received flag is cleared, so input words
