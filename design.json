@@ -18,6 +18,7 @@
     "rtl/dpb_regs.sv",
     "rtl/dpb_reset_sync.sv",
     "rtl/dpb_scan_out.sv",
+    "rtl/dpb_step_record.sv",
     "rtl/dpb_sequencer.sv",
     "rtl/dpb_sram_256x48.sv",
     "rtl/dpb_sram_512x32.sv",

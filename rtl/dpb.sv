@@ -296,6 +296,7 @@ module dpb
     .clk             (clk),
     .clk_ctrl        (clk_ctrl),
     .rst_n           (core_rst_n),
+    .scan_mode       (scan_mode),
     .step_strobe     (step_strobe),
     .cfg_enable      (cfg_enable),
     .slot_table      (slot_table),

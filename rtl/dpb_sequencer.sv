@@ -6,6 +6,7 @@ module dpb_sequencer
   input  logic                        clk,
   input  logic                        clk_ctrl,
   input  logic                        rst_n,
+  input  logic                        scan_mode,
 
   // strobe and configuration
   input  logic                        step_strobe,
@@ -96,6 +97,42 @@ module dpb_sequencer
   logic [SLOTS-1:0]   previous_enable;
   logic [3:0]         previous_mask [SLOTS];
 
+  // step record, kept through rst_n and test mode
+  logic               restored;
+  logic               restore;
+  logic               step_done;
+  logic               record_write;
+  logic               record_cur_buf_in;
+  logic [4*SLOTS-1:0] record_rows_in;
+  logic               record_valid;
+  logic               record_cur_buf;
+  logic [4*SLOTS-1:0] record_rows;
+
+  dpb_step_record u_record (
+    .clk         (clk),
+    .scan_mode   (scan_mode),
+    .write       (record_write),
+    .cur_buf_in  (record_cur_buf_in),
+    .rows_in     (record_rows_in),
+    .valid       (record_valid),
+    .cur_buf_out (record_cur_buf),
+    .rows_out    (record_rows)
+  );
+
+  // restore the record at the first edge out of reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restored <= 1'b0;
+    end else begin
+      restored <= 1'b1;
+    end
+  end
+
+  assign restore = !restored && record_valid;
+
+  // The shadow takes the record's rows as if they were the last step's
+  // enables and masks, so that the first step copies them where they are
+  // inactive now.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_enable <= '0;
@@ -104,6 +141,11 @@ module dpb_sequencer
         shadow_type[s] <= '0;
         shadow_mask[s] <= '0;
         previous_mask[s] <= '0;
+      end
+    end else if (restore) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        shadow_enable[s] <= record_rows[4*s +: 4] != 4'd0;
+        shadow_mask[s] <= record_rows[4*s +: 4];
       end
     end else if (start) begin
       previous_enable <= shadow_enable;
@@ -476,16 +518,45 @@ module dpb_sequencer
     end else begin
       count_step <= start;
       count_overrun <= strobe_rise && !start;
-      if (start) begin
+      if (restore) begin
+        cur_buf <= record_cur_buf;
+      end else if (start) begin
         cur_buf <= !cur_buf;
       end
       swap_pending <= start;
       lane_swap <= swap_pending;
-      if (lane_swap) begin
+      if (restore) begin
+        lane_cur_buf <= record_cur_buf;
+      end else if (lane_swap) begin
         lane_cur_buf <= cur_buf;
       end
     end
   end
+
+  // flag the edge after the step's end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_done <= 1'b0;
+    end else begin
+      step_done <= (state == TAIL) && (row_end == '0) && !out_shift;
+    end
+  end
+
+  // Write the record in the cycle after a step starts, with the buffer
+  // that the step reads as the newest and the rows of both steps, and again
+  // after the step ends, with its own buffer and rows. A step cut by rst_n
+  // then counts as not run, and its rows are copied back.
+  logic [4*SLOTS-1:0] previous_rows;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      previous_rows[4*s +: 4] = {4{previous_enable[s]}} & previous_mask[s];
+      record_rows_in[4*s +: 4] = active_mask[s] | (step_done ? 4'd0 : previous_rows[4*s +: 4]);
+    end
+  end
+
+  assign record_write = count_step || step_done;
+  assign record_cur_buf_in = step_done ? cur_buf : !cur_buf;
 
   // The root gates add one cycle, and every gated register of the step is
   // first clocked two edges after busy rises and last clocked two edges after
