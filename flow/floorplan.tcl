@@ -357,7 +357,7 @@ place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -min_
 # swap in the scan flip-flops before the grid is built
 if {$::env(SCAN)} {
   source $::env(SCAN_TCL)
-  scan_swap
+  scan_swap $::env(SCAN_KEEP_OFF)
 }
 
 # hold the lanes in their rows for global placement

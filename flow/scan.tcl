@@ -54,8 +54,17 @@ proc scan::drop_idle_ties {block} {
     return $dropped
 }
 
-# Replace flip-flops by scan flip-flops and put every clock gate's test enable on scan_en
-proc scan_swap {} {
+# Tell whether an instance stays off the chains
+proc scan::kept_off {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+# Replace flip-flops by scan flip-flops and put every clock gate's test enable on scan_en,
+# except for the instances that match one of the patterns
+proc scan_swap {{keep_off {}}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set scan_en [scan::port_net $block scan_en]
@@ -63,8 +72,18 @@ proc scan_swap {} {
     set swapped 0
     set kept 0
     set gates 0
+    set off 0
     foreach inst [$block getInsts] {
         set cell [[$inst getMaster] getName]
+
+        # leave registers that must outlast scan test, and their gates, as synthesized
+        if {[scan::kept_off [$inst getName] $keep_off]} {
+            if {[scan::is_flop $cell] || [regexp {^sg13g2_s?lgcp_} $cell]} {
+                if {[scan::is_scan_flop $cell]} { error "scan_swap: [$inst getName] must stay off the chains but is a scan flop" }
+                incr off
+                continue
+            }
+        }
 
         # give a plain flop its scan twin of the same drive, with Q_N only where Q_N is read
         if {[regexp {^sg13g2_dfrbp(q?)_([0-9]+)$} $cell -> plain drive]} {
@@ -129,7 +148,7 @@ proc scan_swap {} {
     }
 
     set ties [scan::drop_idle_ties $block]
-    puts "scan_swap: $swapped flip-flops swapped, $kept already scan, $gates clock gates moved to scan_en, $ties idle tie cells removed"
+    puts "scan_swap: $swapped flip-flops swapped, $kept already scan, $gates clock gates moved to scan_en, $off flip-flops and gates kept off the chains, $ties idle tie cells removed"
 }
 
 # Follow a clock net back through gates and buffers to its port
