@@ -9,6 +9,7 @@
     "rtl/dpb_clock_gate.sv",
     "rtl/dpb_clock_root.sv",
     "rtl/dpb_coef_store.sv",
+    "rtl/dpb_hold_flop.sv",
     "rtl/dpb_lane.sv",
     "rtl/dpb_lane_mac.sv",
     "rtl/dpb_link_in.sv",

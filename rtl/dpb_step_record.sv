@@ -16,7 +16,9 @@ module dpb_step_record
   // These registers have no reset and are left off the scan chains, so that
   // the record outlasts rst_n and test mode. Their gate stays shut while
   // scan_mode is 1, and its test enable is tied low so that scan shift
-  // cannot clock them.
+  // cannot clock them. They are instantiated cells, so that a simulation
+  // that starts from unknown values can give them a random start, as
+  // silicon does.
   logic record_clk;
 
   dpb_clock_gate u_gate (
@@ -26,12 +28,28 @@ module dpb_step_record
     .gclk        (record_clk)
   );
 
+  logic [4*SLOTS:0] record_in;
+  logic [4*SLOTS:0] check_in;
   logic [4*SLOTS:0] record;
   logic [4*SLOTS:0] record_check;
 
-  always_ff @(posedge record_clk) begin
-    record <= {cur_buf_in, rows_in};
-    record_check <= ~{cur_buf_in, rows_in};
+  // The check is the complement only when the gate opens for a write, so a
+  // clock edge that reaches the registers without one leaves no valid record.
+  assign record_in = {cur_buf_in, rows_in};
+  assign check_in = write ? ~record_in : record_in;
+
+  for (genvar bit_index = 0; bit_index <= 4 * SLOTS; bit_index++) begin : g_bit
+    dpb_hold_flop u_value (
+      .clk (record_clk),
+      .d   (record_in[bit_index]),
+      .q   (record[bit_index])
+    );
+
+    dpb_hold_flop u_check (
+      .clk (record_clk),
+      .d   (check_in[bit_index]),
+      .q   (record_check[bit_index])
+    );
   end
 
   // accept the record only with its complement
