@@ -24,6 +24,8 @@ export PNR_HOOKS
 SIM_TOOL := poppy
 SIMULATOR = $(SIM_TOOL) sim
 SIM_RANDOM_START = --two-state=random:{seed} --two-state-module dut
+# random start of the step record's register cells alone, in runs that start from X
+SIM_RECORD_START = --two-state=random:{seed} --two-state-module sg13g2_dfrbp_1
 VERILATE_CMD = $(SIM_TOOL) verilate
 FOUR_STATE_CMD = bash tools/four_state.sh
 
