@@ -214,7 +214,7 @@ floorplan-check: $(BUILD_DIR)/6_final.odb
 SCAN_SHIFT_DIR ?= build/scan_shift
 SCAN_SHIFT_ARGS ?= --hold pass
 scan-shift: $(BUILD_DIR)/6_final.odb
-	SIMULATOR="$(SIMULATOR)" python3 tests/scan_shift/scan_shift.py $(BUILD_DIR)/6_final.v --work $(SCAN_SHIFT_DIR) $(SCAN_SHIFT_ARGS)
+	SIMULATOR="$(SIMULATOR)" SIM_RECORD_START="$(SIM_RECORD_START)" python3 tests/scan_shift/scan_shift.py $(BUILD_DIR)/6_final.v --work $(SCAN_SHIFT_DIR) $(SCAN_SHIFT_ARGS)
 
 # The SRAM hold must fail on a copy of the routed netlist in which one SRAM's A_MEN follows the
 # core in test mode
@@ -223,14 +223,14 @@ SCAN_HOLD_FAULT_SRAM ?= u_coef_store.g_sram[2].u_sram.u_macro
 scan-hold-fault: $(BUILD_DIR)/6_final.odb
 	python3 tests/scan_shift/plant_hold_fault.py $(BUILD_DIR)/6_final.v $(SCAN_HOLD_FAULT_DIR)/6_final.v \
 	  --sram "$(SCAN_HOLD_FAULT_SRAM)" --pin A_MEN
-	SIMULATOR="$(SIMULATOR)" python3 tests/scan_shift/scan_shift.py $(SCAN_HOLD_FAULT_DIR)/6_final.v --work $(SCAN_HOLD_FAULT_DIR) \
+	SIMULATOR="$(SIMULATOR)" SIM_RECORD_START="$(SIM_RECORD_START)" python3 tests/scan_shift/scan_shift.py $(SCAN_HOLD_FAULT_DIR)/6_final.v --work $(SCAN_HOLD_FAULT_DIR) \
 	  --hold fail --hold-only
 
 # The testbench's APB reset sweep (+test=reset_sweep) on the synthesized and routed netlists at both core clocks, and a copy of the
 # routed netlist with the core's crossing clear in its test-mode bypass, which must fail
 RESET_SWEEP_DIR ?= build/reset_sweep
 reset-sweep: $(BUILD_DIR)/6_final.odb
-	SIMULATOR="$(SIMULATOR)" SIM_RANDOM_START="$(SIM_RANDOM_START)" python3 tests/reset_sweep/netlist_sweep.py \
+	SIMULATOR="$(SIMULATOR)" SIM_RANDOM_START="$(SIM_RANDOM_START)" SIM_RECORD_START="$(SIM_RECORD_START)" python3 tests/reset_sweep/netlist_sweep.py \
 	  synth=$(SYNTH_NETLIST) final=$(BUILD_DIR)/6_final.v --work $(RESET_SWEEP_DIR) --plant final
 
 # The SRAM wrappers' A_BIST_EN rule, which fires at an edge and skips a cut between edges, and

@@ -106,6 +106,9 @@ def main():
     random_start = os.environ.get("SIM_RANDOM_START", "")
     if "{seed}" not in random_start:
         fail("SIM_RANDOM_START is not set; it gives the simulator's options for a random start state, with {seed}")
+    record_start = os.environ.get("SIM_RECORD_START", "")
+    if "{seed}" not in record_start:
+        fail("SIM_RECORD_START is not set; it gives the simulator's options for a random start of the step record's cells, with {seed}")
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
@@ -121,8 +124,9 @@ def main():
             fail(f"no netlist {entry}")
         netlists[label] = path
 
-    # every netlist, period and bench seed, from X and from a random start
-    starts = {"x": [], "random": shlex.split(random_start.format(seed=args.start))}
+    # Run every netlist, period and bench seed from X and from a random start. The X start gives
+    # the step record's cells, which no reset clears, a random start as in silicon.
+    starts = {"x": shlex.split(record_start.format(seed=args.start)), "random": shlex.split(random_start.format(seed=args.start))}
     failed = 0
     runs = 0
     for label, path in netlists.items():

@@ -223,7 +223,12 @@ def simulate_hold(simulator, work, netlist_path, longest, chains, seed, timeout)
     entries += [str(pdk / "sg13g2_sram" / "verilog" / f"{sram}.v") for sram in SRAMS]
     entries += [str(netlist_path), str(HERE / "scan_hold_tb.sv")]
     files.write_text("\n".join(entries) + "\n")
-    command = simulator + ["-f", str(files), "--top", "scan_hold_tb", f"+longest={longest}", f"+seed={seed}"]
+    # give the step record's cells, which no reset clears, a random start as in silicon
+    record_start = os.environ.get("SIM_RECORD_START", "")
+    if "{seed}" not in record_start:
+        fail("SIM_RECORD_START is not set; it gives the simulator's options for a random start of the step record's cells, with {seed}")
+    command = simulator + ["-f", str(files), "--top", "scan_hold_tb"] + shlex.split(record_start.format(seed=seed)) \
+        + [f"+longest={longest}", f"+seed={seed}"]
     print(f"scan shift: running hold: {' '.join(command[:2])} ...", flush=True)
     log = work / "hold.log"
     try:
