@@ -23,7 +23,7 @@ export PNR_HOOKS
 # simulation of netlists: the scan shift test and the power windows
 SIM_TOOL := poppy
 SIMULATOR = $(SIM_TOOL) sim
-SIM_RANDOM_START = --two-state=random:{seed} --two-state-module dut
+SIM_RANDOM_START = --two-state=random:{seed} --two-state-module $(DESIGN_TOP)
 # random start of the step record's register cells alone, in runs that start from X
 SIM_RECORD_START = --two-state=random:{seed} --two-state-module sg13g2_dfrbp_1
 VERILATE_CMD = $(SIM_TOOL) verilate
