@@ -217,14 +217,19 @@ scan-shift: $(BUILD_DIR)/6_final.odb
 	SIMULATOR="$(SIMULATOR)" SIM_RECORD_START="$(SIM_RECORD_START)" python3 tests/scan_shift/scan_shift.py $(BUILD_DIR)/6_final.v --work $(SCAN_SHIFT_DIR) $(SCAN_SHIFT_ARGS)
 
 # The SRAM hold must fail on a copy of the routed netlist in which one SRAM's A_MEN follows the
-# core in test mode
+# core in test mode, and the step record's check on a copy whose record gate opens in scan shift
 SCAN_HOLD_FAULT_DIR ?= build/scan_hold_fault
 SCAN_HOLD_FAULT_SRAM ?= u_coef_store.g_sram[2].u_sram.u_macro
+SCAN_HOLD_FAULT_RECORD ?= u_sequencer.u_record.u_gate.u_cell
 scan-hold-fault: $(BUILD_DIR)/6_final.odb
 	python3 tests/scan_shift/plant_hold_fault.py $(BUILD_DIR)/6_final.v $(SCAN_HOLD_FAULT_DIR)/6_final.v \
 	  --sram "$(SCAN_HOLD_FAULT_SRAM)" --pin A_MEN
 	SIMULATOR="$(SIMULATOR)" SIM_RECORD_START="$(SIM_RECORD_START)" python3 tests/scan_shift/scan_shift.py $(SCAN_HOLD_FAULT_DIR)/6_final.v --work $(SCAN_HOLD_FAULT_DIR) \
 	  --hold fail --hold-only
+	python3 tests/scan_shift/plant_hold_fault.py $(BUILD_DIR)/6_final.v $(SCAN_HOLD_FAULT_DIR)/record/6_final.v \
+	  --record-gate "$(SCAN_HOLD_FAULT_RECORD)"
+	SIMULATOR="$(SIMULATOR)" SIM_RECORD_START="$(SIM_RECORD_START)" python3 tests/scan_shift/scan_shift.py $(SCAN_HOLD_FAULT_DIR)/record/6_final.v \
+	  --work $(SCAN_HOLD_FAULT_DIR)/record --hold record-fail --hold-only
 
 # The testbench's APB reset sweep (+test=reset_sweep) on the synthesized and routed netlists at both core clocks, and a copy of the
 # routed netlist with the core's crossing clear in its test-mode bypass, which must fail

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Netlist copy with one SRAM enable not held in test mode"""
+"""Netlist copy with one SRAM enable not held in test mode, or with the step record clocked in scan shift"""
 
 import argparse
 import re
@@ -33,6 +33,27 @@ def source(netlist, net):
     return net, inverted
 
 
+def plant_record(netlist, args):
+    """Open the step record's gate while scan_en is 1, as for every other gate."""
+    gate = args.record_gate
+    if not netlist.cells.get(gate, "").startswith("sg13g2_slgcp"):
+        fail(f"{gate} is not a clock gate of the netlist")
+    start, end = netlist.spans[gate]
+    body = netlist.text[start:end]
+    connection = re.search(r"\.SCE\s*\(\s*[^()]*?\s*\)", body)
+    if not connection:
+        fail(f"can't find pin SCE of {gate}")
+    was = netlist.pins.get((gate, "SCE"), "")
+    if was == "scan_en":
+        fail(f"{gate} SCE is on scan_en already")
+    body = body[:connection.start()] + ".SCE(scan_en)" + body[connection.end():]
+    out = Path(args.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text(netlist.text[:start] + body + netlist.text[end:])
+    print(f"hold fault: {gate} SCE was {was}, now scan_en; the step record takes data in scan shift", flush=True)
+    print(f"hold fault: wrote {out}", flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="routed netlist of the block")
@@ -41,10 +62,14 @@ def main():
     parser.add_argument("--sram", default="u_coef_store.g_sram[2].u_sram.u_macro")
     parser.add_argument("--pin", default="A_MEN", choices=["A_MEN", "A_BIST_MEN"])
     parser.add_argument("--port", default="scan_mode")
+    parser.add_argument("--record-gate", help="instead, put this clock gate's test enable on scan_en")
     args = parser.parse_args()
 
     print(f"hold fault: reading {args.netlist}", flush=True)
     netlist = Netlist(args.netlist, args.top)
+    if args.record_gate:
+        plant_record(netlist, args)
+        return
     if netlist.cells.get(args.sram) not in SRAMS:
         fail(f"{args.sram} is not an SRAM of the netlist")
     enable = netlist.pins.get((args.sram, args.pin))

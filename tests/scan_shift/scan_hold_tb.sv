@@ -9,6 +9,13 @@
 // 64 currents, all with link_out_valid at 1, and no step may count a parity error or an
 // invalid current. scan_hold_monitor.svh checks that no SRAM enable is 1 at any edge of clk,
 // apb_clk or an SRAM clock while scan_mode is 1.
+//
+// A third pass checks the step record through scan test: it loads the same words, runs the first
+// step, goes through test mode the same way four times and runs the second step. The record must
+// give the second step the states that the first one wrote, so both currents must again equal
+// those of pass 1, and STATUS.CURRENT must read the same before and after each test mode. Four
+// rounds are run because a record that scan shift overwrote can still come out right by chance,
+// with a probability of about one in four.
 
 `timescale 1ns/1ps
 
@@ -61,6 +68,7 @@ module scan_hold_tb;
   bit [43:0] seen [int];     // current data by step and tag
   bit [43:0] held [int];     // currents of the steps after test mode
   bit [43:0] reference [int];
+  bit [43:0] resumed [int];  // currents of the third pass
 
   // SRAMS, sram_enable (A_MEN and A_BIST_MEN of every SRAM) and sram_clock (A_CLK and
   // A_BIST_CLK of every SRAM), written from the netlist
@@ -191,14 +199,15 @@ module scan_hold_tb;
     repeat (12) @(posedge apb_clk);
   endtask
 
-  // Two steps of slot 0 in every lane with every harmonic; the first reads buffer B and the
-  // second buffer A. Each step gets new voltages for inputs 0 to 3.
-  task automatic run_steps(int pass);
+  // Steps of slot 0 in every lane with every harmonic, each with new voltages for inputs 0 to 3.
+  // The counters count from the last reset.
+  task automatic run_steps(int pass, int first = 0, int last = 1);
     bit [31:0] value;
     write_reg(12'h040, 32'((4'hF << 4) | (TYPE << 1) | 1));
     write_reg(12'h004, 32'h1);
-    seen.delete();
-    for (int step = 0; step < 2; step++) begin
+    if (first == 0)
+      seen.delete();
+    for (int step = first; step <= last; step++) begin
       current_step = step;
       @(negedge clk);
       for (int lane = 0; lane < LANES; lane++)
@@ -223,12 +232,38 @@ module scan_hold_tb;
       count_step(pass, step);
     end
     read_reg(12'h014, value);
-    if (value[15:0] != 2) fail($sformatf("pass %0d: STEP_COUNT %0d, expected 2", pass, value[15:0]));
+    if (value[15:0] != last - first + 1)
+      fail($sformatf("pass %0d: STEP_COUNT %0d, expected %0d", pass, value[15:0], last - first + 1));
     read_reg(12'h020, value);
     if (value[15:0] != 0) fail($sformatf("pass %0d: PARITY_COUNT %0d, expected 0", pass, value[15:0]));
     read_reg(12'h024, value);
     if (value[15:0] != 0) fail($sformatf("pass %0d: INVALID_COUNT %0d, expected 0", pass, value[15:0]));
     write_reg(12'h004, 32'h0);
+  endtask
+
+  // Enter test mode with the bank stopped and the link quiet, shift random data through every
+  // chain, and stop shifting with scan_mode still at 1.
+  task automatic scan_test();
+    repeat (80) @(negedge clk);            // link quiet for 80 cycles, bank stopped
+    #(CLK_NS / 4.0);
+    scan_mode = 1;
+    repeat (4) @(negedge clk);
+    clk_run = 0;
+    apb_run = 0;
+    #(4 * APB_NS);
+    scan_en = 1;
+    for (int t = 0; t < shift_cycles; t++) begin
+      scan_in = CHAINS'($urandom);
+      #(SHIFT_HALF_NS) shift_clock = 1;
+      #(SHIFT_HALF_NS) shift_clock = 0;
+    end
+    #(SHIFT_HALF_NS);
+    scan_en = 0;                           // shifting stops with scan_mode still at 1
+    scan_in = '0;
+    #(SHIFT_HALF_NS);
+    clk_run = 1;
+    apb_run = 1;
+    repeat (4) @(negedge apb_clk);
   endtask
 
   function automatic void count_step(int pass, int step);
@@ -254,8 +289,11 @@ module scan_hold_tb;
 
   initial begin
     bit [31:0] value;
+    bit current_before;
+    bit current_after;
     static int differ = 0;
     static int nonzero = 0;
+    static int record_differ = 0;
     if (!$value$plusargs("longest=%d", longest)) $fatal(1, "no +longest given");
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -275,26 +313,7 @@ module scan_hold_tb;
     // pass 0: load, test mode with random shifting, exit, two steps
     load_words();
     $display("scan hold: pass 0 loaded at %0.1f ns", $realtime);
-    repeat (80) @(negedge clk);            // link quiet for 80 cycles, bank stopped
-    #(CLK_NS / 4.0);
-    scan_mode = 1;
-    repeat (4) @(negedge clk);
-    clk_run = 0;
-    apb_run = 0;
-    #(4 * APB_NS);
-    scan_en = 1;
-    for (int t = 0; t < shift_cycles; t++) begin
-      scan_in = CHAINS'($urandom);
-      #(SHIFT_HALF_NS) shift_clock = 1;
-      #(SHIFT_HALF_NS) shift_clock = 0;
-    end
-    #(SHIFT_HALF_NS);
-    scan_en = 0;                           // shifting stops with scan_mode still at 1
-    scan_in = '0;
-    #(SHIFT_HALF_NS);
-    clk_run = 1;
-    apb_run = 1;
-    repeat (4) @(negedge apb_clk);
+    scan_test();
     $display("scan hold: pass 0 shifted %0d cycles, leaving test mode at %0.1f ns", shift_cycles, $realtime);
     reset_block();
     run_steps(0);
@@ -307,6 +326,25 @@ module scan_hold_tb;
     reset_block();
     run_steps(1);
     reference = seen;
+
+    // pass 2: the same load, the first step, test mode, then the second step
+    load_words();
+    $display("scan hold: pass 2 loaded at %0.1f ns", $realtime);
+    repeat (80) @(negedge clk);
+    reset_block();
+    run_steps(2, 0, 0);
+    read_reg(12'h008, value);
+    current_before = value[4];
+    current_after = current_before;
+    for (int round = 0; round < 4; round++) begin
+      scan_test();
+      $display("scan hold: pass 2 round %0d shifted %0d cycles, leaving test mode at %0.1f ns", round, shift_cycles, $realtime);
+      reset_block();
+      read_reg(12'h008, value);
+      if (value[4] !== current_before) current_after = value[4];
+    end
+    run_steps(2, 1, 1);
+    resumed = seen;
 
     foreach (reference[key]) begin
       if (reference[key] != 0) nonzero++;
@@ -323,6 +361,19 @@ module scan_hold_tb;
     foreach (held[key])
       if (!reference.exists(key)) differ++;
     if (differ != 0) fail($sformatf("%0d currents differ between the steps after test mode and those without", differ));
+    foreach (reference[key])
+      if (!resumed.exists(key) || resumed[key] != reference[key]) begin
+        record_differ++;
+        if (record_differ <= 10)
+          $display("scan hold: pass 2 step %0d current %03x differs from pass 1", key / 1024, key % 1024);
+      end
+    foreach (resumed[key])
+      if (!reference.exists(key)) record_differ++;
+    $display("scan hold: record: CURRENT %0d before test mode and %0d after, %0d currents of pass 2 differ from pass 1",
+             current_before, current_after, record_differ);
+    if (current_before !== current_after)
+      fail($sformatf("STATUS.CURRENT reads %0d after test mode, %0d before", current_after, current_before));
+    if (record_differ != 0) fail($sformatf("%0d currents of the steps around test mode differ from those without", record_differ));
     if (nonzero < CURRENTS) fail($sformatf("only %0d of the reference currents are nonzero", nonzero));
     $display("scan hold: %0d edges checked with scan_mode at 1, %0d with an SRAM enable not at 0, %0d with one at 1",
              enable_edges, enable_errors, enable_ones);

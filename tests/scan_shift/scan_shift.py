@@ -297,9 +297,9 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--liberty", default=None, help="Liberty that the cell models are made from")
     parser.add_argument("--activity", type=Path, help="VCD of the netlist's nets while every chain shifts random data")
-    parser.add_argument("--hold", choices=["pass", "fail"],
+    parser.add_argument("--hold", choices=["pass", "fail", "record-fail"],
                         help="also run the SRAM hold test through scan test, which must pass, or must fail on a "
-                             "netlist that does not hold the SRAMs")
+                             "netlist that does not hold the SRAMs, or on one whose step record scan shift overwrites")
     parser.add_argument("--hold-only", action="store_true", help="trace the chains and run only the hold test")
     args = parser.parse_args()
     if args.hold_only and not args.hold:
@@ -373,15 +373,30 @@ def hold(args, simulator, work, netlist, lengths):
     summary = re.search(r"scan hold: (\d+) edges checked with scan_mode at 1, (\d+) with an SRAM enable not at 0, "
                         r"(\d+) with one at 1", text)
     compared = re.search(r"scan hold: (\d+) currents compared, (\d+) differ, (\d+) errors", text)
-    if not summary or not compared:
+    record = re.search(r"scan hold: record: CURRENT (\d+) before test mode and (\d+) after, (\d+) currents of pass 2 "
+                       r"differ from pass 1", text)
+    if not summary or not compared or not record:
         fail(f"the hold simulation gave no summary (see {log})")
+    before, after, resumed_differ = int(record.group(1)), int(record.group(2)), int(record.group(3))
     edges, bad_edges, ones = int(summary.group(1)), int(summary.group(2)), int(summary.group(3))
     currents, differ = int(compared.group(1)), int(compared.group(2))
     if args.hold == "pass":
         if not passed:
             fail(f"the SRAMs were not held through scan test (see {log})")
         print(f"scan shift: hold PASS, {currents} currents equal after test mode, no SRAM enable at 1 "
-              f"at {edges} edges in test mode", flush=True)
+              f"at {edges} edges in test mode, and the step record kept through test mode (CURRENT {before} "
+              f"before and after, the step after it equal to the step without it)", flush=True)
+    elif args.hold == "record-fail":
+        # A netlist that shifts the record must lose it, with the SRAMs still held.
+        if passed:
+            fail(f"the hold test passed on a netlist whose step record scan shift overwrites (see {log})")
+        if ones != 0:
+            fail(f"the hold test failed on the SRAM hold too, not on the record alone: {ones} edges with an SRAM "
+                 f"enable at 1 (see {log})")
+        if resumed_differ == 0 and before == after:
+            fail(f"the hold test failed, but the step after test mode was right (see {log})")
+        print(f"scan shift: hold FAILS as it must on the step record: CURRENT {before} before test mode and {after} "
+              f"after, {resumed_differ} currents of the step after test mode differ, the SRAMs still held", flush=True)
     else:
         # A netlist without the hold must fail both ways, at the end of a complete run.
         if passed:
