@@ -47,13 +47,15 @@ Registers and loader   ``dpb_regs``, ``dpb_loader``                 control, slo
 Memory BIST            ``dpb_bist``, ``dpb_bist_collar``            March C- controller, one collar per SRAM
 Coefficient store      ``dpb_coef_store``                           five 512x32 SRAMs, read registers,
                                                                     broadcast
-Step sequencer         ``dpb_sequencer``                            strobe, slot, row and operand walk, swap,
-                                                                    lane commands, output chain control
+Step sequencer         ``dpb_sequencer``, ``dpb_step_record``       strobe, slot, row and operand walk, swap,
+                                                                    lane commands, output chain control,
+                                                                    step record
 Lane (x 8)             ``dpb_lane``, ``dpb_lane_mac``               two 256x48 buffers, complex MAC, parity,
                                                                     round and saturate, output register
 Solver link            ``dpb_link_in``, ``dpb_link_out``            edge registers, input queue, distribution
                                                                     bus, current collector
 Wrappers               ``dpb_clock_gate``, ``dpb_clock_root``,      kit cells and macros
+                       ``dpb_hold_flop``,
                        ``dpb_sync``, ``dpb_reset_sync``,
                        ``dpb_peer_reset``, ``dpb_scan_out``,
                        ``dpb_sram_256x48``,
@@ -91,6 +93,21 @@ row whose last operand is an input, so the write-back bounds below hold for
 copied rows too. A step walks at most the union of the rows active in it and in
 the step before, at most 128 frames, so a step that copies still ends within
 the full-load step.
+
+A step record keeps, through ``rst_n`` and test mode, which buffer the last
+step wrote and which rows it made active. The sequencer writes it in the cycle
+after a step starts, with the buffer that the step reads and the rows of that
+step and the one before, and again in the cycle after the step ends, with the
+buffer that it wrote and its own rows. At the first edge out of reset the
+sequencer takes the record's buffer as current and its rows as the previous
+step's, so the first step after a reset reads and copies as it would have
+without the reset, and a step cut by the reset counts as not run. The record
+holds 33 bits and their complement in registers without reset
+(``dpb_hold_flop``). Their gate opens only for a write, and the check bits are
+the complement only when the gate opens for one, so a record left by power-up
+or by a stray clock edge fails the check and leaves the reset defaults. The
+record's rows never exceed all rows, so the first step after a reset still ends
+within the full-load step.
 
 An input whose received flag is clear is read as zero, and its parity is not
 checked. Words that the solver never sent, which hold any bits after power-up,
@@ -396,6 +413,14 @@ after global placement, with ``sg13g2_sdfrbpq_1`` as the scan flip-flop. A
 chain passes between ``apb_clk`` and ``clk`` flip-flops only through a lockup
 latch (``sg13g2_dllrq_1``) and never ends on a synchronizer's first stage.
 The SRAMs are tested by BIST, not scan.
+
+The 66 registers of the step record are the only flip-flops left off the
+chains (``SCAN_KEEP_OFF`` in the flow settings), because the record must
+outlast test mode. Their gate's enable is cut by ``scan_mode`` and its test
+enable is tied low, so neither shift nor capture clocks them. Scan test
+therefore neither sets nor observes the record and the logic that writes it.
+The bench and the SRAM hold test through scan (Verification) cover that logic
+instead.
 
 Spare cells
 -----------
