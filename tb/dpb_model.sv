@@ -68,12 +68,21 @@ package dpb_model_pkg;
     longint            cycle;
   } input_t;
 
+  // One content of the step record: the buffer current in its step and the
+  // harmonics that the step made active, bit 4s + h for slot s. A record that
+  // fails its check acts as {0, 0}.
+  typedef struct {
+    int                         current;
+    bit [SLOTS*HARMONICS-1:0]   rows;
+  } record_t;
+
   // register-visible state at one moment, for reads that overlap activity
   typedef struct {
     phase_e    step_phase;
     bist_e     bist_phase;
     bit        bist_done;
     int        current;
+    bit        current_known;
     bit        in_reset;
     longint    cycle;
     int        step_serial;
@@ -119,6 +128,13 @@ package dpb_model_pkg;
     bit              flag [LANES][2][SLOTS][INPUTS];
     bit              flag_known [LANES][2][SLOTS][INPUTS];
     int              current;
+    bit              current_known;
+
+    // step record, as every content that it may hold after the resets seen;
+    // one entry unless a reset cut a step
+    record_t                  records [$];
+    record_t                  step_from [$];
+    bit [SLOTS*HARMONICS-1:0] step_rows;
 
     // registers
     bit        enable;
@@ -183,7 +199,10 @@ package dpb_model_pkg;
     endfunction
 
     // Memories and flags start unknown; registers are set by the first reset.
+    // The record fails its check, so A is current and no row is copied.
     function void power_up();
+      records.delete();
+      records.push_back('{0, '0});
       foreach (mem[l, b, w]) begin
         mem[l][b][w] = '0;
         mem_known[l][b][w] = 0;
@@ -219,7 +238,6 @@ package dpb_model_pkg;
         count_lo[c] = 0;
         count_hi[c] = 0;
       end
-      current = 0;
       step_phase = IDLE;
       bist_phase = BIST_IDLE;
       bist_done = 0;
@@ -229,6 +247,7 @@ package dpb_model_pkg;
       write_backs.delete();
       unseen = 0;
       config_pending = 0;
+      take_record();
     endfunction
 
     function void count(int which, int lo = 1, int hi = 1);
@@ -242,6 +261,7 @@ package dpb_model_pkg;
       snap.bist_phase = bist_phase;
       snap.bist_done = bist_done;
       snap.current = current;
+      snap.current_known = current_known;
       snap.in_reset = in_reset || (cycle < reset_release);
       snap.cycle = cycle;
       snap.step_serial = step_serial;
@@ -346,20 +366,29 @@ package dpb_model_pkg;
     // ---------------------------------------------------------------- link
 
     function void write_input(int lane, int s, int k, bit [PHASOR_W-1:0] data, bit sure);
-      int b = current ^ 1;
       int word = SLOT_WORDS * s + STATES + k;
       write_t entry;
-      entry.lane = lane;
-      entry.buffer = b;
-      entry.word = word;
-      entry.old_pgood = mem_pgood[lane][b][word];
-      entry.cycle = cycle;
-      recent_inputs.push_back(entry);
-      mem[lane][b][word] = make_word(data[HALF_W-1:0], data[PHASOR_W-1:HALF_W]);
-      mem_known[lane][b][word] = sure;
-      mem_pgood[lane][b][word] = sure ? 1'b1 : mem_pgood[lane][b][word];
-      flag[lane][b][s][k] = 1;
-      flag_known[lane][b][s][k] = sure;
+      for (int b = 0; b < 2; b++) begin
+        if (current_known && b == current)
+          continue;
+        entry.lane = lane;
+        entry.buffer = b;
+        entry.word = word;
+        entry.old_pgood = mem_pgood[lane][b][word];
+        entry.cycle = cycle;
+        recent_inputs.push_back(entry);
+        // until STATUS shows the roles after a reset, either buffer may be next
+        if (!current_known) begin
+          mem_known[lane][b][word] = 0;
+          flag_known[lane][b][s][k] = 0;
+          continue;
+        end
+        mem[lane][b][word] = make_word(data[HALF_W-1:0], data[PHASOR_W-1:HALF_W]);
+        mem_known[lane][b][word] = sure;
+        mem_pgood[lane][b][word] = sure ? 1'b1 : mem_pgood[lane][b][word];
+        flag[lane][b][s][k] = 1;
+        flag_known[lane][b][s][k] = sure;
+      end
     endfunction
 
     function void link_input(bit [TAG_W-1:0] tag, bit [PHASOR_W-1:0] data);
@@ -462,12 +491,22 @@ package dpb_model_pkg;
 
     function void start_step();
       int next;
-      bit [7:0] previous [SLOTS];
+      bit [SLOTS*HARMONICS-1:0] copy_all = '1;
+      bit [SLOTS*HARMONICS-1:0] copy_any = '0;
       close_step();
-      foreach (slot[s]) begin
-        previous[s] = shadow[s];
-        shadow[s] = slot[s];
+      if (!current_known)
+        fail("a step started before STATUS showed the buffers' roles after the reset");
+
+      // rows that the record holds as active are copied if inactive now
+      foreach (records[index]) begin
+        copy_all &= records[index].rows;
+        copy_any |= records[index].rows;
       end
+      step_from = records;
+      foreach (slot[s])
+        shadow[s] = slot[s];
+      step_rows = table_rows(shadow);
+
       current ^= 1;
       next = current ^ 1;
       foreach (flag[l, b, s, k])
@@ -484,7 +523,6 @@ package dpb_model_pkg;
       step_start = cycle;
       last_current = cycle;
       full_load = 1;
-      // The shadow is cleared by rst_n, so the first step after it copies nothing.
       for (int s = 0; s < SLOTS; s++) begin
         if (!shadow[s][0] || shadow[s][7:4] != 4'hF)
           full_load = 0;
@@ -492,11 +530,21 @@ package dpb_model_pkg;
           for (int i = 0; i < STATES; i++)
             if (row_active(shadow[s], i))
               compute_row(l, s, i, 0);
-            else if (row_active(previous[s], i))
+            else if (copy_all[HARMONICS * s + i / 4])
               compute_row(l, s, i, 1);
+            else if (copy_any[HARMONICS * s + i / 4])
+              copy_row_maybe(l, s, i);
       end
       unseen = currents.size();
       step_phase = (unseen > 0) ? RUNNING : UNSURE;
+    endfunction
+
+    function bit [SLOTS*HARMONICS-1:0] table_rows(bit [7:0] entries [SLOTS]);
+      bit [SLOTS*HARMONICS-1:0] rows = '0;
+      foreach (entries[s])
+        if (entries[s][0])
+          rows[HARMONICS * s +: HARMONICS] = entries[s][7:4];
+      return rows;
     endfunction
 
     function bit row_active(bit [7:0] entry, int i);
@@ -619,6 +667,30 @@ package dpb_model_pkg;
       currents.push_back(out);
     endfunction
 
+    // A row that only some contents of the record hold as active is either
+    // copied or left alone, so its next word is known only where both agree.
+    function void copy_row_maybe(int lane, int s, int i);
+      int cur = current;
+      int next = current ^ 1;
+      int word = SLOT_WORDS * s + i;
+      bit read_good = mem_known[lane][cur][word] ? parity_ok(mem[lane][cur][word]) : mem_pgood[lane][cur][word];
+      bit kept_good = mem_known[lane][next][word] ? parity_ok(mem[lane][next][word]) : mem_pgood[lane][next][word];
+      write_t entry;
+      if (!read_good)
+        count(C_PARITY, 0, 1);
+      if (read_good && mem_known[lane][cur][word] && mem_known[lane][next][word] &&
+          mem[lane][cur][word] == mem[lane][next][word])
+        return;
+      entry.lane = lane;
+      entry.buffer = next;
+      entry.word = word;
+      entry.old_pgood = kept_good;
+      entry.cycle = cycle;
+      write_backs.push_back(entry);
+      mem_known[lane][next][word] = 0;
+      mem_pgood[lane][next][word] = read_good && kept_good;
+    endfunction
+
     // A current sampled with link_out_valid high.
     function void current_valid(bit [TAG_W-1:0] tag, bit [PHASOR_W-1:0] data);
       int index;
@@ -694,6 +766,8 @@ package dpb_model_pkg;
       write_backs.delete();
       unseen = 0;
       step_phase = IDLE;
+      records.delete();
+      records.push_back('{current, step_rows});
     endfunction
 
     // A status read that began after the step started saw BUSY low.
@@ -773,8 +847,10 @@ package dpb_model_pkg;
       write_t entry;
       if (in_reset)
         return;
-      if (step_phase != IDLE)
+      if (step_phase != IDLE) begin
         forget_cut_step();
+        cut_record();
+      end
       // voltages still queued may be lost
       foreach (recent_inputs[index]) begin
         entry = recent_inputs[index];
@@ -792,6 +868,58 @@ package dpb_model_pkg;
       reset_registers();
       in_reset = 1;
       reset_serial++;
+    endfunction
+
+    // A step cut by rst_n counts as not run: the record keeps the roles from
+    // before it and adds the rows that it made active. A reset in the cycle
+    // before an edge that writes the record may instead leave the earlier
+    // content or one that fails its check. The step may also have ended
+    // unseen while the model waits for BUSY to fall.
+    function void cut_record();
+      records.delete();
+      foreach (step_from[index])
+        keep_record(current ^ 1, step_from[index].rows | step_rows);
+      if (cycle <= step_start + 2) begin
+        foreach (step_from[index])
+          keep_record(step_from[index].current, step_from[index].rows);
+        keep_record(0, '0);
+      end
+      if (step_phase == UNSURE) begin
+        keep_record(current, step_rows);
+        keep_record(0, '0);
+      end
+    endfunction
+
+    function void keep_record(int role, bit [SLOTS*HARMONICS-1:0] rows);
+      foreach (records[index])
+        if (records[index].current == role && records[index].rows == rows)
+          return;
+      records.push_back('{role, rows});
+    endfunction
+
+    // Take the roles of the buffers from the record after a reset.
+    function void take_record();
+      current = records[0].current;
+      current_known = 1;
+      foreach (records[index])
+        if (records[index].current != current)
+          current_known = 0;
+    endfunction
+
+    // STATUS.CURRENT after a reset that left the record uncertain keeps the
+    // contents that agree with it.
+    function void record_role_seen(int role);
+      record_t options [$] = records;
+      records.delete();
+      foreach (options[index])
+        if (options[index].current == role)
+          records.push_back(options[index]);
+      if (records.size() == 0) begin
+        fail($sformatf("STATUS.CURRENT reads %0d after the reset, which no content of the step record gives", role));
+        foreach (options[index])
+          records.push_back('{role, options[index].rows});
+      end
+      take_record();
     endfunction
 
     // A BIST cut by a reset leaves every SRAM unknown.
@@ -840,7 +968,12 @@ package dpb_model_pkg;
             if ((data[2] && data[3] != (bist_result != '0)) || (data[3] && bist_result == '0))
               fail($sformatf("STATUS %02x, BIST_FAIL wrong for result %06x", data[4:0], bist_result));
           end
-          if (first.current == last.current)
+          if (!first.current_known || !last.current_known) begin
+            care[4] = 0;
+            if (!first.current_known && !last.current_known)
+              record_role_seen(data[4]);
+          end
+          else if (first.current == last.current)
             expected[4] = last.current[0];
           else
             care[4] = 0;

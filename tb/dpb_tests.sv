@@ -23,7 +23,8 @@ package dpb_tests_pkg;
     '{5'h1F, 5'h1F, 5'h1F, 5'h1F, 5'h1F, 5'h11, 5'h1F, 5'h1F}
   };
 
-  // Slots and types of the test-mode trial of the loader run. The first step
+  // Slots and types of the test-mode trial of the loader run. The two steps
+  // before test mode leave A current in the step record, so the first step
   // after test mode reads buffer B, the second buffer A.
   localparam int HOLD_SLOT_B = 4;
   localparam int HOLD_TYPE_B = 5;
@@ -31,6 +32,10 @@ package dpb_tests_pkg;
   localparam int HOLD_SLOT_A = 3;
   localparam int HOLD_TYPE_A = 4;
   localparam bit [3:0] HOLD_MASK_A = 4'h1;
+
+  // Release of the resets after scan_mode falls in the step record trials
+  localparam real RECORD_CORE_RELEASE_NS = 100.0;
+  localparam real RECORD_APB_RELEASE_NS = 50.0;
 
   localparam int CORE_TRIAL_CYCLES = 14;
   localparam int APB_TRIAL_CYCLES = 28;
@@ -1593,10 +1598,247 @@ package dpb_tests_pkg;
         model.fail($sformatf("BIST across the APB reset ran %0d cycles, expected %0d", drops, BIST_CYCLES));
     endtask
 
+    // ------------------------------------------------------------------ step record
+
+    // Type 0 adds u(h) to x(4h), so every current of a slot counts its steps.
+    int  record_count [SLOTS];
+    int  record_steps;
+    bit  record_watching;
+    int  record_wrong;
+    int  record_repeats;
+    bit [SLOTS-1:0] record_enabled;
+    string record_label;
+    bit [PHASOR_W-1:0] record_currents [bit [TAG_W-1:0]];
+
+    // Give type 0 the rows x'(4h) = x(4h) + u(h). BIST has zeroed every other coefficient.
+    task load_counting_type();
+      for (int h = 0; h < HARMONICS; h++) begin
+        write_reg(A_COEF_ADDR, {20'b0, 3'd0, 4'(4 * h), 5'(4 * h)});
+        write_reg(A_COEF_DATA, COEF_ONE);
+        write_reg(A_COEF_ADDR, {20'b0, 3'd0, 4'(4 * h), 5'(STATES + h)});
+        write_reg(A_COEF_DATA, COEF_ONE);
+      end
+    endtask
+
+    function bit [PHASOR_W-1:0] count_phasor(int steps);
+      return {22'd0, 22'(steps)};
+    endfunction
+
+    // Take every current sent with link_out_valid high, between clk edges, and
+    // name the first one of the step that is not the count of its slot.
+    task watch_currents();
+      record_currents.delete();
+      record_wrong = 0;
+      record_repeats = 0;
+      record_watching = 1;
+      fork
+        while (record_watching) begin
+          bit [TAG_W-1:0] tag;
+          bit [PHASOR_W-1:0] data;
+          int expected;
+          @(negedge io.clk);
+          if (out.link_out_valid === 1'b1) begin
+            tag = out.link_out_tag;
+            data = out.link_out_data;
+            expected = record_count[tag[4:2]] + 1;
+            if (record_currents.exists(tag))
+              record_repeats++;
+            record_currents[tag] = data;
+            if (record_enabled[tag[4:2]] && tag[9] == bank && tag[8:5] < LANES && data != count_phasor(expected)) begin
+              if (record_wrong == 0)
+                model.fail($sformatf("%s: current of lane %0d slot %0d harmonic %0d is re %0d im %0d, expected re %0d im 0",
+                                     record_label, tag[8:5], tag[4:2], tag[1:0], $signed(data[21:0]),
+                                     $signed(data[43:22]), expected));
+              record_wrong++;
+            end
+          end
+        end
+      join_none
+    endtask
+
+    // One step on a burst of unit voltages, one for every input, with the
+    // given slots enabled. Every current of an enabled slot must leave valid
+    // with the slot's new count.
+    task counting_step(bit [SLOTS-1:0] enabled, string label);
+      bit [31:0] status;
+      bit [TAG_W-1:0] tag;
+      int missing = 0;
+      int others = 0;
+
+      // slot table, CTRL and the burst
+      for (int s = 0; s < SLOTS; s++)
+        if (model.slot[s] != {4'hF, 3'd0, enabled[s]})
+          set_slot(s, enabled[s], 0, 4'hF);
+      set_ctrl(1);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int s = 0; s < SLOTS; s++)
+          for (int k = 0; k < INPUTS; k++)
+            send_voltage(bank, lane, s, k, count_phasor(1));
+      wait_voltages();
+      wait_cycles($urandom_range(40, 4));
+
+      // strobe, then poll until BUSY falls
+      record_enabled = enabled;
+      record_label = label;
+      watch_currents();
+      strobe_now();
+      for (int polls = 0; polls < 200; polls++) begin
+        read_reg(A_STATUS, status);
+        if (!status[0])
+          break;
+      end
+      record_watching = 0;
+      wait_cycles(2);
+      if (status[0])
+        model.fail($sformatf("%s: BUSY still high", label));
+      record_steps++;
+
+      // every current of an enabled slot, none of a disabled one
+      for (int s = 0; s < SLOTS; s++)
+        if (enabled[s])
+          record_count[s]++;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int s = 0; s < SLOTS; s++)
+          for (int h = 0; h < HARMONICS; h++) begin
+            tag = input_tag(bank, lane, s, h);
+            if (!enabled[s])
+              others += record_currents.exists(tag);
+            else if (!record_currents.exists(tag)) begin
+              if (missing == 0)
+                model.fail($sformatf("%s: current of lane %0d slot %0d harmonic %0d not sent with link_out_valid high",
+                                     label, lane, s, h));
+              missing++;
+            end
+          end
+      if (record_wrong + missing + others + record_repeats > 0)
+        model.fail($sformatf("%s: %0d currents wrong, %0d missing, %0d from disabled slots, %0d repeated",
+                             label, record_wrong, missing, others, record_repeats));
+      $display("dpb_tb: %s: step %0d, %0d currents, slot 0 at %0d, slot 1 at %0d", label, record_steps,
+               record_currents.size(), record_count[0], record_count[1]);
+    endtask
+
+    // STATUS.CURRENT is 1 after an odd number of steps, also across resets.
+    task expect_current_buffer(string label);
+      bit [31:0] status;
+      read_reg(A_STATUS, status);
+      if (status[4] != record_steps[0])
+        model.fail($sformatf("STATUS.CURRENT %0d %s, after %0d steps", status[4], label, record_steps));
+    endtask
+
+    // Enter test mode with both resets low, shift random bits into the chains,
+    // and leave it: scan_en low, scan_mode low with the resets still low, then
+    // each reset released.
+    task scan_test_in_reset();
+      int shift_cycles = $urandom_range(300, 100);
+
+      // assert both resets, then raise scan_mode, between clk edges
+      wait_cycles(2);
+      #(period_ns * $urandom_range(33, 20) / 100.0);
+      assert_resets(1, 1);
+      wait_cycles(2);
+      #(period_ns * $urandom_range(33, 20) / 100.0);
+      unmodelled = 1;
+      io.scan_mode = 1;
+      wait_cycles(2);
+
+      // shift, then hand the clocks back with scan_en low
+      $display("dpb_tb: %0d shift cycles with both resets low", shift_cycles);
+      shift_chains(shift_cycles);
+      io.scan_en = 0;
+      #(SHIFT_PERIOD_NS / 2.0);
+      tester_clocks = 0;
+      wait_cycles(4);
+
+      // lower scan_mode, then release the resets
+      #(period_ns * $urandom_range(33, 20) / 100.0);
+      io.scan_mode = 0;
+      unmodelled = 0;
+      fork
+        begin
+          #(RECORD_CORE_RELEASE_NS + $urandom_range(60));
+          release_resets(1, 0);
+        end
+        begin
+          #(RECORD_APB_RELEASE_NS + $urandom_range(60));
+          release_resets(0, 1);
+        end
+      join
+      wait_ready();
+    endtask
+
+    // Pulse rst_n alone for its minimum length with the bank stopped.
+    task core_reset_pulse();
+      wait_cycles(2);
+      #(period_ns * $urandom_range(33, 20) / 100.0);
+      assert_resets(1, 0);
+      #(CORE_RESET_MIN_NS);
+      release_resets(1, 0);
+      wait_ready();
+    endtask
+
+    // Steps that count in every converter, around test mode and rst_n pulses.
+    // After an odd count, B holds the newest states and the first step after
+    // the reset must read it. After an even count, a slot left disabled in
+    // that step must be copied from the states of the last step before the reset.
+    task step_record_trials();
+      record_steps = 0;
+      foreach (record_count[s])
+        record_count[s] = 0;
+
+      $display("dpb_tb: step record: BIST and the counting type after the power-up reset");
+      expect_current_buffer("after the power-up reset");
+      write_reg(A_BIST_CTRL, 1);
+      wait_cycles(BIST_CYCLES - 400);
+      wait_bist();
+      load_counting_type();
+
+      $display("dpb_tb: step record: one step, then test mode");
+      counting_step('1, "step before test mode");
+      stop_bank();
+      expect_current_buffer("with the bank stopped");
+      scan_test_in_reset();
+      expect_current_buffer("after test mode");
+      check_counters();
+      counting_step('1, "first step after test mode");
+
+      $display("dpb_tb: step record: three steps, then rst_n alone");
+      counting_step('1, "step before rst_n");
+      stop_bank();
+      expect_current_buffer("with the bank stopped");
+      core_reset_pulse();
+      expect_current_buffer("after rst_n");
+      check_counters();
+      counting_step('1, "first step after rst_n");
+
+      $display("dpb_tb: step record: four steps, test mode, then slot 0 disabled for one step");
+      stop_bank();
+      expect_current_buffer("with the bank stopped");
+      scan_test_in_reset();
+      expect_current_buffer("after test mode");
+      check_counters();
+      counting_step(8'hFE, "first step after test mode, slot 0 disabled");
+      counting_step('1, "second step after test mode, slot 0 enabled");
+
+      $display("dpb_tb: step record: six steps, rst_n alone, then slot 0 disabled for one step");
+      stop_bank();
+      expect_current_buffer("with the bank stopped");
+      core_reset_pulse();
+      expect_current_buffer("after rst_n");
+      check_counters();
+      counting_step(8'hFE, "first step after rst_n, slot 0 disabled");
+      counting_step('1, "second step after rst_n, slot 0 enabled");
+      stop_bank();
+      check_counters();
+      expect_no_unknown_currents();
+    endtask
+
     task test_resets();
       bit [31:0] data;
-      watchdog_cycles = 280_000;
+      watchdog_cycles = 380_000;
       start_bench();
+
+      $display("dpb_tb: the step record across test mode and core resets");
+      step_record_trials();
 
       // state columns of type 0 are zero, so states left unknown by a cut step reach no current
       write_reg(A_COEF_ADDR, 0);
