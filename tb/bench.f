@@ -12,6 +12,7 @@ rtl/dpb_bist_collar.sv
 rtl/dpb_clock_gate.sv
 rtl/dpb_clock_root.sv
 rtl/dpb_coef_store.sv
+rtl/dpb_hold_flop.sv
 rtl/dpb_lane.sv
 rtl/dpb_lane_mac.sv
 rtl/dpb_link_in.sv
@@ -21,6 +22,7 @@ rtl/dpb_peer_reset.sv
 rtl/dpb_regs.sv
 rtl/dpb_reset_sync.sv
 rtl/dpb_scan_out.sv
+rtl/dpb_step_record.sv
 rtl/dpb_sequencer.sv
 rtl/dpb_sram_256x48.sv
 rtl/dpb_sram_512x32.sv
