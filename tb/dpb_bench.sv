@@ -180,17 +180,15 @@ package dpb_bench_pkg;
       strobe_at(cycle() + 2, high);
     endtask
 
-    // Wait for the step's currents, then for BUSY to fall.
+    // Wait for the step's currents, then for BUSY to fall. Rows that the step
+    // copies may come after its last current, so BUSY is polled up to the step limit.
     task wait_step_end();
       bit [31:0] status;
       longint limit = cycle() + STEP_LIMIT + 100;
       while (model.step_phase == RUNNING && cycle() < limit)
         @(negedge io.clk);
-      repeat (40) begin
-        if (model.step_phase == IDLE)
-          break;
+      while (model.step_phase != IDLE && cycle() < limit)
         read_reg(A_STATUS, status);
-      end
       if (model.step_phase != IDLE)
         model.fail("step did not end");
     endtask

@@ -1830,6 +1830,10 @@ package dpb_tests_pkg;
       stop_bank();
       check_counters();
       expect_no_unknown_currents();
+
+      // leave the slot table empty, so the next step copies the rows of the last one here
+      for (int s = 0; s < SLOTS; s++)
+        set_slot(s, 0, 0, 4'h0);
     endtask
 
     task test_resets();
