@@ -532,3 +532,86 @@ release 1.4's outline.
        cells' ties stay as ``flow/spares.tcl`` makes them.
      - ``electrical`` in sign-off (fanout 8 of 8), ``make floorplan-check``
        and the equivalence proof (``make equiv``)
+
+Review of the step record
+-------------------------
+
+The step record (Converter bank interface, Buffers) changes the behaviour of
+``rst_n`` and test mode, so the cases below were worked through with the
+specification's new text before the RTL was changed, and again against the
+RTL and the flow afterwards. Rows K1 to K3 shaped the record itself, K4 to K6
+its implementation and checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - After test mode, or after ``rst_n`` alone, A was current, so the first
+       step read B. When the last step before the reset had written A (any odd
+       number of steps since the previous reset), every state went back one
+       step, and a row that was inactive across the reset was not copied.
+     - serious
+     - The record keeps the buffer that the last step wrote and the rows
+       that it made active, and the sequencer restores both at the first edge
+       out of reset.
+     - the bench's step record test (both cases, with test mode and with
+       ``rst_n`` alone), and the third pass of the SRAM hold run through scan
+       on the routed netlist (``make scan-shift``)
+   * - K2
+     - Scan shift opens every clock gate whose test enable is on ``scan_en``
+       and capture clocks every enabled register, so a record on the chains,
+       or behind a gate that synthesis inserts, is overwritten in test mode.
+     - serious
+     - An instantiated gate whose enable is cut by ``scan_mode`` and whose
+       test enable is tied low clocks the record, and scan insertion leaves
+       its 66 registers and the gate off the chains (``SCAN_KEEP_OFF``).
+     - ``make scan-shift`` (four trips through test mode between two steps),
+       and ``make scan-hold-fault``, which must fail with the gate's test
+       enable on ``scan_en``
+   * - K3
+     - A step cut by ``rst_n`` after it wrote a row that it had made active,
+       which the next step leaves inactive, would leave that row with the cut
+       step's result in one buffer and the state before it in the other.
+     - moderate
+     - The record written in a step's second cycle still names the buffer
+       that the step reads and holds the rows of both steps, so the first
+       step after the reset reads the states before the cut step and copies
+       such a row back into the other buffer.
+     - worked through only. No run checks a row that only a cut step made
+       active
+   * - K4
+     - Registers without reset start at random values, and the simulation
+       models load each register's input at time zero, which made a valid
+       record naming B as current and left the first step after power-up
+       reading A.
+     - moderate
+     - The record is kept with its complement, and the check bits are the
+       complement only when the gate opens for a write, so a power-up value or
+       a stray edge fails the check (all but about 2\ :sup:`-33` of random
+       values) and leaves the reset defaults.
+     - every bench run after its power-up reset (``STATUS.CURRENT`` 0 and
+       the first step reading B), and the sign-off gatesim's random starts
+   * - K5
+     - Netlist runs that start from X keep an unknown record, so
+       ``STATUS.CURRENT`` and every buffer select stay unknown after reset.
+       The reset sweep's random start named the testbench's instance, which
+       matched no module, so its random runs had started from X as well.
+     - moderate
+     - Runs from X give the record's cells (``sg13g2_dfrbp_1``, used nowhere
+       else) a random start, and the random start names the block's module.
+     - ``make reset-sweep`` (16 runs, half of them from a real random
+       start) and ``make scan-shift``
+   * - K6
+     - ``rst_n`` that falls in the cycle before a record write can leave the
+       old record or a failed check, with the step's states kept.
+     - minor
+     - Stated in the interface specification (Buffers), like the SRAM word
+       that such a fall can cost.
+     - not tested: the case needs a fall within the setup window of the
+       record's gate, which a zero-delay simulation does not model

@@ -219,8 +219,10 @@ Chain    Length (flip-flops)  Notes
                               3 and 4)
 =======  ===================  ========================================================
 
-The SRAMs are tested by BIST, not by scan. No chain ends on a synchronizer's
-first stage. Scan shift power is given in the power table above.
+The SRAMs are tested by BIST, not by scan. The 66 registers of the step record
+are on no chain, so that the record outlasts test mode (Converter bank
+interface, Buffers). Scan test neither sets nor observes them. No chain ends
+on a synchronizer's first stage. Scan shift power is given in the power table above.
 
 While ``scan_mode`` is 1 both enables of every SRAM are held at 0, so no SRAM
 is read or written and every SRAM keeps its contents through scan test. Enter

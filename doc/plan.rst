@@ -224,7 +224,7 @@ and strobe edge registers, the sequencer's state, the crossing receivers, the
 reset and peer reset synchronizers and the root enable registers run on the
 free clock. Every gate is
 ``sg13g2_slgcp_1`` behind ``dpb_clock_gate``, with its test enable on
-``scan_en``.
+``scan_en``, except the step record's, whose test enable is tied low (Scan).
 
 The trees of the layout judged by sign-off run S3 (commit ``ad6f9e3``) give the
 insertion delays below (``make clock-report``, nominal arrivals in ns, without

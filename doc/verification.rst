@@ -50,6 +50,16 @@ parity is still known to be correct. Each counter is kept as a lower and an
 upper bound. A current computed from an unknown word is checked for its tag
 only, and the runs that must be fully predicted fail when any current was not.
 
+The model keeps the step record: the buffers' roles and the rows of the last
+step survive core resets and test mode, a step cut by ``rst_n`` counts as not
+run and adds its rows to those the next step copies, and after power-up A is
+current and nothing is copied. When a reset lands within a few cycles of an
+edge that writes the record, or after the step may have ended, the model keeps
+every possible outcome until the first ``STATUS`` read settles which buffer is
+current. Until then a link input leaves its word and flag unknown in both
+buffers, and a row that only some outcomes copy leaves its word unknown and
+may add 0 or 1 to ``PARITY_COUNT``.
+
 A core reset loses the word that an SRAM accesses in the cycle in which
 ``rst_n`` falls. The model cannot tell at the ports which word that is. For a
 step cut by a core reset it therefore takes every state and input word that
@@ -271,7 +281,16 @@ Runs
        at 0
      - R4
    * - ``+test=resets``
-     - Each reset alone and both together, held for its minimum length
+     - First the step record: after BIST, type 0 counts the steps in the
+       current of every harmonic (A(4h,4h) and B(4h,h) 1.0, all else 0), and
+       each step gets a burst of 256 voltages of 1.0 for all eight slots. One
+       step, test mode by the exit order with random shifting, then a step
+       that must return 2. Two more steps, an 80 ns ``rst_n`` alone, then a
+       step that must return 4. Test mode again, a step with slot 0 disabled
+       and one with it enabled, whose slot 0 currents must show the copy.
+       The same with ``rst_n`` alone. ``STATUS.CURRENT`` is checked after
+       every reset, and every current's value is checked apart from the
+       model. Then each reset alone and both together, held for its minimum length
        (``rst_n`` 80 ns, ``apb_rst_n`` 40 ns), landing in each of 14
        ``apb_clk`` cycles of a load, a read or a register write, with link
        traffic. The in-flight access must end with an error or be abandoned,
@@ -759,7 +778,11 @@ kept) failed at both clocks in the ``reset_sweep`` run, each with:
 
 ``make reset-sweep`` runs the ``reset_sweep`` test of ``dpb_tb`` on the
 synthesized and routed netlists in the netlist simulator, at 7.692 ns and
-6.25 ns, seeds 1 and 2, from X and from a random start: 16 runs. It then
+6.25 ns, seeds 1 and 2, from X and from a random start: 16 runs. The runs
+from X give the step record's cells a random start, since no reset clears
+them. The random start named the testbench's instance ``dut`` until the step
+record came, which matched no module, so until then those runs had started
+from X too. It now names the block's module. It then
 plants mutant 18 into a copy of the routed netlist, by tying the select of
 the multiplexer that takes ``u_core_peer_reset.crossing_live`` to 1, and both
 clocks must fail with a lost request. On R6's netlists all 16 runs passed with
@@ -892,6 +915,30 @@ pass is the reference. While ``scan_mode`` is 1, ``A_MEN`` and
 ``A_BIST_MEN`` of all 21 SRAMs, read through the netlist's instance names,
 must be 0 at every rising edge of ``clk``, of ``apb_clk`` and of each SRAM's
 ``A_CLK`` and ``A_BIST_CLK``; an unknown value fails too.
+
+A third pass checks the step record through scan test, where the chains and
+the record's registers left off them exist. It loads the same words, resets
+the block, runs the first step, goes through test mode four times, and runs
+the second step. Both currents must equal those of the second pass, and
+``STATUS.CURRENT`` must read after each trip what it read before the first.
+Four trips are made because a record that shift overwrote can still come out
+right, with a probability of about one in four. The record's cells start at
+random values (``SIM_RECORD_START``), since no reset clears them and the
+netlist simulator starts every other cell from X.
+
+``make scan-hold-fault`` also runs the hold on a copy of the routed netlist
+whose record gate takes its test enable from ``scan_en``, so that shift
+clocks the record. On that copy the run must fail on the record alone, with
+no SRAM enable at 1. On a working build of the step record with a single
+trip, that copy passed, because the overwritten record came out right by
+chance, which is why the pass makes four. With four, on the working build of
+commit ``4e1fa0d``, the copy printed::
+
+   scan hold: record: CURRENT 1 before test mode and 0 after, 0 currents of pass 2 differ from pass 1
+   scan shift: hold FAILS as it must on the step record: CURRENT 1 before test mode and 0 after, 0 currents of the step after test mode differ, the SRAMs still held
+
+and the build's own netlist passed with CURRENT 1 before and after and no
+current different.
 
 ``make scan-shift`` runs it on the build's routed netlist. ``make
 scan-hold-fault`` runs it on a copy of that netlist in which the gate before
