@@ -101,3 +101,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/bist_port_not_held.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/k1_no_record_restore.patch"
+fails = "bench"
