@@ -128,7 +128,8 @@ Clocks
      - 93 registers
 
 The clocks are asynchronous to each other. Both must run while either reset is
-low. In scan shift both are driven with the same 40 ns waveform.
+low. With both resets high, ``apb_clk`` may stop between accesses. In scan
+shift both are driven with the same 40 ns waveform.
 
 The insertion delay of the block's trees, from the clock pin, in ns without
 derates, of R8's layout (``make clock-report``) beside release 1.4's (R7, the
@@ -293,7 +294,8 @@ change's own build folder.
      - abstract: outline, pins, obstructions, supply taps
      - ``make views``
    * - ``views/dpb_slow.lib``, ``dpb_typ.lib``, ``dpb_fast.lib``
-     - timing models with every port's arcs
+     - timing models with every port's arcs, built with the 160 MHz grade's
+       constraints
      - ``make views``
    * - ``views/dpb.v``, ``views/dpb_pg.v``
      - routed netlist, without and with supplies
@@ -302,7 +304,12 @@ change's own build folder.
      - parasitics of the slow and fast corners
      - ``make views``
    * - ``views/dpb_func.sdc``, ``dpb_shift.sdc``
-     - stand-alone constraints of each mode
+     - stand-alone constraints of each mode of the 160 MHz grade (6.25 ns
+       clock, with its uncertainty and its port and crossing bounds). A chip
+       that runs the block at 130 MHz times it with ``constraints/dpb.func.sdc``
+       and ``constraints/dpb.shift.sdc`` instead, which read
+       ``constraints/dpb_func_body.sdc`` and ``constraints/dpb_shift_body.sdc``
+       from the project's root
      - ``make views``
    * - ``power-130/modes.txt``, ``power-160/modes.txt`` and their ``modes.csv``
      - power and IR drop of each mode at 130 and 160 MHz

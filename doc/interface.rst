@@ -199,6 +199,8 @@ A row carries two flags from its reads to its write-back.
   clear. Such an input is taken as zero and its parity is not checked. The
   row is written with correct parity.
 
+A row with both flags is written with both parity bits inverted.
+
 The result of a flagged row is still computed from the data read, as above,
 with every missing input taken as zero. A copied row is written with the value
 that it read. It has a parity flag if that state has a parity error, and never a
@@ -231,7 +233,9 @@ sample of 0) if ``CTRL.ENABLE`` is 1, no step is running and BIST is idle. The
 slot table is then copied, the buffers swap and ``STEP_COUNT`` increments. A
 change of the slot table therefore takes effect at the next step. Every other
 rising edge (during a step, while disabled, or during BIST) is ignored and adds
-1 to ``OVERRUN_COUNT``. A strobe held high starts nothing more.
+1 to ``OVERRUN_COUNT``. A strobe held high starts nothing more. While the core
+is in reset the strobe is taken as 0, so a strobe that is high when the core
+leaves reset counts as a rising edge.
 
 The strobe must be low for at least one cycle between steps. Every step ends
 within 2,600 cycles, including a step that copies rows, so a strobe period of
@@ -261,9 +265,10 @@ so a slot or harmonic that becomes active at the next step already has its
 voltage.
 
 The input queue holds 16 voltages and drains one a cycle, except in cycles in
-which the lanes write back. Write-backs are at least 17 cycles apart, so a
-back-to-back burst of 256 voltages (one for every input of every converter) is
-never dropped. A step reads no input before every voltage that the rule above
+which the lanes write back. A voltage that arrives while 16 wait is dropped,
+even in a cycle in which one leaves the queue. Write-backs are at least 17
+cycles apart, so a back-to-back burst of 256 voltages (one for every input of
+every converter) is never dropped. A step reads no input before every voltage that the rule above
 assigns to it is written.
 
 APB
@@ -272,7 +277,7 @@ APB
 The port is an APB3 slave. Every access has at least one wait state, except an
 access that ends in an error because the core is in reset. Requests cross into
 the core domain and responses come back, so an access takes about 10 to 14
-``apb_clk`` cycles. An access that fails returns ``apb_slverr`` at 1 with the
+``apb_clk`` cycles, except a state load that waits for the link (Loading). An access that fails returns ``apb_slverr`` at 1 with the
 access phase, has no effect and reads 0. The one exception is an access cut
 by ``rst_n``, which may have taken effect (see Resets).
 
@@ -284,6 +289,9 @@ An access fails when
 * it writes ``COEF_DATA``, ``STATE_IM`` or ``BIST_CTRL`` (with START set)
   while the bank is not stopped. The bank is stopped when ``CTRL.ENABLE`` is 0,
   no step is running and BIST is idle.
+
+A write to a read-only register and a read of a write-only one complete
+without error. The write has no effect and the read returns 0.
 
 An access that starts in the first ``apb_clk`` cycle after ``apb_rst_n`` or
 ``rst_n`` rises always fails, because the core-ready flag takes at least four
@@ -398,7 +406,7 @@ Addresses are byte offsets. Reserved bits read 0 and ignore writes.
      - ``PARITY_INJECT``
      - RW
      - 0
-     - [0] invert re parity, [1] invert im parity, of the next word loaded
+     - [0] invert re parity, [1] invert im parity, of the next state word stored
 
 The five counters saturate at 0xFFFF. ``SLOT``, ``CTRL`` and
 ``PARITY_INJECT`` can be written at any time.
@@ -419,14 +427,19 @@ the address to n = 0 of the next row.
 A write to ``STATE_IM`` stores the word {``STATE_RE``, ``apb_wdata[21:0]``},
 with parity added, at word 32s + n of both buffers of the lane in
 ``STATE_ADDR``, and then increments n, wrapping from 19 to 0 with a carry into
-s. Loading an input word (n from 16 to 19) sets its received flag in both
+s, and from s = 7 to 0 with a carry into the lane, which wraps from 15 to 0.
+With n from 20 to 31, a write stores nothing and moves the address to n = 0 of
+the next slot. Loading an input word (n from 16 to 19) sets its received flag in both
 buffers. If ``PARITY_INJECT`` is nonzero, the marked parity bits of that one
 word are inverted and ``PARITY_INJECT`` returns to 0. A lane number of 8 or
-more stores nothing, but the address still increments.
+more stores nothing, but the address still increments. A write that stores
+nothing leaves ``PARITY_INJECT`` as it is.
 
 The APB response of a load comes once the word has been taken, so a load that
 completes is never lost. A load shares the distribution bus with the link,
-which has priority.
+which has priority. A state load waits for a cycle in which the input queue is
+empty, so a stream of voltages in consecutive cycles holds its access in wait
+states until the stream ends. ``COEF_DATA`` writes do not wait.
 
 Memory BIST
 -----------
@@ -540,6 +553,7 @@ and ``apb_slverr`` at 0 unless the core has carried it out. A load or BIST
 start that ends with ``apb_slverr`` this way may still have been carried out
 before the core's reset. No request is ever carried out twice, whichever reset
 falls and in whichever cycle. Both clocks must run while either reset is low.
+With both resets high, ``apb_clk`` may stop between accesses.
 
 Test mode
 ---------
