@@ -33,9 +33,9 @@ puts "cts: $skewed read registers clocked late behind $::env(READ_SKEW_CELL)"
 estimate_parasitics -placement
 report_stage 4_cts_tree
 
-# repair setup, then hold with margin at both corners
+# repair setup, then hold with margin at both corners, keeping the setup margin in hold repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -19,7 +19,7 @@ global_route -start_incremental
 repair_design
 source $::env(FLOW_DIR)/ties.tcl
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
