@@ -540,7 +540,8 @@ The step record (Converter bank interface, Buffers) changes the behaviour of
 ``rst_n`` and test mode, so the cases below were worked through with the
 specification's new text before the RTL was changed, and again against the
 RTL and the flow afterwards. Rows K1 to K3 shaped the record itself, K4 to K6
-its implementation and checks.
+its implementation and checks, and K7 and K8 came from the layout of the new
+RTL (``runs/027-step-record.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -560,9 +561,10 @@ its implementation and checks.
      - The record keeps the buffer that the last step wrote and the rows
        that it made active, and the sequencer restores both at the first edge
        out of reset.
-     - the bench's step record test (both cases, with test mode and with
-       ``rst_n`` alone), and the third pass of the SRAM hold run through scan
-       on the routed netlist (``make scan-shift``)
+     - the record trials of both ``+test=resets`` runs (both cases, with
+       test mode and with ``rst_n`` alone), which fail on release 1.5's RTL,
+       the planted fault ``k1_no_record_restore`` in sign-off, and the third
+       pass of the SRAM hold run on the routed netlist (``make scan-shift``)
    * - K2
      - Scan shift opens every clock gate whose test enable is on ``scan_en``
        and capture clocks every enabled register, so a record on the chains,
@@ -615,3 +617,21 @@ its implementation and checks.
        that such a fall can cost.
      - not tested: the case needs a fall within the setup window of the
        record's gate, which a zero-delay simulation does not model
+   * - K7
+     - Hold repair spent the link inputs' setup slack down to the flow's own
+       zero, which sign-off reads about 0.05 ns lower, so 23 link inputs
+       missed setup at 160 MHz by up to 0.016 ns.
+     - serious
+     - Hold repair after the clock tree and on global routes keeps the setup
+       margin of 0.15 ns, as setup repair does.
+     - ``slack`` in both configurations (+0.087 ns at 160 MHz, hold
+       +0.053 ns)
+   * - K8
+     - The tree rebuilt for the new placement arrives 0.23 ns (slow) and
+       0.09 ns (fast) later than release 1.5's, past the bar that release
+       1.5 kept for a chip that does not rebalance.
+     - moderate
+     - None in the layout. The integration notes (Clocks) give the new
+       latency, which the Liberty models carry, and a chip must balance to
+       it.
+     - ``make clock-report`` and ``clocks`` in sign-off

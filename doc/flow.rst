@@ -161,10 +161,13 @@ clock arrival, which the chip balances to, by more than 0.02 ns at the fast corn
 registers (``READ_SKEW_REGS``) gets one ``sg13g2_buf_2`` in front of those registers, which
 clocks them about 0.17 ns after their SRAMs at the slow corner, so that the SRAM read meets
 160 MHz. The constraints are then read again so that port delays count from the tree's mean
-arrival. Setup is repaired with ``SETUP_MARGIN`` (0.15 ns) in hand, because sign-off reads the
-160 MHz grade about 0.04 ns better than the flow's final timing, and hold with 0.08 ns. The SRAMs
+arrival. Setup is repaired with ``SETUP_MARGIN`` (0.15 ns) in hand, because sign-off can read
+the 160 MHz grade up to about 0.05 ns away from the flow's final timing in either direction, and
+hold with 0.08 ns. Hold repair keeps the same setup margin, here and on global routes: without
+it, hold cells spent the link inputs' setup slack down to the flow's zero, and sign-off found 23
+link inputs short by up to 0.016 ns at 160 MHz (``runs/027-step-record.rst``). The SRAMs
 ask up to 0.33 ns of hold at the fast corner at the slews they see, and their hold checks are
-derated by 1.4 (``SRAM_CHECK_DERATE``), which keeps them about 0.12 ns clear at sign-off. Release 1.2 repaired
+derated by 1.4 (``SRAM_CHECK_DERATE``), which keeps them about 0.09 ns clear at sign-off. Release 1.2 repaired
 hold with 0.15 ns on every path, which padded the link inputs with 0.4 to 0.8 ns of delay that
 the 160 MHz window cannot take.
 

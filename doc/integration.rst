@@ -8,13 +8,15 @@ tells you how to place, power, clock, reset and test a bank, and which files
 describe it. The behaviour at the ports and the register map are in the
 interface specification (Converter bank interface).
 
-Figures on this page are from the layout of release 1.5, the clean build R8
-(commit ``a71ed5d``, routed DEF checksum ``fcaaabda6846``), which is signed off
+Figures on this page are from the layout of release 1.6, the clean build R9
+(commit ``411f429``, routed DEF checksum ``bdfcd67430e6``), which is signed off
 and released at 130 MHz and at 160 MHz, unless a table names its own run. It
-is a drop-in for release 1.2 (commit ``45733b7``) and for releases 1.3 and
-1.4: size, pins, layers, shapes and supply taps are the same, and the clock
+keeps the abstract of release 1.2 (commit ``45733b7``) and of releases 1.3 to
+1.5: size, pins, layers, shapes and supply taps are the same, and the clock
 insertion delay, the power and the pins' antenna figures moved (see Clocks and
-Power). The SRAM hold in test mode, which release 1.2 made in metal only, is
+Power). The clock insertion delay is 0.23 ns later at the slow corner and
+0.09 ns later at the fast corner than in release 1.5, so a chip must balance
+its clock to the Liberty models of this release. The SRAM hold in test mode, which release 1.2 made in metal only, is
 part of the RTL.
 
 Outline and orientation
@@ -72,32 +74,32 @@ below for the block's share.
 Power and IR drop by mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power runs P10 (130 MHz) and P11 (160 MHz), at the typical corner, 1.2 V and
-25 C, with activity from the testbench on the routed netlist of R8's layout
+Power runs P12 (130 MHz) and P13 (160 MHz), at the typical corner, 1.2 V and
+25 C, with activity from the testbench on the routed netlist of R9's layout
 and its parasitics (see Converter bank power), give:
 
 =====================  ===========================  ===========================
 Mode                   130 MHz: cells, clock,       160 MHz: cells, clock,
                        SRAMs, total (mW), drop      SRAMs, total (mW), drop
 =====================  ===========================  ===========================
-full load              81.1, 22.1, 22.7, 125.9      99.5, 27.2, 27.9, 154.6
-                       0.55%                        0.68%
-full load x 1.25       157.4, 0.69%                 193.3, 0.85%
-fundamental only       14.4, 7.0, 0.23, 21.6        17.7, 8.6, 0.28, 26.6
-idle                   5.0, 2.8, 0.003, 7.8         6.1, 3.4, 0.003, 9.6
+full load              81.0, 22.4, 22.7, 126.1      99.4, 27.6, 27.9, 154.9
+                       0.56%                        0.68%
+full load x 1.25       157.6, 0.70%                 193.6, 0.85%
+fundamental only       14.5, 7.1, 0.23, 21.8        17.8, 8.7, 0.28, 26.7
+idle                   5.1, 2.9, 0.003, 7.9         6.2, 3.5, 0.003, 9.7
 scan shift, 25 MHz     30.5, 6.3, 3.2, 40.0         30.5, 6.3, 3.2, 40.0
 =====================  ===========================  ===========================
 
 SRAM figures are estimates, because the SRAM Liberty gives one fixed energy
 for each access. The drop is the block's own, from its five taps a rail to the
 worst cell, at that power, on the worse rail. At 1.25 times full load at
-160 MHz the block takes 0.85% (10.2 mV) of the specification's 2%, which
-leaves about 13.8 mV for the chip's TopMetal2 straps, bumps and package above
+160 MHz the block takes 0.85% (10.3 mV) of the specification's 2%, which
+leaves about 13.7 mV for the chip's TopMetal2 straps, bumps and package above
 the taps.
 
-At the fast corner (1.32 V, -40 C) full load draws 158.3 mW at 130 MHz and
-194.4 mW at 160 MHz, with a worst drop of 0.57% and 0.70% of that supply, and
-at the slow corner (1.08 V, 125 C) 102.7 and 126.1 mW (same runs and
+At the fast corner (1.32 V, -40 C) full load draws 158.6 mW at 130 MHz and
+194.7 mW at 160 MHz, with a worst drop of 0.58% and 0.71% of that supply, and
+at the slow corner (1.08 V, 125 C) 102.9 and 126.3 mW (same runs and
 activity). Size each bank's share of the chip's supply for 159 mW at 130 MHz
 or 195 mW at 160 MHz.
 
@@ -121,7 +123,7 @@ Clocks
    * - ``clk``
      - 7.692 ns, or 6.25 ns in the 160 MHz grade
      - east edge, beside the link
-     - 8,264 registers and the 21 SRAMs
+     - 8,332 registers and the 21 SRAMs
    * - ``apb_clk``
      - 20 ns
      - west edge, beside the APB pins
@@ -132,40 +134,41 @@ low. With both resets high, ``apb_clk`` may stop between accesses. In scan
 shift both are driven with the same 40 ns waveform.
 
 The insertion delay of the block's trees, from the clock pin, in ns without
-derates, of R8's layout (``make clock-report``) beside release 1.4's (R7, the
-layout of releases 1.3 and 1.4):
+derates, of R9's layout (``make clock-report``) beside release 1.5's (R8):
 
 ==========================  =====  =====================  =====================  ======================
-Sinks                       Count  Slow: min, mean, max   Fast: min, mean, max   Release 1.4, slow/fast
+Sinks                       Count  Slow: min, mean, max   Fast: min, mean, max   Release 1.5, slow/fast
 ==========================  =====  =====================  =====================  ======================
-``clk`` registers           8,264  2.004, 2.099, 2.293    0.818, 0.888, 0.982    2.130 / 0.899
-``clk`` SRAM clock pins     21     1.988, 2.028, 2.079    0.815, 0.853, 0.896    2.086 / 0.869
-lane read registers         768    2.189, 2.231, 2.293    0.916, 0.941, 0.982    2.257 / 0.946
-link input registers        55     2.054, 2.057, 2.081    0.898, 0.900, 0.901    2.072 / 0.892
-link output registers       55     2.054, 2.058, 2.081    0.876, 0.899, 0.901    2.056 / 0.884
-strobe register             1      2.071                  0.888                  2.085 / 0.889
-``apb_clk`` registers       93     0.509, 0.511, 0.514    0.206, 0.207, 0.208    0.499 / 0.203
+``clk`` registers           8,332  2.266, 2.326, 2.575    0.941, 0.981, 1.113    2.099 / 0.888
+``clk`` SRAM clock pins     21     2.163, 2.192, 2.255    0.907, 0.926, 0.960    2.028 / 0.853
+lane read registers         768    2.428, 2.470, 2.575    1.025, 1.046, 1.113    2.231 / 0.941
+link input registers        55     2.290, 2.295, 2.312    0.961, 0.972, 0.974    2.057 / 0.900
+link output registers       55     2.279, 2.285, 2.312    0.966, 0.968, 0.972    2.058 / 0.899
+strobe register             1      2.301                  0.966                  2.071 / 0.888
+``apb_clk`` registers       93     0.502, 0.504, 0.508    0.204, 0.205, 0.207    0.511 / 0.207
 ==========================  =====  =====================  =====================  ======================
 
-The last column gives release 1.4's means. The lane read registers are
+The last column gives release 1.5's means. The lane read registers are
 clocked about 0.2 ns after their SRAMs on purpose, to give the SRAM read its
 time at 160 MHz (Converter bank specification, 160 MHz speed grade).
 
 The port budgets of the constraints count from the mean arrival at the
 registers. The link's edge registers stand beside their pins and arrive within
-60 ps of that mean, so the solver's flops that launch into ``link_in_*`` and
+40 ps of that mean, so the solver's flops that launch into ``link_in_*`` and
 capture ``link_out_*`` should see ``clk`` with the same latency as the bank's
-registers, about 2.10 ns at the slow corner and 0.89 ns at the fast corner in
-R8's layout. That is 0.03 ns (slow) and 0.01 ns (fast) less than in releases
-1.3 and 1.4, and 0.12 ns and 0.05 ns less than in release 1.2, so a chip that
-balanced its clock to an earlier release must take the new latency from the
-Liberty models, which carry each clock pin's insertion as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The models give
-every port's arcs from the clock pin, so a top that balances its clock to the
-models' latency closes the link paths with the specification's budgets, at
-130 MHz and at 160 MHz. Nothing else in the abstract changed but the pins'
-antenna figures: size, pins, layers, shapes and taps equal release 1.2's
-(``make lef-compare``).
+registers, about 2.33 ns at the slow corner and 0.98 ns at the fast corner in
+R9's layout. That is 0.23 ns (slow) and 0.09 ns (fast) more than in release
+1.5. The tree rebuilt for release 1.6's placement is one buffer level deeper
+on its shortest paths (``runs/027-step-record.rst``). A chip that balanced its clock to an earlier release must
+therefore take the new latency from the Liberty models, which carry each
+clock pin's insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs. The models give every port's arcs from the clock pin, so a top that
+balances its clock to the models' latency closes the link paths with the
+specification's budgets, at 130 MHz and at 160 MHz. A top that keeps release
+1.5's balance instead sees the link inputs' hold fall by the fast corner's
+0.07 ns. Nothing else in the abstract changed but the pins' antenna figures:
+size, pins, layers, shapes and taps equal release 1.2's (``make
+lef-compare``).
 
 Resets
 ------

@@ -171,6 +171,34 @@ Every run of the checks also feeds them a bad input, which must fail:
 Results
 -------
 
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 adds the step record and lays the block out again in the same
+outline (``runs/027-step-record.rst``). Run P12 (130 MHz) and run P13
+(160 MHz) are ``make power-modes-130`` and ``make power-modes-160`` within
+the clean build R9 (commit ``411f429``, DEF checksum ``bdfcd67430e6``).
+Against P10 and P11 on release 1.5's layout, in mW at the typical corner:
+
+=====================  =======  =======  ======  =======  =======  ======
+Mode                   P10      P12      change  P11      P13      change
+=====================  =======  =======  ======  =======  =======  ======
+full load              125.9    126.1    +0.2    154.6    154.9    +0.3
+  of it clock          22.1     22.4     +0.3    27.2     27.6     +0.4
+fundamental only       21.6     21.8     +0.2    26.6     26.7     +0.1
+idle                   7.8      7.9      +0.1    9.6      9.7      +0.1
+scan shift, 25 MHz     40.0     40.0     0.0     40.0     40.0     0.0
+full load, slow        102.7    102.9    +0.2    126.1    126.3    +0.2
+full load, fast        158.3    158.6    +0.3    194.4    194.7    +0.3
+=====================  =======  =======  ======  =======  =======  ======
+
+The record's registers are clocked only in the cycle after a step starts and
+the cycle after it ends, so most of the change is the clock tree, whose
+leaves and levels the new placement moved (run 027). Power was not split by
+class. The targets hold: idle 7.7% and 7.6% of full load (limit 15%),
+fundamental only 20.9% and 20.8% (25%), the SRAMs' fundamental share 8.0%
+(25%), and the static drop at 1.25 times full load 0.70% and 0.85% (2%).
+
 Release 1.5
 ~~~~~~~~~~~
 

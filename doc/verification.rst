@@ -726,6 +726,19 @@ of them; it shows only when its clock gate's test pin rises, which only a
 scan shift through that gate on a stitched netlist would do, and it stays a
 weakness of the testbench beside 3, 12 and 17.
 
+The step record's expressions moved the draw. The clean build R9 of release
+1.6 (commit ``411f429``, ``runs/027-step-record.rst``) caught 26 of 30 over all
+modules in both sign-off runs, with mutant 5 set aside and redrawn, mutant 24
+proved equivalent and survivors 3, 14, 15 and 19, and 17 of 20 in control
+logic, with survivors 100, 101 and 105 and mutants 99 and 106 proved
+equivalent. The survivors are release 1.5's 3, 12, 13, 17, 98, 99 and 103
+under new numbers. Release 1.5's 97, the wait counter bit, is now 99 and was
+proved. Of the five mutants drawn from the step record, four were caught by
+the ``resets``, ``registers`` and ``loader`` runs (the check bit stuck at 0,
+the record gate open in scan mode, the record's buffer inverted, the restore
+flag inverted) and one was proved equivalent. The release runs on R9 are
+given in run 027.
+
 APB reset sweep
 ---------------
 

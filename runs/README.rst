@@ -225,3 +225,11 @@ cells and SRAMs.
      - 1
      - 0
      - 2.92
+   * - `027 <027-step-record.rst>`_
+     - final, step record kept through resets and test mode, clean build R9, both clocks signed off, release 1.6
+     - 0.114
+     - 0
+     - 0.053
+     - 3
+     - 0
+     - 2.92
