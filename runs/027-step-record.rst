@@ -197,6 +197,25 @@ mean clock at registers, slow (ns)    2.099           2.326
 mutants (all, control)                26/30, 16/20    26/30, 17/20
 ====================================  ==============  ==============
 
+Release runs
+------------
+
+The release runs ``signoff run signoff/dpb.toml --release --out
+build/release-dpb`` and the same for ``signoff/dpb_160.toml``, side by side on
+R9's build from 05:26, took 44 minutes each and ended::
+
+    PASS  faults       7 of 7 items passed, 765 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS dpb: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  faults       7 of 7 items passed, 746 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS dpb_160: 31 passed; not applicable: frozen, rebuilt, levels
+
+In both, the mutant check caught 26 of 30 (mutant 5 set aside, one proved)
+and 17 of 20 in control logic (two proved), with the survivors of the
+sign-off runs. Release 1.6 is made from R9 on these four verdicts. CI passed
+on ``411f429`` in a fresh clone with an empty HOME (18 minutes 8 seconds).
+
 Not checked: a row that only a cut step made active (review row K3), and a
 reset that falls in the cycle before a record write (K6). The cause of the
 deeper clock tree was not found.
