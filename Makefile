@@ -36,7 +36,7 @@ SCAN_FILES := $(if $(filter 1,$(SCAN)),$(SCAN_TCL) $(SHIFT_SDC))
 
 SYNTH_KEY := $(call checksum,$(RTL_FILES) $(FUNC_SDC) $(SDC_BODIES) tools/synth.tcl tools/tools.mk,$(call values,$(SYNTH_VARS)))
 FLOORPLAN_KEY := $(call checksum,$(FLOW_DIR)/setup.tcl $(PNR_HOOKS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl $(OUTLINE_TABLE) $(SCAN_FILES),$(SYNTH_KEY) $(call values,$(FLOORPLAN_VARS)))
-PLACE_KEY := $(call checksum,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl,$(FLOORPLAN_KEY) $(call values,$(PLACE_VARS)))
+PLACE_KEY := $(call checksum,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/fanout_trees.tcl,$(FLOORPLAN_KEY) $(call values,$(PLACE_VARS)))
 CTS_KEY := $(call checksum,$(FLOW_DIR)/cts.tcl,$(PLACE_KEY) $(call values,$(CTS_VARS)))
 ROUTE_KEY := $(call checksum,$(FLOW_DIR)/route.tcl $(FLOW_DIR)/ties.tcl,$(CTS_KEY) $(call values,$(ROUTE_VARS)))
 FINISH_KEY := $(call checksum,$(FLOW_DIR)/finish.tcl,$(ROUTE_KEY) $(call values,$(FINISH_VARS)))

@@ -3,6 +3,10 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_stage $build/2_floorplan.odb
 
+# the nets that get fanout trees of their own, found while they are as synthesized
+source $::env(FLOW_DIR)/fanout_trees.tcl
+set tree_roots [fanout_trees::find_roots [ord::get_db_block] $::env(FANOUT_TREE_LOADS)]
+
 # place for wire length and timing
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
@@ -55,6 +59,13 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
+}
+
+# build the fanout trees on the settled places; the detailed placer legalizes their cells
+set index 0
+foreach root $tree_roots {
+  puts [fanout_trees::rebuild $block $root t$index]
+  incr index
 }
 
 # buffer the ports, then repair slew, load and fanout

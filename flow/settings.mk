@@ -103,10 +103,15 @@ SPARE_SRAM_CELLS := sg13g2_inv_2 sg13g2_and2_2 sg13g2_and2_2 sg13g2_nand2_2 sg13
 SPARE_FLOP := sg13g2_dfrbpq_1
 SPARE_FLOP_EVERY := 4
 SPARE_TIE_CELL := sg13g2_tielo
+# Nets of at least this many loads outside the clock network get inverter trees of eight loads a
+# cell once placement has settled (flow/fanout_trees.tcl): scan_en and the constant at the reset
+# pins of registers without a reset. The core reset keeps repair's tree, which repair's rule for
+# reset nets rebuilt whatever tree it was given.
+FANOUT_TREE_LOADS := 1000
 # registers on these ports stand this far (um) inside the core beside their pins
 PORT_FLOP_PORTS := link_*
 PORT_FLOP_INSET := 8
-PLACE_VARS := PORT_FLOP_PORTS PORT_FLOP_INSET PLACE_DENSITY SETUP_MARGIN SPARE_REACH SPARE_CELLS SPARE_SRAM_CELLS SPARE_FLOP SPARE_FLOP_EVERY SPARE_TIE_CELL
+PLACE_VARS := FANOUT_TREE_LOADS PORT_FLOP_PORTS PORT_FLOP_INSET PLACE_DENSITY SETUP_MARGIN SPARE_REACH SPARE_CELLS SPARE_SRAM_CELLS SPARE_FLOP SPARE_FLOP_EVERY SPARE_TIE_CELL
 
 # clock tree
 CTS_CLUSTER_SIZE := 8
@@ -119,7 +124,10 @@ HOLD_MARGIN := 0.08
 # the lane buffers' read registers, clocked late behind one more buffer on each of their leaves
 READ_SKEW_REGS := *.u_lane.read_data_*
 READ_SKEW_CELL := sg13g2_buf_2
-CTS_VARS := READ_SKEW_REGS READ_SKEW_CELL CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_BUFFERS HOLD_MARGIN
+# SRAM clock pins move up to this many buffers up the tree, for the SRAMs' hold (flow/cts.tcl).
+# Three levels took 6,900 um2 of hold cells off; six levels added hold cells elsewhere.
+SRAM_CLOCK_LIFT := 3
+CTS_VARS := SRAM_CLOCK_LIFT READ_SKEW_REGS READ_SKEW_CELL CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_BUFFERS HOLD_MARGIN
 
 # routing
 ROUTE_ADJUST_M2 := 0.25
