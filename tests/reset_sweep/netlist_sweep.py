@@ -13,8 +13,24 @@ ROOT = Path(__file__).resolve().parents[2]
 BENCH_TOP = "dpb_tb"
 BENCH_FILES = ["dpb_model.sv", "dpb_tb_if.sv", "dpb_bench.sv", "dpb_tests.sv", "dpb_tb.sv"]
 
-# the crossing clear's test-mode select in the core's peer reset
-PEER_MUX = re.compile(r"(sg13g2_mux2_\w+\s+\S+\s*\(\s*\.A0\(\\u_core_peer_reset\.crossing_live \),"
+# the crossing clear's test-mode select in the core's peer reset, whose A0 is the crossing flag
+# itself or a buffer or delay cell of it (hold repair may put one in front of the mux)
+PEER_FLAG = r"\u_core_peer_reset.crossing_live "
+BUFFER = re.compile(r"sg13g2_(?:buf|dlygate)\w*\s+\S+\s*\(\s*\.A\(([^)]*)\),\s*\.X\(([^)]*)\)\);")
+
+
+def peer_mux(text):
+    """Pattern of the mux whose A0 carries the crossing flag, through buffers and delay cells."""
+    nets = {PEER_FLAG}
+    grown = True
+    while grown:
+        grown = False
+        for source, sink in BUFFER.findall(text):
+            if source in nets and sink not in nets:
+                nets.add(sink)
+                grown = True
+    choice = "|".join(re.escape(net) for net in sorted(nets))
+    return re.compile(r"(sg13g2_mux2_\w+\s+\S+\s*\(\s*\.A0\((?:" + choice + r")\),"
                       r"\s*\.A1\([^)]*\),\s*\.S\()([^)]*)(\))")
 
 
@@ -33,10 +49,11 @@ def make_models(liberty, path):
 def plant_bypass(netlist, path):
     """Copy the netlist with the core's crossing clear held in its test-mode bypass."""
     text = Path(netlist).read_text()
-    found = PEER_MUX.findall(text)
+    pattern = peer_mux(text)
+    found = pattern.findall(text)
     if len(found) != 1:
         fail(f"{netlist} has {len(found)} muxes that select u_core_peer_reset.crossing_live, not one")
-    text = PEER_MUX.sub(lambda match: match.group(1) + "1'b1" + match.group(3), text)
+    text = pattern.sub(lambda match: match.group(1) + "1'b1" + match.group(3), text)
     path.write_text(text)
 
 
