@@ -150,6 +150,18 @@ After global placement the registers on the solver link's ports (``PORT_FLOP_POR
 placement settle the rest. At 160 MHz the link's window has no room for a wire across the band
 (Converter bank specification, 160 MHz speed grade).
 
+Two nets reach thousands of pins: ``scan_en`` (8,419 scan enables) and the constant 1 that one
+tie cell gives the reset pins of the 7,759 registers without a reset, since the library has no
+flip-flop without one. Timing-driven placement buffers them by slew and wire length alone, into
+chains 14 to 21 cells deep. Once the cells have settled, ``flow/fanout_trees.tcl`` takes those
+buffers out and builds each net as a tree of inverters with eight loads a cell, the fanout limit:
+the sinks are cut by place into groups of eight, each group gets an inverter at its centre, and
+the inverters are grouped in turn; the constant's tree ends in a tie cell of the polarity that its
+levels need. ``FANOUT_TREE_LOADS`` (1,000) picks the nets, among those that drive no clock pin.
+The core reset is left to repair, whose rule for nets at reset pins rebuilt every tree that it
+was given. Timing repair later resizes and rebuffers the ``scan_en`` tree, which the 160 MHz
+grade times from 40% of the period.
+
 Clock tree and timing repair
 ----------------------------
 
@@ -160,8 +172,17 @@ clock arrival, which the chip balances to, by more than 0.02 ns at the fast corn
 (``runs/026-area-recovery.rst``). Then each clock leaf of the lane buffers' 768 read
 registers (``READ_SKEW_REGS``) gets one ``sg13g2_buf_2`` in front of those registers, which
 clocks them about 0.17 ns after their SRAMs at the slow corner, so that the SRAM read meets
-160 MHz. The constraints are then read again so that port delays count from the tree's mean
-arrival. Setup is repaired with ``SETUP_MARGIN`` (0.15 ns) in hand, because sign-off can read
+160 MHz. Before that, each SRAM clock pin moves up its branch by up to
+``SRAM_CLOCK_LIFT`` (3) tree buffers, never past a clock gate and never over the fanout limit,
+and buffers left without loads go. The SRAMs' Liberty asks up to 0.64 ns of hold at the fast
+corner, and with the registers' latency at their clock pins most SRAM inputs took delay cells;
+clocked earlier against the registers by about 0.13 ns more at the fast corner and 0.30 ns at
+the slow corner, they take fewer, while the SRAM inputs keep more than 1 ns of setup slack at the
+slow corner and the read paths gain. A leaf buffer that
+clocks a single flip-flop is taken out and the flip-flop joins the net above, which keeps that
+net's load count. The scan-out gates (``u_scan_out``) are kept from repair, which had rebuilt
+one of them under another name. The constraints are then read again so that port delays count
+from the tree's mean arrival. Setup is repaired with ``SETUP_MARGIN`` (0.15 ns) in hand, because sign-off can read
 the 160 MHz grade up to about 0.05 ns away from the flow's final timing in either direction, and
 hold with 0.08 ns. Hold repair keeps the same setup margin, here and on global routes: without
 it, hold cells spent the link inputs' setup slack down to the flow's zero, and sign-off found 23

@@ -293,10 +293,8 @@ release 1.2: die, core, pins with their layers and shapes, the ten supply taps
 and the SRAM places are read from release 1.2's routed layout
 (``flow/release_1_2_outline.tsv``), and the LEF view is compared with release
 1.2's in every build (``make lef-compare``). The cell growth of the faster
-clock is taken inside that core. Utilization rose from 62.9% to 64.0% in
-releases 1.3 and 1.4, release 1.5 brings it back to 62.8%, and release 1.6's
-step record takes it to 62.9%, still over the 62% target
-(``runs/026-area-recovery.rst``, ``runs/027-step-record.rst``).
+clock is taken inside that core, at a utilization of 62.75%, over the 62%
+target (``runs/028-area-release-1-7.rst``).
 
 =======================  ===========  ===========================================
 Port or path             Budget       Left inside the block at 160 MHz
