@@ -8,16 +8,16 @@ tells you how to place, power, clock, reset and test a bank, and which files
 describe it. The behaviour at the ports and the register map are in the
 interface specification (Converter bank interface).
 
-Figures on this page are from the layout of release 1.6, the clean build R9
-(commit ``411f429``, routed DEF checksum ``bdfcd67430e6``), which is signed off
+Figures on this page are from the layout of release 1.7, the clean build R10
+(commit ``17c9038``, routed DEF checksum ``278b2ecaaae5``), which is signed off
 and released at 130 MHz and at 160 MHz, unless a table names its own run. It
 keeps the abstract of release 1.2 (commit ``45733b7``) and of releases 1.3 to
-1.5: size, pins, layers, shapes and supply taps are the same, and the clock
+1.6: size, pins, layers, shapes and supply taps are the same, and the clock
 insertion delay, the power and the pins' antenna figures moved (see Clocks and
-Power). The clock insertion delay is 0.23 ns later at the slow corner and
-0.09 ns later at the fast corner than in release 1.5, so a chip must balance
-its clock to the Liberty models of this release. The SRAM hold in test mode, which release 1.2 made in metal only, is
-part of the RTL.
+Power). The clock insertion delay at the registers is 0.17 ns earlier at the
+slow corner and 0.07 ns earlier at the fast corner than in release 1.6, so a
+chip must balance its clock to the Liberty models of this release. The SRAM
+hold in test mode, which release 1.2 made in metal only, is part of the RTL.
 
 Outline and orientation
 -----------------------
@@ -74,37 +74,37 @@ below for the block's share.
 Power and IR drop by mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power runs P12 (130 MHz) and P13 (160 MHz), at the typical corner, 1.2 V and
-25 C, with activity from the testbench on the routed netlist of R9's layout
+Power runs P14 (130 MHz) and P15 (160 MHz), at the typical corner, 1.2 V and
+25 C, with activity from the testbench on the routed netlist of R10's layout
 and its parasitics (see Converter bank power), give:
 
 =====================  ===========================  ===========================
 Mode                   130 MHz: cells, clock,       160 MHz: cells, clock,
                        SRAMs, total (mW), drop      SRAMs, total (mW), drop
 =====================  ===========================  ===========================
-full load              81.0, 22.4, 22.7, 126.1      99.4, 27.6, 27.9, 154.9
+full load              80.6, 21.1, 22.7, 124.4      98.9, 25.9, 27.9, 152.8
                        0.56%                        0.68%
-full load x 1.25       157.6, 0.70%                 193.6, 0.85%
-fundamental only       14.5, 7.1, 0.23, 21.8        17.8, 8.7, 0.28, 26.7
-idle                   5.1, 2.9, 0.003, 7.9         6.2, 3.5, 0.003, 9.7
-scan shift, 25 MHz     30.5, 6.3, 3.2, 40.0         30.5, 6.3, 3.2, 40.0
+full load x 1.25       155.5, 0.69%                 190.9, 0.85%
+fundamental only       14.4, 6.6, 0.23, 21.2        17.6, 8.1, 0.28, 26.0
+idle                   5.0, 2.7, 0.003, 7.7         6.1, 3.3, 0.003, 9.4
+scan shift, 25 MHz     30.3, 6.0, 3.2, 39.5         30.3, 6.0, 3.2, 39.5
 =====================  ===========================  ===========================
 
 SRAM figures are estimates, because the SRAM Liberty gives one fixed energy
 for each access. The drop is the block's own, from its five taps a rail to the
 worst cell, at that power, on the worse rail. At 1.25 times full load at
-160 MHz the block takes 0.85% (10.3 mV) of the specification's 2%, which
-leaves about 13.7 mV for the chip's TopMetal2 straps, bumps and package above
+160 MHz the block takes 0.85% (10.2 mV) of the specification's 2%, which
+leaves about 13.8 mV for the chip's TopMetal2 straps, bumps and package above
 the taps.
 
-At the fast corner (1.32 V, -40 C) full load draws 158.6 mW at 130 MHz and
-194.7 mW at 160 MHz, with a worst drop of 0.58% and 0.71% of that supply, and
-at the slow corner (1.08 V, 125 C) 102.9 and 126.3 mW (same runs and
-activity). Size each bank's share of the chip's supply for 159 mW at 130 MHz
-or 195 mW at 160 MHz.
+At the fast corner (1.32 V, -40 C) full load draws 156.4 mW at 130 MHz and
+192.0 mW at 160 MHz, with a worst drop of 0.58% and 0.71% of that supply, and
+at the slow corner (1.08 V, 125 C) 101.4 and 124.5 mW (same runs and
+activity). Size each bank's share of the chip's supply for 157 mW at 130 MHz
+or 193 mW at 160 MHz.
 
 Scan shift with random data in all eight chains draws about 40 mW, 32% of full
-load at 130 MHz, or about 34 mA from 1.2 V. Before the change ``sram_scan_hold`` it drew
+load at 130 MHz, or about 33 mA from 1.2 V. Before the change ``sram_scan_hold`` it drew
 57.9 mW, 20.9 mW of it in the SRAMs, whose enables then followed the scan
 flip-flops (power run P4). The SRAMs now draw 3.2 mW in scan shift, for their
 clock and the pins that still toggle. Budget the tester's supply for this
@@ -134,41 +134,42 @@ low. With both resets high, ``apb_clk`` may stop between accesses. In scan
 shift both are driven with the same 40 ns waveform.
 
 The insertion delay of the block's trees, from the clock pin, in ns without
-derates, of R9's layout (``make clock-report``) beside release 1.5's (R8):
+derates, of R10's layout (``make clock-report``) beside release 1.6's (R9):
 
 ==========================  =====  =====================  =====================  ======================
-Sinks                       Count  Slow: min, mean, max   Fast: min, mean, max   Release 1.5, slow/fast
+Sinks                       Count  Slow: min, mean, max   Fast: min, mean, max   Release 1.6, slow/fast
 ==========================  =====  =====================  =====================  ======================
-``clk`` registers           8,332  2.266, 2.326, 2.575    0.941, 0.981, 1.113    2.099 / 0.888
-``clk`` SRAM clock pins     21     2.163, 2.192, 2.255    0.907, 0.926, 0.960    2.028 / 0.853
-lane read registers         768    2.428, 2.470, 2.575    1.025, 1.046, 1.113    2.231 / 0.941
-link input registers        55     2.290, 2.295, 2.312    0.961, 0.972, 0.974    2.057 / 0.900
-link output registers       55     2.279, 2.285, 2.312    0.966, 0.968, 0.972    2.058 / 0.899
-strobe register             1      2.301                  0.966                  2.071 / 0.888
-``apb_clk`` registers       93     0.502, 0.504, 0.508    0.204, 0.205, 0.207    0.511 / 0.207
+``clk`` registers           8,332  1.917, 2.160, 2.407    0.798, 0.913, 1.014    2.326 / 0.981
+``clk`` SRAM clock pins     21     1.494, 1.728, 1.947    0.639, 0.734, 0.822    2.192 / 0.926
+lane read registers         768    2.219, 2.299, 2.407    0.929, 0.969, 1.014    2.470 / 1.046
+link input registers        55     2.138, 2.149, 2.220    0.901, 0.906, 0.928    2.295 / 0.972
+link output registers       55     2.138, 2.149, 2.220    0.901, 0.906, 0.928    2.285 / 0.968
+strobe register             1      2.131                  0.910                  2.301 / 0.966
+``apb_clk`` registers       93     0.493, 0.499, 0.503    0.201, 0.204, 0.206    0.504 / 0.205
 ==========================  =====  =====================  =====================  ======================
 
-The last column gives release 1.5's means. The lane read registers are
-clocked about 0.2 ns after their SRAMs on purpose, to give the SRAM read its
-time at 160 MHz (Converter bank specification, 160 MHz speed grade).
+The last column gives release 1.6's means. The SRAMs are clocked before the
+registers on purpose (0.43 ns at the slow corner and 0.18 ns at the fast
+corner on the mean), which spares delay cells on their inputs, and the lane
+read registers after their SRAMs (0.57 ns and 0.24 ns), which gives the SRAM
+read its time at 160 MHz (Converter bank specification, 160 MHz speed grade).
 
 The port budgets of the constraints count from the mean arrival at the
 registers. The link's edge registers stand beside their pins and arrive within
-40 ps of that mean, so the solver's flops that launch into ``link_in_*`` and
+20 ps of that mean, so the solver's flops that launch into ``link_in_*`` and
 capture ``link_out_*`` should see ``clk`` with the same latency as the bank's
-registers, about 2.33 ns at the slow corner and 0.98 ns at the fast corner in
-R9's layout. That is 0.23 ns (slow) and 0.09 ns (fast) more than in release
-1.5. The tree rebuilt for release 1.6's placement is one buffer level deeper
-on its shortest paths (``runs/027-step-record.rst``). A chip that balanced its clock to an earlier release must
-therefore take the new latency from the Liberty models, which carry each
-clock pin's insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs. The models give every port's arcs from the clock pin, so a top that
-balances its clock to the models' latency closes the link paths with the
-specification's budgets, at 130 MHz and at 160 MHz. A top that keeps release
-1.5's balance instead sees the link inputs' hold fall by the fast corner's
-0.07 ns. Nothing else in the abstract changed but the pins' antenna figures:
-size, pins, layers, shapes and taps equal release 1.2's (``make
-lef-compare``).
+registers, about 2.16 ns at the slow corner and 0.91 ns at the fast corner in
+R10's layout, 0.17 ns (slow) and 0.07 ns (fast) less than in release 1.6. A
+chip that balanced its clock to an earlier release must therefore take the new
+latency from the Liberty models, which carry each clock pin's insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The models give
+every port's arcs from the clock pin, so a top that balances its clock to the
+models' latency closes the link paths with the specification's budgets, at
+130 MHz and at 160 MHz. A top that keeps release 1.6's balance instead sees
+the link inputs' setup fall by 0.17 ns at the slow corner, more than the
+160 MHz grade leaves, and the link outputs' hold by 0.07 ns at the fast corner.
+Nothing else in the abstract changed but the pins' antenna figures: size,
+pins, layers, shapes and taps equal release 1.2's (``make lef-compare``).
 
 Resets
 ------

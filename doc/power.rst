@@ -171,6 +171,34 @@ Every run of the checks also feeds them a bad input, which must fail:
 Results
 -------
 
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 keeps release 1.6's RTL and lays the block out again in the same
+outline with fewer cells (``runs/028-area-release-1-7.rst``). Run P14
+(130 MHz) and run P15 (160 MHz) are ``make power-modes-130`` and ``make
+power-modes-160`` within the clean build R10 (commit ``17c9038``, DEF checksum
+``278b2ecaaae5``). Against P12 and P13 on release 1.6's layout, in mW at the
+typical corner:
+
+=====================  =======  =======  ======  =======  =======  ======
+Mode                   P12      P14      change  P13      P15      change
+=====================  =======  =======  ======  =======  =======  ======
+full load              126.1    124.4    -1.7    154.9    152.8    -2.1
+  of it clock          22.4     21.1     -1.3    27.6     25.9     -1.7
+fundamental only       21.8     21.2     -0.6    26.7     26.0     -0.7
+idle                   7.9      7.7      -0.2    9.7      9.4      -0.3
+scan shift, 25 MHz     40.0     39.5     -0.5    40.0     39.5     -0.5
+full load, slow        102.9    101.4    -1.5    126.3    124.5    -1.8
+full load, fast        158.6    156.4    -2.2    194.7    192.0    -2.7
+=====================  =======  =======  ======  =======  =======  ======
+
+Most of the change is the clock tree, which has 82 cells fewer and drives the
+SRAM clock pins from higher in the tree. Power was not split by class. The
+targets hold: idle 7.6% and 7.5% of full load (limit 15%), fundamental only
+20.6% and 20.6% (25%), the SRAMs' fundamental share 8.0% (25%), and the
+static drop at 1.25 times full load 0.69% and 0.85% (2%).
+
 Release 1.6
 ~~~~~~~~~~~
 

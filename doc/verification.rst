@@ -737,7 +737,9 @@ proved. Of the five mutants drawn from the step record, four were caught by
 the ``resets``, ``registers`` and ``loader`` runs (the check bit stuck at 0,
 the record gate open in scan mode, the record's buffer inverted, the restore
 flag inverted) and one was proved equivalent. The release runs on R9 are
-given in run 027.
+given in run 027. Release 1.7 keeps the RTL, and the sign-off and release runs
+on its clean build R10 (``runs/028-area-release-1-7.rst``) drew the same
+mutants with the same verdicts (all 54 alike in the 130 MHz sign-off run and in both release runs).
 
 APB reset sweep
 ---------------
@@ -797,8 +799,9 @@ them. The random start named the testbench's instance ``dut`` until the step
 record came, which matched no module, so until then those runs had started
 from X too. It now names the block's module. It then
 plants mutant 18 into a copy of the routed netlist, by tying the select of
-the multiplexer that takes ``u_core_peer_reset.crossing_live`` to 1, and both
-clocks must fail with a lost request. On R6's netlists all 16 runs passed with
+the multiplexer that takes ``u_core_peer_reset.crossing_live``, directly or
+through the buffers and delay cells that hold repair may put in front of it,
+to 1, and both clocks must fail with a lost request. On R6's netlists all 16 runs passed with
 loads carried out from 3 edges, and the planted copy failed at both clocks
 with loads lost at 0 to 5 edges, in 76 s for the whole target:
 

@@ -233,3 +233,11 @@ cells and SRAMs.
      - 3
      - 0
      - 2.92
+   * - `028 <028-area-release-1-7.rst>`_
+     - final, fanout trees and SRAM clocks earlier in release 1.2's outline, clean build R10, both clocks signed off, release 1.7
+     - 0.087
+     - 0
+     - 0.034
+     - 1
+     - 0
+     - 2.91
