@@ -307,8 +307,12 @@ SIGNOFF PASS with 31 checks (excerpts of the 160 MHz run and the verdicts)::
     SIGNOFF PASS dpb_160: 31 passed; not applicable: frozen, rebuilt, levels
     SIGNOFF PASS dpb: 31 passed; not applicable: frozen, rebuilt, levels
 
-The 160 MHz sign-off run of ``make signoff`` was started again alone on the
-same build (``make signoff-dpb_160``) at 11:32.
+The 160 MHz sign-off run of ``make signoff`` then ran again alone on the
+same build (``make signoff-dpb_160``, 11:32 to 12:37, 65 minutes) and ended
+in SIGNOFF PASS with every check run::
+
+    [dpb_160] PASS  drc          3 of 3 items passed, 3419 s
+    [dpb_160] SIGNOFF PASS dpb_160: 31 passed; not applicable: frozen, rebuilt, levels
 
 The release runs drew the same 54 mutants as R9's with the same verdicts: 26
 of 30 over all modules (mutant 5 set aside and redrawn, survivors 3, 14, 15
